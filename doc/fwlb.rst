@@ -57,8 +57,13 @@ equality beside the subtraction, because a zero test on the difference would sit
 of the carry chain.
 
 The lookup key is not rebuilt from the metadata. The unit observes the dispatcher's accepted
-lookups (``lookup_valid``, ``lookup_ready``, ``lookup``) and keeps them in a 16-entry LUT
-RAM FIFO, read back when the record arrives. The server index of a direct or reverse key is
+lookups (``lookup_valid``, ``lookup_ready``, ``lookup``) and keeps them in a 16-entry FIFO
+of 115 bits in four block RAMs. The head entry is read every cycle into a register, and an
+accepted record takes that register, so no step sees the RAM's clock-to-output. The register
+is one cycle old, which is safe because accepts are at least three cycles apart and a
+lookup's record reaches this slot at least two cycles after the lookup (the classifier lies
+between them). An assertion checks both conditions in simulation, and the unit testbench
+offers a record no earlier than that. The server index of a direct or reverse key is
 not part of ``ct_lookup_t``, so the dispatcher drives it on ``lookup_server`` beside each
 lookup (see `Slice wiring`_). We chose this over a second key selection in this unit because
 a parallel match of 64 server endpoints costs about 4,000 LUTs.
@@ -247,6 +252,13 @@ changes is given as a range.
      - 108
      - 2
      - 136.8 / 143.0 / 147.8 / 149.3 MHz
+   * - ``nf_fwlb``
+     - lookup FIFO in block RAM, flow only
+     - 5,159
+     - 5,274
+     - 79
+     - 6
+     - flow only, 135.0 MHz
    * - ``nf_l2``
      - before
      - 2,030

@@ -63,7 +63,14 @@ module nf_fwlb
 
   // OPENED LOOKUPS
   // One entry per lookup, read back when the record arrives. Credits keep at most 16 open.
-  open_key_t  opened [16];
+  // The entries are in block RAM, read at the head every cycle into head_key, so that a
+  // record takes a registered copy and no step logic waits on the RAM's clock-to-out. The
+  // copy is one cycle old, which is safe because accepts are at least three cycles apart
+  // and an entry is written long before its record passes the classifier. A read that meets
+  // a write of the same entry is refreshed in the next cycle, so the RAM needs no collision
+  // logic.
+  (* ram_style = "block", no_rw_check *) open_key_t opened [16];
+  open_key_t  head_key;
   logic [3:0] open_write, open_read;
   logic       open_fire;
 
@@ -86,6 +93,32 @@ module nf_fwlb
                                          lookup.key.kind, lookup.key.segment},
                               mode:     lookup.mode,
                               server:   lookup_server};
+  end
+
+  always_ff @(posedge clk) head_key <= opened[open_read];
+
+  // head_key holds the entry only if the head neither moved nor was written last cycle
+  logic       open_fire_last, accept_last;
+  logic [3:0] open_write_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      open_fire_last  <= 1'b0;
+      open_write_last <= '0;
+      accept_last     <= 1'b0;
+    end else begin
+      open_fire_last  <= open_fire;
+      open_write_last <= open_write;
+      accept_last     <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && accept && rec_in_desc.lookup_open) begin
+      assert (!accept_last) else $error("nf_fwlb: opened entry read a cycle after an accept");
+      assert (!(open_fire_last && open_write_last == open_read) && !(open_fire && open_write == open_read))
+        else $error("nf_fwlb: opened entry taken within a cycle of its write");
+    end
   end
 
   // RECORD INPUT
@@ -114,7 +147,7 @@ module nf_fwlb
       answer_lost  <= resp.lost;
       answer_hit   <= resp.hit;
       answer_words <= resp.words;
-      key        <= opened[open_read];
+      key        <= head_key;
     end
   end
 

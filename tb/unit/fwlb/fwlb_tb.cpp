@@ -302,7 +302,7 @@ static const PathPlan kPaths[8] = {
 static Vnf_fwlb* dut;
 static uint64_t cycle = 0;
 
-struct Lookup { uint32_t number; bool lost; LookupKey key; int server; uint16_t arrival; };
+struct Lookup { uint32_t number; bool lost; LookupKey key; int server; uint16_t arrival; uint64_t shown = 0; };
 
 static std::deque<Expected> input_queue;     // records not yet accepted
 static std::deque<Expected> output_queue;    // accepted, output not yet seen
@@ -356,8 +356,10 @@ static void step(double out_ready_p, double close_ready_p, double in_valid_p) {
   bool in_valid = false;
   if (!input_queue.empty() && chance(in_valid_p)) {
     Expected& e = input_queue.front();
-    bool snooped = !e.lookup || std::none_of(snoop_queue.begin(), snoop_queue.end(),
-                                             [&](const Lookup& l) { return l.number == e.number; });
+    // In the slice the classifier lies between a lookup and its record, so the record
+    // comes at least two cycles after the lookup, and the slot relies on that.
+    bool snooped = !e.lookup || std::any_of(resp_queue.begin(), resp_queue.end(),
+                                            [&](const Lookup& l) { return l.number == e.number && cycle >= l.shown + 1; });
     if (snooped) {
       in_valid = true;
       pack_meta(dut->rec_in_meta, e.in.meta);
@@ -444,6 +446,7 @@ static void step(double out_ready_p, double close_ready_p, double in_valid_p) {
   cycle++;
 
   if (snoop) {
+    snoop_queue.front().shown = cycle;
     resp_queue.push_back(snoop_queue.front());
     snoop_queue.pop_front();
   }
