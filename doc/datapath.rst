@@ -166,7 +166,8 @@ queue in cells, and a frame that would pass its queue's cap is dropped by egress
 ``HIGH_WATER`` asserts ``tx_gap_short`` for its port.
 
 A parity error on a data word read by the transmit scheduler sets the abort status on the
-frame's last word, so the frame leaves with a bad FCS, and ``TX_ABORT`` counts it. A parity
+frame's last word, so the frame leaves with a bad FCS, and ``TX_ABORT`` counts it. A
+host-bound frame with the abort status is dropped by the exception FIFO instead. A parity
 error on a link or frame word is treated the same way, but the scheduler still follows the
 link it read, and only a core reset repairs a free list that a corrupt link has damaged.
 

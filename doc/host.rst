@@ -145,7 +145,8 @@ always fits. The core side reserves the header entry at a frame's first word, wr
 words as two entries each (one for an end word of 4 bytes or fewer), writes the header with
 the counted length after the last word, and then commits. The bridge sees only committed
 frames. A frame longer than 1,518 bytes is dropped, and so is the unfinished frame when a
-new first word arrives. The length before the last word is always a multiple of 8, so the
+new first word arrives. A frame whose last word carries ``exc_abort`` (egress met a buffer
+parity error) is dropped the same way, so the host never sees damaged bytes. The length before the last word is always a multiple of 8, so the
 length check compares with constants (1,520 written, or 1,512 and an end word of 7 or 8
 bytes) instead of adding, which keeps an adder off the path to ``exc_ready``.
 
@@ -361,6 +362,10 @@ Ports
      - in
      - 2 x 3, 2
      - global ingress port and exception code, valid with ``exc_sop``
+   * - ``exc_abort``
+     - in
+     - 2
+     - valid with ``exc_eop``, a buffer parity error hit the frame
    * - ``inj_valid``, ``inj_ready``
      - out, in
      - 2 each
@@ -654,7 +659,8 @@ simulated time. It stops with a non-zero status at the first 20 failures, at a t
 - the time base at a written period, and ``TICK_PERIOD`` of 0
 - an MDIO write frame and an MDIO read from a PHY model
 - exception frames from both slices, their alternation, frames of 1,518 bytes, dropped
-  frames of 1,519, 1,520 and 1,530 bytes, and a stray word outside a frame
+  frames of 1,519, 1,520 and 1,530 bytes, aborted frames with end words of 3 and 8 bytes,
+  and a stray word outside a frame
 - injected frames of 1 to 1,518 bytes with and without slice back-pressure, and the ``C3``
   answers for a refusal by the slice, a port above 7 and a length above 1,518
 - every statistics counter of both slices, exact after 2,520 cycles with every input active

@@ -49,6 +49,7 @@ module nf_bridge
   input  logic [1:0][2:0]        exc_bytes,
   input  logic [1:0][2:0]        exc_port,
   input  logic [1:0]             exc_code,
+  input  logic [1:0]             exc_abort,
 
   // injected frames, core_clk
   output logic [1:0]             inj_valid,
@@ -205,6 +206,7 @@ module nf_bridge
     .wr_bytes   (exc_bytes[writer_slice]),
     .wr_port    (exc_port[writer_slice]),
     .wr_code    (exc_code[writer_slice]),
+    .wr_abort   (exc_abort[writer_slice]),
     .rd_clk     (host_clk),
     .rd_rst     (host_rst),
     .rd_valid   (exc_rd_valid),

@@ -11,6 +11,7 @@ module nf_exc_fifo (
   input  logic [2:0]  wr_bytes,
   input  logic [2:0]  wr_port,            // with wr_sop
   input  logic        wr_code,            // with wr_sop
+  input  logic        wr_abort,           // with wr_eop, the frame met a buffer parity error
 
   // bridge side, one 36-bit entry at a time: a header, then the frame bytes four to an entry
   input  logic        rd_clk,
@@ -218,7 +219,7 @@ module nf_exc_fifo (
       end
 
       if (take && active) begin
-        if (oversize) begin
+        if (oversize || (wr_eop && wr_abort)) begin
           wr_ptr <= commit_ptr;
           state  <= wr_eop ? W_IDLE : W_DISCARD;
         end else begin

@@ -41,6 +41,7 @@ module nf_host
   input  logic [2:0]        exc_bytes [2],
   input  logic [2:0]        exc_port [2],
   input  logic [1:0]        exc_code,
+  input  logic [1:0]        exc_abort,          // with exc_eop
 
   // injected frames to the slices
   output logic [1:0]        inj_valid,
@@ -135,6 +136,7 @@ module nf_host
     .exc_bytes   ({exc_bytes[1], exc_bytes[0]}),
     .exc_port    ({exc_port[1], exc_port[0]}),
     .exc_code    (exc_code),
+    .exc_abort   (exc_abort),
     .inj_valid   (inj_valid),
     .inj_ready   (inj_ready),
     .inj_data    (inj_data),

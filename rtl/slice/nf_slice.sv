@@ -46,6 +46,7 @@ module nf_slice
   output logic [2:0]        exc_bytes,
   output logic [2:0]        exc_port,
   output logic              exc_code,
+  output logic              exc_abort,       // with exc_eop, a parity error hit the frame
 
   input  logic              inj_valid,       // frames from the host
   output logic              inj_ready,
@@ -248,11 +249,6 @@ module nf_slice
   logic [3:0] drop_reason;
   logic       count_no_cell;
   logic       inj_accepted;
-  // The exception FIFO has no abort input yet, so a host-bound frame that meets a buffer
-  // parity error reaches the host with its damaged bytes.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic       exc_abort;
-  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */  // the exception FIFO counts the bytes itself
   logic [10:0] exc_length;
   /* verilator lint_on UNUSEDSIGNAL */

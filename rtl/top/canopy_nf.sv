@@ -127,6 +127,7 @@ module canopy_nf (
   logic [2:0]        exc_bytes [2];
   logic [2:0]        exc_port [2];
   logic [1:0]        exc_code;
+  logic [1:0]        exc_abort;
 
   logic [1:0]        inj_valid;
   logic [1:0]        inj_ready;
@@ -189,6 +190,7 @@ module canopy_nf (
     .exc_bytes        (exc_bytes),
     .exc_port         (exc_port),
     .exc_code         (exc_code),
+    .exc_abort        (exc_abort),
 
     .inj_valid        (inj_valid),
     .inj_ready        (inj_ready),
@@ -272,6 +274,7 @@ module canopy_nf (
     .exc_bytes        (exc_bytes[0]),
     .exc_port         (exc_port[0]),
     .exc_code         (exc_code[0]),
+    .exc_abort        (exc_abort[0]),
 
     .inj_valid        (inj_valid[0]),
     .inj_ready        (inj_ready[0]),
@@ -338,6 +341,7 @@ module canopy_nf (
     .exc_bytes        (exc_bytes[1]),
     .exc_port         (exc_port[1]),
     .exc_code         (exc_code[1]),
+    .exc_abort        (exc_abort[1]),
 
     .inj_valid        (inj_valid[1]),
     .inj_ready        (inj_ready[1]),

@@ -103,6 +103,8 @@ module tb_host;
   logic [2:0]        exc_bytes [2];
   logic [2:0]        exc_port [2];
   logic [1:0]        exc_code = '0;
+  logic [1:0]        exc_abort = '0;
+  logic [1:0]        abort_next = '0;     // the next frame of that slice ends aborted
   logic [1:0]        inj_valid;
   logic [1:0]        inj_ready = 2'b11;
   logic [63:0]       inj_data;
@@ -158,6 +160,7 @@ module tb_host;
     .exc_bytes        (exc_bytes),
     .exc_port         (exc_port),
     .exc_code         (exc_code),
+    .exc_abort        (exc_abort),
     .inj_valid        (inj_valid),
     .inj_ready        (inj_ready),
     .inj_data         (inj_data),
@@ -516,6 +519,7 @@ module tb_host;
       exc_bytes[k] = w == words - 1 ? 3'(length % 8) : 3'd0;
       exc_port[k]  = port;
       exc_code[k]  = code;
+      exc_abort[k] = abort_next[k] && w == words - 1;
       for (int b = 0; b < 8; b++) exc_data[k][8*b +: 8] = frame_byte(seed, w * 8 + b);
       forever begin
         #1;
@@ -527,6 +531,8 @@ module tb_host;
       end
     end
     exc_valid[k] = 1'b0;
+    exc_abort[k] = 1'b0;
+    abort_next[k] = 1'b0;
   endtask
 
   task automatic expect_exception(input string what, input int length, input logic [2:0] port,
@@ -916,6 +922,15 @@ module tb_host;
       send_exception(0, 66, 3'd1, 1'b1, 43);
     join_none
     expect_exception("exception frame after three oversize frames", 66, 3'd1, 1'b1, 43);
+    // A frame that ends with the parity abort is dropped whole, with short and long end words.
+    abort_next[1] = 1'b1;
+    send_exception(1, 203, 3'd6, 1'b0, 44);
+    abort_next[0] = 1'b1;
+    send_exception(0, 64, 3'd2, 1'b1, 45);
+    fork
+      send_exception(1, 70, 3'd7, 1'b0, 46);
+    join_none
+    expect_exception("exception frame after two aborted frames", 70, 3'd7, 1'b0, 46);
     check_read(24'h020000, 32'h0000_0200, "BRIDGE_STATUS idle after the exception frames");
 
     // INJECTED FRAMES
