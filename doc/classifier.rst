@@ -226,15 +226,57 @@ not it acts on the record, so the search inputs need no holding register. With b
 busy that is the cycle in which one of them hands over to the fetch. Records then wait in
 order in a FIFO of 16 entries, and the results of their searches in a queue of the same
 depth. When the slot is idle, a record that it acts on is presented at the output 30 cycles
-after it is accepted, and a record that it does not act on two cycles after. Both are far
+after it is accepted, and a record that it does not act on 3 cycles after. Both are far
 inside the latency budget of 3 µs.
+
+Record FIFO
+-----------
+
+The FIFO is split by what the output does with each field. The output decodes
+``next_stage`` and ``drop_reason`` to decide whether the head waits for a result, and it
+rewrites them together with ``acl_result`` and ``acl_host``. These four fields and ``spare``
+(20 bits) are held in distributed RAM, which is read without a clock. The other 396 bits,
+that is the rest of the metadata word, the TCP sideband and the descriptor, are held in 11
+block RAMs of 36 bits side by side, of which 16 of the 512 rows are used. No field is dropped,
+and the two parts fill the 11 RAMs and five distributed RAM blocks of 16 x 4 exactly.
+
+The record RAM output goes straight into the output register of the slot, with no logic in
+between, because a block RAM output arrives late in the cycle (see LUTs below). The RAM
+output itself is the head of the FIFO. It is read with an enable and holds its data until
+the next read, so the slot needs no prefetch register of its own. Three pointers of 5 bits
+run over the 16 entries.
+
+==================  =================================================================
+Pointer             Advanced when
+==================  =================================================================
+``record_write``    a record is accepted and written
+``record_fetch``    an entry is read into the RAM output
+``record_read``     the head is loaded into the output register
+==================  =================================================================
+
+The head is valid while ``record_fetch`` is ahead of ``record_read``. The next entry is read
+when the RAM output holds no head or its head leaves in the same cycle, so records still
+leave on consecutive cycles. An entry is never read in the cycle that writes it, and no
+collision logic is built. The head counts against the 16 entries until it leaves, so a
+stalled output holds 17 records, 16 in the FIFO and one in the output register.
+
+The read adds one cycle to a record that the slot passes on. A record that the slot acts on
+waits longer for its result than for the read, so its latency is unchanged.
+
+Reset clears the three pointers, so a record left at the RAM output is never loaded out. The
+RAMs and their outputs come up zero after configuration, which keeps unknowns out of the idle
+output register in a four-state simulation.
+
+The result queue (16 x 10 bits) stays in distributed RAM. Results are written later than
+their records, so they cannot share a write port with either part of the record, and a
+twelfth block RAM would replace only three distributed RAM blocks.
 
 Resources
 ---------
 
 Every table is kept for both banks. A block RAM holds 16 Kbit at a 32-bit or 16-bit word width
 (512 x 36, 1K x 18, 2K x 9), and the read port of every RAM serves one field, so the count
-follows from the sizes.
+follows from the sizes. The record FIFO is set by its width, not its depth.
 
 =========================  ========================  ==============  ==============
 Table                      Words x bits, two banks   RAMs, 5 fields  RAMs, 6 fields
@@ -250,14 +292,16 @@ prefix maps and actions    1,280 x 8                 1               1
 ``dst_port`` vectors       2,048 x 32                4               4
 ``proto`` vectors          2,048 x 32                4               4
 ``vlan_id`` vectors        2 x 512 x 32              0               2
-total                                                21              23
+record FIFO                16 x 396, one copy        11              11
+total                                                32              34
 =========================  ========================  ==============  ==============
 
-The sixth field adds 2 RAMs to 21, which is 9.5% and inside the limit of 10%. The estimate of
-12 RAMs for a classifier in the requirements fits a single bank, which by the same count takes
-13. The second bank doubles every vector table, because 256 x 128 bits already fill two RAMs.
-A table read 128 bits at a time would fill only half of four RAMs and leave room for the second
-bank, but a range field then costs four RAMs either way.
+The sixth field adds 2 RAMs to 32, which is 6.3% and inside the limit of 10%. The estimate of
+12 RAMs for a classifier in the requirements fits the tables of a single bank, which by the
+same count take 13, and leaves no room for the record FIFO. The second bank doubles every
+vector table, because 256 x 128 bits already fill two RAMs. A table read 128 bits at a time
+would fill only half of four RAMs and leave room for the second bank, but a range field then
+costs four RAMs either way.
 
 The actions fill the upper part of the map RAM, whose read port is busy for only two cycles of
 a record. They are read on its write port, since that port is idle apart from host writes.
@@ -279,27 +323,50 @@ four searches                                      360    two values, RAM output
 search rotation                                    40     probe mask, bank, protocol, state of two positions
 vector fetch and AND                               137    interval numbers, maps, protocol, partial and full AND word
 priority encoder                                   24     group flags, first rule
-FIFO, result queue, bank counts                    29     pointers, push, two 4-bit counts
+FIFO, result queue, bank counts                    34     three record and two result pointers, push, two 4-bit counts
 host request and control registers                 120    request, table decode, bank, default, 16 successors
-total                                              1,128
+total                                              1,133
 =================================================  =====  ==================================
 
-Synthesis reports 1,127, one fewer than the sum. The sixth field adds 36 flip-flops for the
-VLAN ID in the two search positions and in the fetch, 1,164 in all.
+Synthesis reports 1,132, one fewer than the sum. The sixth field adds 36 flip-flops for the
+VLAN ID in the two search positions and in the fetch, and synthesis reports 1,169.
 
 LUTs
 ~~~~
 
-The record FIFO holds 416 bits in 104 distributed RAM blocks of 16 x 4. Each block takes four
-LUTs of RAM and a write port of two LUT sites, so the FIFO costs 624 LUT sites, more than the
-586 LUTs of logic in the slot. The copies of ``B[0]`` take another 24 blocks and the result queue 3. A FIFO
-in block RAM would need 12 RAMs for the width and free those sites, which is a trade for the
-whole device rather than for this slot.
+The slot keeps 32 distributed RAM blocks of 16 x 4: five for the control fields of the record
+FIFO, three for the result queue and 24 for the copies of ``B[0]``. Each block takes four
+LUTs of RAM and a write port of two LUT sites. With the whole record in distributed RAM the
+FIFO took 104 blocks, or 624 LUT sites, more than the logic of the slot.
 
 A block RAM output arrives 4.1 to 4.3 ns after the clock in the timing model of speed grade 8,
 so at most one LUT follows it before a register. The vectors are therefore read in two groups one
 cycle apart. The source address, port and protocol words are ANDed into a registered partial
 word, and the destination address and VLAN words are ANDed into it a cycle later. Each AND
 takes one LUT4 a bit, 64 in all, for five and for six fields alike, so in LUTs the sixth field
-adds only its RAM addresses. The probe compare of every search is written as a subtraction so that it
-stays on the carry chain. The out-of-context results are recorded in ``runs/acl_ooc/README.md``.
+adds only its RAM addresses. The probe compare of every search is written as a subtraction so
+that it stays on the carry chain.
+
+Out of context
+~~~~~~~~~~~~~~
+
+We ran ``flow/ooc_unit.sh`` on the five-field slot once with the whole record in distributed
+RAM and once with the record FIFO in block RAM, with the clock constrained to 133.33 MHz. The
+cell counts are from Yosys, and the packed logic cells and the frequency from nextpnr.
+
+=================================  ====================  ==============
+Figure                             distributed RAM FIFO  block RAM FIFO
+=================================  ====================  ==============
+``LUT4``                           729                   625
+``CCU2C``                          112                   115
+``TRELLIS_DPR16X4``                131                   32
+``DP16KD``                         21                    32
+``TRELLIS_FF``                     1,127                 1,132
+``TRELLIS_COMB`` after packing     1,789                 1,101
+achieved clock                     155.64 MHz            142.71 MHz
+=================================  ====================  ==============
+
+The worst path of the block RAM version runs from ``record_read`` through the control RAM,
+the result check and ``prefetch`` to the clock enable of the farthest record RAM, with
+5.44 ns of its 7.01 ns in routing. Only one seed was run, and six fields were synthesized
+but not placed. Earlier runs are recorded in ``runs/acl_ooc/README.md``.

@@ -36,11 +36,35 @@ module nf_acl
 
   localparam int DEPTH = 16;               // record FIFO and result queue
 
+  // A record is split in two. The fields that the output decodes or rewrites stay in
+  // distributed RAM, which reads at once, and the rest go to block RAM, whose data must reach
+  // a flip-flop with no logic in between.
   typedef struct packed {
-    meta_t   meta;
-    tcp_sb_t tcp;
-    desc_t   desc;
-  } record_t;
+    logic [47:0] dst_mac;
+    logic [47:0] src_mac;
+    logic [31:0] src_ip;
+    logic [31:0] dst_ip;
+    logic [15:0] src_port;
+    logic [15:0] dst_port;
+    logic [7:0]  proto;
+    logic [11:0] vlan_id;
+    logic [2:0]  in_port;
+    logic [3:0]  path_id;
+    logic [5:0]  frame_class;
+    logic [5:0]  server;
+    logic [3:0]  out_port;
+    logic        rewrite;
+    tcp_sb_t     tcp;
+    desc_t       desc;
+  } body_t;                                // 396 bits, eleven block RAMs of 36
+
+  typedef struct packed {
+    logic [2:0] next_stage;
+    logic [3:0] drop_reason;
+    logic [8:0] acl_result;
+    logic       acl_host;
+    logic [2:0] spare;
+  } control_t;                             // 20 bits, five blocks of 16 x 4
 
   typedef struct packed {
     logic       matched;
@@ -153,13 +177,14 @@ module nf_acl
   end
 
   // RECORD FIFO
-  // Records wait in distributed RAM beside the search, in order. The result field of a record
-  // that the slot acts on is replaced on its way out, so until then it holds the default action
-  // and the successor taken at acceptance.
-  record_t          records [DEPTH];
-  record_t          stored, head;
-  logic [4:0]       record_write, record_read;
-  logic             accept, acts, insert_open, full;
+  // Records wait in order beside the search. The result field of a record that the slot acts
+  // on is replaced on its way out, so until then it holds the default action and the
+  // successor taken at acceptance.
+  body_t            body_in, body_out;
+  control_t         control_in, head_control;
+  control_t         controls [DEPTH];
+  logic [4:0]       record_write, record_fetch, record_read;
+  logic             accept, acts, insert_open, full, prefetch;
 
   assign acts         = rec_in_meta.next_stage == STAGE_ACL && rec_in_meta.drop_reason == DROP_NONE;
   assign full         = record_write == {~record_read[4], record_read[3:0]};
@@ -167,21 +192,54 @@ module nf_acl
   assign accept       = rec_in_valid && rec_in_ready;
 
   always_comb begin
-    stored = {rec_in_meta, rec_in_tcp, rec_in_desc};
-    if (acts) stored.meta.acl_result = {default_action, successor[rec_in_meta.path_id], 4'd0};
+    body_in.dst_mac     = rec_in_meta.dst_mac;
+    body_in.src_mac     = rec_in_meta.src_mac;
+    body_in.src_ip      = rec_in_meta.src_ip;
+    body_in.dst_ip      = rec_in_meta.dst_ip;
+    body_in.src_port    = rec_in_meta.src_port;
+    body_in.dst_port    = rec_in_meta.dst_port;
+    body_in.proto       = rec_in_meta.proto;
+    body_in.vlan_id     = rec_in_meta.vlan_id;
+    body_in.in_port     = rec_in_meta.in_port;
+    body_in.path_id     = rec_in_meta.path_id;
+    body_in.frame_class = rec_in_meta.frame_class;
+    body_in.server      = rec_in_meta.server;
+    body_in.out_port    = rec_in_meta.out_port;
+    body_in.rewrite     = rec_in_meta.rewrite;
+    body_in.tcp         = rec_in_tcp;
+    body_in.desc        = rec_in_desc;
+
+    control_in.next_stage  = rec_in_meta.next_stage;
+    control_in.drop_reason = rec_in_meta.drop_reason;
+    control_in.acl_result  = rec_in_meta.acl_result;
+    control_in.acl_host    = rec_in_meta.acl_host;
+    control_in.spare       = rec_in_meta.spare;
+    if (acts) control_in.acl_result = {default_action, successor[rec_in_meta.path_id], 4'd0};
   end
 
   // Distributed RAM comes up zero after configuration, so the idle output register loads zeros
   // rather than unknowns in a four-state simulation.
   initial begin
-    for (int i = 0; i < DEPTH; i++) records[i] = '0;
+    for (int i = 0; i < DEPTH; i++) controls[i] = '0;
   end
 
   always_ff @(posedge clk) begin
-    if (accept) records[record_write[3:0]] <= stored;
+    if (accept) controls[record_write[3:0]] <= control_in;
   end
 
-  assign head = records[record_read[3:0]];
+  assign head_control = controls[record_read[3:0]];
+
+  // The block RAM output holds the head record until the next fetch. An entry is fetched in
+  // the cycle after its write at the earliest, so a read never meets the write of its entry.
+  nf_acl_record_ram #(.WIDTH($bits(body_t)), .DEPTH(DEPTH)) record_ram (
+    .clk,
+    .write      (accept),
+    .write_addr (record_write[3:0]),
+    .write_data (body_in),
+    .read       (prefetch),
+    .read_addr  (record_fetch[3:0]),
+    .read_data  (body_out)
+  );
 
   // SEARCH CONTROL
   // Two searches rotate between a compare position and a wait position, one cycle in each. A
@@ -370,6 +428,7 @@ module nf_acl
       result_write <= '0;
       result_read  <= '0;
       record_write <= '0;
+      record_fetch <= '0;
       record_read  <= '0;
       in_flight[0] <= '0;
       in_flight[1] <= '0;
@@ -378,6 +437,7 @@ module nf_acl
       if (result_push) result_write <= result_write + 5'd1;
       if (out_load && head_acts) result_read <= result_read + 5'd1;
       if (accept) record_write <= record_write + 5'd1;
+      if (prefetch) record_fetch <= record_fetch + 5'd1;
       if (out_load) record_read <= record_read + 5'd1;
       for (int b = 0; b < 2; b++)
         in_flight[b] <= in_flight[b] + 4'(accept && acts && active_bank == 1'(b))
@@ -386,20 +446,42 @@ module nf_acl
   end
 
   // OUTPUT
+  // The head is the record held at the block RAM output, and the next one is fetched when the
+  // head leaves, so a record that passes the slot takes one cycle more than a register would.
   meta_t      head_meta;
   logic [1:0] applied, head_default;
   logic [2:0] next;
 
-  assign head_valid = record_write != record_read;
-  assign head_acts  = head.meta.next_stage == STAGE_ACL && head.meta.drop_reason == DROP_NONE;
+  assign head_valid = record_fetch != record_read;
+  assign head_acts  = head_control.next_stage == STAGE_ACL && head_control.drop_reason == DROP_NONE;
   assign head_ready = !head_acts || result_write != result_read;
   assign out_free   = !rec_out_valid || rec_out_ready;
   assign out_load   = head_valid && head_ready && out_free;
+  assign prefetch   = record_fetch != record_write && (!head_valid || out_load);
 
   always_comb begin
-    head_meta    = head.meta;
-    head_default = head.meta.acl_result[8:7];
-    next         = head.meta.acl_result[6:4];
+    head_meta.dst_mac     = body_out.dst_mac;
+    head_meta.src_mac     = body_out.src_mac;
+    head_meta.src_ip      = body_out.src_ip;
+    head_meta.dst_ip      = body_out.dst_ip;
+    head_meta.src_port    = body_out.src_port;
+    head_meta.dst_port    = body_out.dst_port;
+    head_meta.proto       = body_out.proto;
+    head_meta.vlan_id     = body_out.vlan_id;
+    head_meta.in_port     = body_out.in_port;
+    head_meta.path_id     = body_out.path_id;
+    head_meta.next_stage  = head_control.next_stage;
+    head_meta.frame_class = body_out.frame_class;
+    head_meta.acl_result  = head_control.acl_result;
+    head_meta.server      = body_out.server;
+    head_meta.out_port    = body_out.out_port;
+    head_meta.drop_reason = head_control.drop_reason;
+    head_meta.rewrite     = body_out.rewrite;
+    head_meta.acl_host    = head_control.acl_host;
+    head_meta.spare       = head_control.spare;
+
+    head_default = head_control.acl_result[8:7];
+    next         = head_control.acl_result[6:4];
     applied      = head_result.matched ? head_result.action : head_default;
     if (head_acts) begin
       head_meta.acl_result = head_result.matched ? {head_result.action, head_result.rule} : 9'd0;
@@ -442,8 +524,8 @@ module nf_acl
   always_ff @(posedge clk) begin
     if (out_free) begin
       rec_out_meta <= head_meta;
-      rec_out_tcp  <= head.tcp;
-      rec_out_desc <= head.desc;
+      rec_out_tcp  <= body_out.tcp;
+      rec_out_desc <= body_out.desc;
     end
   end
 

@@ -32,8 +32,14 @@ constexpr Field SRC_IP{128, 32}, DST_IP{96, 32}, SRC_PORT{80, 16}, DST_PORT{64, 
 constexpr Field VLAN_ID{44, 12}, PATH_ID{37, 4}, NEXT_STAGE{34, 3}, ACL_RESULT{19, 9}, DROP_REASON{5, 4};
 constexpr Field ACL_HOST{3, 1}, SPARE{0, 3};
 
-constexpr unsigned STAGE_ACL = 1, STAGE_HOST = 6, STAGE_DROP = 7;
+constexpr unsigned STAGE_ACL = 1, STAGE_EGRESS = 5, STAGE_HOST = 6, STAGE_DROP = 7;
 constexpr unsigned DROP_CONFIG = 3, DROP_ACL = 4, DROP_POLICY = 13;
+constexpr unsigned ACL_PERMIT_CODE = 1;
+
+// Slot figures from the classifier's document: FIFO entries, and the cycles from the edge that
+// accepts a record to the edge that delivers it from an idle slot.
+constexpr int FIFO_DEPTH = 16;
+constexpr int PASS_LATENCY = 3, CLASSIFY_LATENCY = 30;
 
 using Wide = std::array<uint32_t, 8>;
 
@@ -64,6 +70,8 @@ struct Record {
 struct Expected {
   Record out;
   bool matched = false;
+  bool acts = false;
+  uint64_t accepted_at = 0;
 };
 
 class Bench {
@@ -82,6 +90,8 @@ private:
   void reg_step();
 
   // STIMULUS
+  void configure();
+  void drain();
   std::vector<AclRule> random_rules();
   AclKey key_for(const std::vector<AclRule>& rules);
   Record random_record();
@@ -107,6 +117,7 @@ private:
   uint64_t cycle_ = 0, accepted_ = 0, received_ = 0, matches_ = 0, match_pulses_ = 0, flips_ = 0;
   uint64_t acting_ = 0, linear_disagree_ = 0, hold_cycles_ = 0, max_gap_ = 0, last_accept_ = 0;
   uint64_t longest_ack_ = 0;
+  uint64_t fastest_[2] = {UINT64_MAX, UINT64_MAX};   // cycles from acceptance to delivery, passed and classified
   int failures_ = 0;
   bool all_acting_ = false;
 };
@@ -168,6 +179,7 @@ void Bench::tick() {
   if (accept) {
     input_.bank = active_;
     expected_.push_back(expect(input_));
+    expected_.back().accepted_at = cycle_;
     have_input_ = false;
     accepted_++;
     if (accepted_ > 1 && input_rate_ >= 1.0 && output_rate_ >= 1.0) max_gap_ = std::max(max_gap_, cycle_ - last_accept_);
@@ -201,6 +213,7 @@ void Bench::tick() {
           std::printf("  desc %012" PRIx64 ", expected %012" PRIx64 "\n", out.desc, want.out.desc);
       }
       matches_ += want.matched;
+      fastest_[want.acts] = std::min(fastest_[want.acts], cycle_ - want.accepted_at);
     }
   }
   if (t.acl_match) match_pulses_++;
@@ -353,6 +366,7 @@ Expected Bench::expect(const Record& record) {
   want.out = record;
   uint32_t* meta = want.out.meta.data();
   if (get(meta, NEXT_STAGE) != STAGE_ACL || get(meta, DROP_REASON) != 0) return want;
+  want.acts = true;
   acting_++;
 
   AclKey key;
@@ -395,14 +409,9 @@ Expected Bench::expect(const Record& record) {
 
 // RUN
 
-int Bench::run() {
-  bool full = profile_ == "full";
-  int rule_sets = full ? 40 : 12;
-  uint64_t records_per_set = full ? 6000 : 1500;
-  reset();
-
-  // SUCCESSORS AND DEFAULT
-  // Written while no record is in flight: the slot reads both when a record leaves.
+// Successors and the default are written while no record is offered, because the testbench
+// changes its own copy a cycle before the write reaches the slot.
+void Bench::configure() {
   for (unsigned path = 0; path < 16; path++) {
     successor_[path] = path < 12 ? 2 + random_() % 5 : random_() % 8;
     reg_write(0x10000 + 4 * (STAGE_ACL * 16 + path), successor_[path], false);
@@ -413,6 +422,22 @@ int Bench::run() {
   model_.reg_write(ACL_DEFAULT, default_action_);
   if (reg_read(ACL_DEFAULT) != default_action_) fail("ACL_DEFAULT reads back wrong");
   if (default_action_ == 0) default_action_ = 2;
+}
+
+void Bench::drain() {
+  driving_ = false;
+  for (int i = 0; i < 400 && (have_input_ || !expected_.empty()); i++) tick();
+  have_input_ = false;
+  if (!expected_.empty()) fail("%zu records never left the slot", expected_.size());
+}
+
+int Bench::run() {
+  bool full = profile_ == "full";
+  int rule_sets = full ? 40 : 12;
+  uint64_t records_per_set = full ? 6000 : 1500;
+  reset();
+
+  configure();
 
   // RULE SETS, EACH INTO THE INACTIVE BANK UNDER TRAFFIC, THEN A FLIP
   driving_ = true;
@@ -461,9 +486,55 @@ int Bench::run() {
     }
   }
 
+  // OUTPUT STALLED
+  // From an empty slot, a stalled output holds one record in the output register and the
+  // rest in the FIFO.
+  drain();
+  driving_ = true;
+  input_rate_ = 1.0;
+  output_rate_ = 0.0;
+  uint64_t before = accepted_;
+  for (int i = 0; i < 400; i++) tick();
+  if (accepted_ - before != FIFO_DEPTH + 1)
+    fail("a stalled output let %" PRIu64 " records in, expected %d", accepted_ - before, FIFO_DEPTH + 1);
+
+  // RESET IN MID-TRAFFIC
+  // Records are then in the searches, the FIFO and the output register, and none may leave
+  // after the reset. The reset returns bank 0, the default permit and successor 0. Each round
+  // stops at another point of the traffic.
+  for (int round = 0; round < 4; round++) {
+    driving_ = true;
+    input_rate_ = 1.0;
+    output_rate_ = 0.6;
+    for (uint64_t i = 0, until = 20 + random_() % 60; i < until; i++) tick();
+    top_->rst = 1;
+    driving_ = false;
+    have_input_ = false;
+    for (int i = 0; i < 3; i++) tick();
+    expected_.clear();
+    match_pulses_ = matches_;
+    top_->rst = 0;
+    active_ = 0;
+    model_.reg_write(ACL_BANK, 0);
+    default_action_ = ACL_PERMIT_CODE;
+    model_.reg_write(ACL_DEFAULT, ACL_PERMIT_CODE);
+    for (unsigned& next : successor_) next = 0;
+
+    // A record is offered in the first cycle after the reset ends.
+    driving_ = true;
+    output_rate_ = 1.0;
+    before = accepted_;
+    tick();
+    if (accepted_ != before + 1) fail("the record offered in the first cycle after reset was not accepted");
+    while (accepted_ < before + 100) tick();
+    drain();
+    if (reg_read(ACL_BANK) != 0) fail("ACL_BANK is not 0 after reset");
+    if (reg_read(ACL_DEFAULT) != ACL_PERMIT_CODE) fail("ACL_DEFAULT is not permit after reset");
+  }
+  configure();
+
   // THROUGHPUT WITH NO STALL, EVERY RECORD CLASSIFIED
-  driving_ = false;
-  for (int i = 0; i < 200 && !expected_.empty(); i++) tick();
+  drain();
   driving_ = true;
   all_acting_ = true;
   input_rate_ = output_rate_ = 1.0;
@@ -474,16 +545,29 @@ int Bench::run() {
   uint64_t gap = max_gap_;
   double mean = double(cycle_ - start) / 400.0;
 
+  // LATENCY OF AN IDLE SLOT
+  // One record that the slot passes on, then one that it classifies, each into an empty slot.
+  drain();
+  fastest_[0] = fastest_[1] = UINT64_MAX;
+  for (unsigned stage : {STAGE_EGRESS, STAGE_ACL}) {
+    input_ = random_record();
+    put(input_.meta.data(), NEXT_STAGE, stage);
+    put(input_.meta.data(), DROP_REASON, 0);
+    have_input_ = true;
+    drain();
+  }
+
   // DRAIN
-  driving_ = false;
-  for (int i = 0; i < 200 && !expected_.empty(); i++) tick();
-  if (!expected_.empty()) fail("%zu records never left the slot", expected_.size());
+  drain();
   if (match_pulses_ != matches_) fail("acl_match pulsed %" PRIu64 " times for %" PRIu64 " rule matches", match_pulses_, matches_);
   // A slot must take one record every 8 cycles on average. Single intervals may be longer
   // while a search finishes, so they are bounded by two record times.
   if (mean > 8.0 || gap > 16)
     fail("the slot took %.2f cycles a record on average, and up to %" PRIu64 ", with no stall", mean, gap);
   if (linear_disagree_) fail("the compiled tables and the linear match disagree on %" PRIu64 " keys", linear_disagree_);
+  if (fastest_[0] != PASS_LATENCY || fastest_[1] != CLASSIFY_LATENCY)
+    fail("the fastest records took %" PRIu64 " cycles passed and %" PRIu64 " classified, expected %d and %d",
+         fastest_[0], fastest_[1], PASS_LATENCY, CLASSIFY_LATENCY);
 
   // IDLE WRITE
   // With no record left in the slot, no search can still read either bank, so rewriting the
@@ -496,8 +580,9 @@ int Bench::run() {
 
   std::printf("acl_tb summary: %" PRIu64 " records, %" PRIu64 " classified, %" PRIu64 " rule matches, %" PRIu64
               " bank flips, %" PRIu64 " cycles of held table writes, longest acknowledge %" PRIu64
-              " cycles, %.2f cycles a record with no stall (longest interval %" PRIu64 ")\n",
-              received_, acting_, matches_, flips_, hold_cycles_, longest_ack_, mean, gap);
+              " cycles, %.2f cycles a record with no stall (longest interval %" PRIu64 "), latency %" PRIu64
+              " cycles passed and %" PRIu64 " classified\n",
+              received_, acting_, matches_, flips_, hold_cycles_, longest_ack_, mean, gap, fastest_[0], fastest_[1]);
   std::printf("acl_tb: %s (%d failures)\n", failures_ ? "FAIL" : "PASS", failures_);
   return failures_ ? 1 : 0;
 }
