@@ -419,10 +419,12 @@ for every lookup, whatever happened to the record (a classifier drop, a path
 that skips the firewall, a host rewrite). A record whose response had ``lost``
 set is closed too, and that close is discarded.
 
-``close_ready`` is low while four accepted closes wait for the engine to execute them,
-so the time from a close to its execution stays bounded. During a restart closes are
-taken at once and discarded. A host delete also holds ``close_ready`` and
-``lookup_ready`` low (see Host delete).
+A close is taken with its last beat into the crossing, six core cycles after the
+core side starts to send it at the earliest, so ``close`` must stay unchanged while
+``close_valid`` is high and ``close_ready`` low. No new close is started while four
+taken closes wait for the engine to execute them, so the time from a close to its
+execution stays bounded. During a restart closes are taken at once and discarded. A
+host delete also holds ``close_ready`` and ``lookup_ready`` low (see Host delete).
 
 Exactness rule
 --------------
@@ -456,7 +458,7 @@ Lookup
 
 A lookup hashes its key, then reads key words 0 and 1 of bucket ``b0`` in way 0
 and bucket ``b1`` in way 1 in four consecutive beats with no write between them
-(the snapshot). In the cycle the snapshot is issued, the engine also searches the
+(the snapshot). While the snapshot is out, the engine also searches the
 pending-insert buffer with the lookup's key and mode. When the snapshot returns,
 the engine picks the hit by the precedence above, ignoring the *stale* bucket of
 the walk in progress (see Moves), and reads state words 2, 3 and 4 of an SRAM hit
@@ -634,7 +636,9 @@ writes 1 to CT_HOST_CMD. The delete is applied in record order. From the command
 write, the core side accepts no new lookup and waits until every open record has
 been closed and executed, with its displacement beats. It then sends the delete,
 waits until the engine reports it executed, and accepts lookups again. CT_STATUS
-bit 2 stays set for that whole time, and bit 3 is valid once bit 2 has fallen.
+bit 2 stays set for that whole time, and bit 3 is valid once bit 2 has fallen. The
+delete's beats are read from CT_HOST_KEY0 to CT_HOST_KEY3 as they are sent, so the
+host must not write those registers while bit 2 is set.
 
 The engine executes the delete as one atomic unit: it searches the buffer, reads
 both candidates' key words and writes key word 1 as zero in every bucket whose
@@ -715,17 +719,31 @@ Structure
 The unit has three parts: the core-side port (``nf_conn_core_if``) in ``core_clk``,
 and the engine (``nf_conn_engine``) and SRAM controller (``nf_sram_ctrl``) in
 ``sram_clk``. Lookups cross in a 16-deep FIFO, closes in 64-bit beats and responses
-in 65-bit beats, each through a 128-deep FIFO in block RAM.
+in 65-bit beats, each through a 128-deep FIFO in block RAM. A lookup crosses without
+the valid bit, state and expiry of its key and without its tag, which the engine
+counts itself, so the lookup FIFO is 125 bits wide. The beats of a close are read
+straight from the ``close`` port, and a lost response is answered from the second
+cycle of a restart, once the first has cleared the response words.
 
 The engine is a set of small machines around one bus arbiter:
 
-- The lookup front hashes the key. One hash unit serves lookups, walk steps, move
-  checks and host deletes. It takes 32 key bits a cycle for both polynomials and
-  reduces each CRC in four adder stages, so a hash takes 9 cycles and a new one can
-  start every 5.
-- The snapshot stage issues the four key-word reads, evaluates the two candidates in
-  the cycle after the last one returns, and decides in the next. The pending-insert
-  search runs in the cycle before the snapshot starts, and its result is registered.
+- The lookup front hashes the key straight from the lookup FIFO's output register,
+  and takes the lookup out of the FIFO when its hash is done. One hash unit serves
+  lookups, walk steps, move checks and host deletes. It takes 32 key bits a cycle for
+  both polynomials and reduces each CRC in four adder stages, so a hash takes 9 cycles
+  and a new one can start every 5. A step of 32 bits depends only on the CRC XORed
+  with the data, so each CRC register holds that sum and the step network has 32
+  inputs.
+- The snapshot stage issues the four key-word reads, compares each candidate's key
+  words with the lookup's key as they return, evaluates the candidates in the cycle
+  after the last one returns, and decides in the next. The same compare serves a host
+  delete, whose key then takes the lookup's place. The pending-insert search reads the
+  slots one key word a cycle from the slot RAM while the snapshot is out, and the
+  decision waits for it. A slot must be findable at both of its reads, so a slot
+  filled between them is never matched on an old key word 0. No slot is placed or
+  retired while a snapshot is open, and any other change to a slot in that time comes
+  from one of the last 15 records, which the exactness rule covers. A host delete runs
+  the same search with its key.
 - The response sender streams a response into the crossing FIFO: the key words of an
   SRAM hit at once, the state words as their reads return, then the header. No
   register holds a whole entry.
@@ -747,12 +765,9 @@ The engine is a set of small machines around one bus arbiter:
    * - Two close commands, words
      - 2 x 5 x 64 bits
      - LUT RAM
-   * - Pending-insert slots, all words (two read copies)
+   * - Pending-insert slots, all words
      - 4 x 5 x 64 bits
-     - LUT RAM
-   * - Pending-insert slots, key words for the search
-     - 4 x 128 bits
-     - registers
+     - LUT RAM, one read port for placements, held responses and the search
    * - Tracking: buckets, arrival, read valid bit and expiry
      - 16 records
      - LUT RAM, buckets also in registers for the compare
@@ -760,78 +775,135 @@ The engine is a set of small machines around one bus arbiter:
      - 16 records
      - registers
    * - Walk chains
-     - 2 x 17 buckets
-     - registers for the visited check, LUT RAM for the moves
+     - 2 x 16 buckets
+     - LUT RAM for the moves (no move reads a chain's 17th bucket)
+   * - Visited buckets of both chains, with their ways
+     - 18 buckets
+     - registers
    * - Sweep reclaims
      - 16 x 82 bits
      - LUT RAM
 
 Writes of key word 1 and location changes reach the tracking registers through one
-17-bit comparator a record. A written location also keeps its own bucket and
-comparator.
+17-bit comparator a record. The two never fall in one cycle, so one register, loaded
+by whichever comes, holds the way and bucket that the 16 comparators see. A written
+location also keeps its own bucket and comparator. The visited check compares the
+bucket that a step computed, with its way, against the 18 visited buckets, because
+both chains together hold the two start buckets and at most one bucket a step. Each
+compare is registered when the hash is done and the results are ORed when the step is
+decided. A placement's data stage has the slot RAM's read port first, a held response
+waits a cycle for each word that the placement reads, and the search waits for both.
+The ECC decoder turns each half of the syndrome into 16 lines once, so the correction
+of a data bit is one AND of two lines.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures below are for one slice's unit (core-side port, engine and SRAM
-controller), synthesized with ``synth_ecp5`` after ``read_slang``. Fmax is out of
-context: the core-side ports are driven from a stimulus shift register and folded into
-one parity register, the SRAM pins sit at slice A's sites, and ``nextpnr-ecp5`` runs
-with seed 1 against 177.3 MHz on ``sram_clk`` and 133 MHz on ``core_clk``. The first
-engine went through the same harness for the left column.
+controller), synthesized and placed out of context with ``flow/ooc_unit.sh``, which
+times each clock a third above its target (177.8 MHz on ``sram_clk`` and 133.3 MHz on
+``core_clk``). LUTs count LUT4 plus two for each CCU2C, as ``flow/report.py`` does. The
+left column is the engine before the area pass described below, run again on the same
+flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - First engine
+     - Before the area pass
      - This engine
-   * - LUT4 (synthesis)
-     - 22,388
-     - 9,038
+   * - LUT4
+     - 8,586
+     - 6,958
    * - CCU2C carry cells
-     - 366
-     - 410
+     - 413
+     - 348
+   * - LUTs
+     - 9,412
+     - 7,654
    * - LUT RAM (``TRELLIS_DPR16X4``)
-     - 34
-     - 193
+     - 160
+     - 138
    * - Flip-flops
-     - 10,072
-     - 7,714
+     - 7,213
+     - 5,985
    * - Block RAMs (``DP16KD``)
      - 4
      - 4
-   * - Logic cells after placement (``TRELLIS_COMB``, with the harness)
-     - 20,603
-     - 11,017
+   * - Logic cells after placement (``TRELLIS_COMB``)
+     - 10,672
+     - 8,694
    * - Fmax ``sram_clk``
-     - 60.8 MHz
-     - 105.1 MHz
+     - 105.2 MHz
+     - 119.1 MHz
    * - Fmax ``core_clk``
-     - 123.0 MHz
-     - 131.2 MHz
+     - 120.8 MHz
+     - 132.2 MHz
 
-Neither clock meets its out-of-context target yet. The worst ``sram_clk`` path
-(9.5 ns, three quarters of it routing) is the walk's visited check, which compares
-the computed bucket with 34 chain entries, each qualified by a compare with its
-chain's length. The next ones are the decisions of the sequencer, which fan out from
-one compare of 17 to 113 bits to many registers. The worst ``core_clk`` path (7.6 ns)
-runs through the credit and close-limit compares of the core-side port to the lookup
-count. In other runs it started at the unregistered output of the response FIFO's
-block RAM, about 4 ns of clock-to-output. The ``core_clk`` figure moved between 118
-and 141 MHz over the last iterations of the unit, so it depends on placement. Meeting
-177 MHz will take a valid bit for each chain entry in place of the length compare,
-registered credit checks, a register behind the FIFO's RAM, and a sequencer split
-into a close machine and a walk machine with registered hand-offs, none of which is
-done here.
+The pass kept every behaviour that the reference model checks and moved logic as
+follows. The first four rows are counts of the changed module alone and the others
+whole-unit counts between steps. ABC's mapping moves a count by up to about 150 LUTs
+between runs of nearly equal logic, which is most of the cost shown for the timing
+registers, so the rows do not add up to the total exactly.
 
-The SRAM controller takes 438 LUT4 of the figure above, so the engine and core-side
-port together take about 8,600 LUT4 and 193 LUT RAMs, well above the 6,000 LUTs
-aimed at. The largest remaining parts are the hash unit (two CRC networks and two
-four-stage reductions), the 16 tracking comparators and their registers, the four
-pending-insert compares and the two snapshot compares, the 34 comparators of the
-visited check, and the 64-bit data paths of the arbiter and the response sender.
-Block RAM use is unchanged: the response and command FIFOs take two each.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUTs
+     - Flip-flops
+     - LUT RAMs
+   * - ECC decoder from two shared 16-line syndrome decodes
+     - -178
+     - 0
+     - 0
+   * - CRC registers hold the CRC XORed with the next key word
+     - -316
+     - -32
+     - 0
+   * - Lost responses from cleared response words, lookups cross without ignored bits
+       and tag
+     - -277
+     - -24
+     - -6
+   * - Closes streamed from the close port instead of a 320-bit register
+     - -60
+     - -336
+     - 0
+   * - Lookup hashed from the FIFO register, one visited list of 18, 16-deep chain RAMs,
+       one slot RAM port, one delete compare
+     - -299
+     - -460
+     - -16
+   * - Pending-insert search one key word a cycle from the slot RAM, no slot key registers
+     - -554
+     - -485
+     - 0
+   * - Registers for the timing: comparator input, visited compares, search word
+     - +358
+     - +104
+     - 0
+   * - One key compare on return for both snapshot candidates and deletes
+     - -306
+     - +5
+     - 0
+
+The worst ``sram_clk`` path (8.4 ns, four fifths of it routing) now runs from the
+tracking comparators' input register through the 16 compares into the clock enables of
+the snooped valid bits and expiries. The run before the last change, which only
+touched the ECC decoder's single-error flag, placed the same path in 7.4 ns and
+reached 134.3 MHz, so the figure moves by about 15 MHz with placement. The worst
+``core_clk`` path (7.6 ns) starts at the unregistered output of the response FIFO's
+block RAM, about 4.3 ns of clock-to-output, and ends at the clock enables of the
+response words. Meeting 177 MHz will take a register behind that RAM, registered
+credit checks, a pipelined snoop, and a sequencer split into a close machine and a
+walk machine with registered hand-offs.
+
+The largest remaining parts are the 16 tracking comparators with the snooped valid
+bits and expiries and their 16-to-1 read multiplexers (about 1,400 LUTs), the hash
+unit (about 780), the 64-bit data paths of the arbiter, the response sender and the
+command crossing, and the pending-insert logic. Block RAM use is unchanged: the
+response and command FIFOs take two each.
 
 Sizes and budgets
 -----------------
@@ -840,9 +912,10 @@ Sizes and budgets
 - Bus: 10 beats a frame plus 4 displacement beats is 14 beats, 83.3 M beats/s at
   5.95 Mpps, against 93.3 M at 70% of 133.33 MHz.
 - The core side needs one response and one close every 16.8 core cycles. A close
-  crosses as 6 beats of 64 bits, a hit's response as 6 beats of 65 bits and a miss's
-  as one, which at 133.33 MHz takes at most 6 cycles, under a third of the 22.4 SRAM
-  cycles a record has.
+  crosses as 6 beats of 64 bits, written one a core cycle while the close port holds
+  it, and a hit's response as 6 beats of 65 bits and a miss's as one, which at
+  133.33 MHz takes at most 6 cycles, under a third of the 22.4 SRAM cycles a record
+  has.
 - Sweep: with eight reads in flight the sweep reads one entry in every free bus
   cycle. A pass over an idle table takes 209,714 cycles (1.6 ms), and at 5.95 Mpps,
   with 62.5% of the cycles taken by lookups, closes and walks, about 4.2 ms. The
@@ -880,6 +953,21 @@ The ports of ``nf_conn_unit`` are unchanged. These behaviours changed:
   the engine no longer tracks sweep and scrub writes for insert decisions.
 - A scrub is not taken when a write to its word was granted after its read.
 - ``close_ready`` holds back a fifth close that the engine has not executed.
+
+Changes in the area pass
+------------------------
+
+The ports of ``nf_conn_unit`` are unchanged, and so is every decision that the
+reference model makes. These timings changed:
+
+- ``close_ready`` rises with a close's last beat into the crossing, at the earliest six
+  core cycles after ``close_valid``, where it used to rise at once.
+- A lost response is offered from the second cycle of a restart.
+- The decision of a lookup waits for the pending-insert search, which normally ends
+  inside the snapshot's own read time, and a held response pauses for each word that a
+  placement reads from the slot RAM.
+- CT_STATUS bit 1 also counts a lookup that waits in the crossing FIFO's output
+  register.
 
 Known properties
 ----------------

@@ -590,7 +590,8 @@ records, which the testbench checks against the reference model.
        order against records of that flow in flight, or among the last 15 closes, is free.
        Once ``CT_STATUS[2]`` reads 0 the entry is gone, and the next record of a flow that
        has been idle for 15 lookups misses. The host deletes only such flows when it needs a
-       fixed outcome.
+       fixed outcome. The engine reads ``CT_HOST_KEY0`` to ``CT_HOST_KEY3`` while it sends
+       the delete, so the host must not write them while ``CT_STATUS[2]`` is set.
    * - background sweep against an insert
      - A sweep only reclaims buckets that are already expired, and the insert decides from the
        tracked valid bit and expiry, so a reclaim never changes where an insert goes or

@@ -119,17 +119,25 @@ module nf_conn_core_if
   logic                   fifo_lookup_ready;
   logic                   restarting;
   logic                   lost_pending;
+  logic                   restart_held;
   logic                   host_pending, host_sent;
 
   // A host delete holds back new lookups until it has been executed, so it lands between two
   // records in record order.
-  assign lost_pending = restarting && responded != issued;
+  assign lost_pending = restarting && restart_held && responded != issued;
   assign table_reset  = restarting;
   assign table_ready  = status_core.ready;
   assign lookup_ready = !restarting && !host_pending && !host_sent && fifo_lookup_ready &&
                         5'(issued - finished_core) < 5'(CT_CREDITS);
   assign lookup_fire  = lookup_valid && lookup_ready;
   assign lookup_tag   = issued[3:0];
+
+  // Lost answers start in the second cycle of a restart, once the first has cleared the
+  // response words and dropped any response still held.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) restart_held <= 1'b0;
+    else          restart_held <= restarting;
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -158,7 +166,7 @@ module nf_conn_core_if
   logic           lookup_out_valid;
   ct_lookup_req_t lookup_in;
 
-  assign lookup_in = '{lookup: lookup, tag: issued[3:0]};
+  assign lookup_in = '{key: lookup.key[127:21], mode: lookup.mode, arrival: lookup.arrival};
 
   nf_async_fifo #(.WIDTH($bits(ct_lookup_req_t)), .DEPTH_LOG2(4)) lookup_fifo (
     .wr_clk   (core_clk),
@@ -176,38 +184,45 @@ module nf_conn_core_if
   assign engine_lookup_valid = lookup_out_valid;
 
   // COMMAND CROSSING
-  // A close or host delete crosses as a header beat and five word beats. The delete waits
-  // until every open record has been closed and executed.
+  // A close or host delete crosses as a header beat and five word beats. The beats are read
+  // straight from the close port, which holds the close until close_ready, so a close is
+  // taken with its last beat. The delete waits until every open record has been closed and
+  // executed, and its beats are read from the key registers.
   logic [63:0]      command_beat;
   logic             command_beat_ready;
   logic [2:0]       command_count;
   logic             command_busy;
-  ct_command_head_t command_head;
-  logic [4:0][63:0] command_words;
+  logic             command_delete;
+  logic             close_start, close_last;
+  ct_command_head_t close_head, delete_head;
   logic [3:0][31:0] host_key;
   logic             host_start;
 
   // At most four closes wait ahead of the engine, which bounds the time from a close to
   // its execution and keeps the command FIFO short. Closes that a restart discards are
   // taken at once.
-  assign close_ready = !command_busy && !host_pending && !host_sent &&
-                       (restarting || 5'(closed - finished_core) < 5'd4);
+  assign close_start = close_valid && !command_busy && !host_pending && !host_sent && !restarting &&
+                       5'(closed - finished_core) < 5'd4;
+  assign close_last  = command_busy && !command_delete && command_count == 3'd5 && command_beat_ready;
+  assign close_ready = restarting || close_last;
   assign close_fire  = close_valid && close_ready;
   assign host_start  = host_pending && !command_busy && !restarting && finished_core == issued &&
                        closed == issued;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      command_busy  <= 1'b0;
-      command_count <= '0;
+      command_busy   <= 1'b0;
+      command_count  <= '0;
+      command_delete <= 1'b0;
     end else begin
       // a command cut by a restart is dropped, because the far end flushes its half
       if (restarting) begin
         command_busy  <= 1'b0;
         command_count <= '0;
-      end else if (close_fire || host_start) begin
-        command_busy  <= 1'b1;
-        command_count <= '0;
+      end else if (close_start || host_start) begin
+        command_busy   <= 1'b1;
+        command_count  <= '0;
+        command_delete <= host_start;
       end else if (command_busy && command_beat_ready) begin
         command_count <= command_count + 1'b1;
         if (command_count == 3'd5) command_busy <= 1'b0;
@@ -215,20 +230,20 @@ module nf_conn_core_if
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (close_fire) begin
-      command_head  <= '{host_delete: 1'b0, op: close.op, tag: close.tag, from_record: close.from_record,
+  assign close_head  = '{host_delete: 1'b0, op: close.op, tag: close.tag, from_record: close.from_record,
                          source_tag: close.source_tag, mask: close.mask};
-      command_words <= close.words;
-    end else if (host_start) begin
-      command_head             <= '0;
-      command_head.host_delete <= 1'b1;
-      command_words[0]         <= {host_key[0], host_key[1]};
-      command_words[1]         <= {host_key[2], host_key[3]};
-    end
-  end
+  assign delete_head = '{host_delete: 1'b1, default: '0};
 
-  assign command_beat = command_count == '0 ? 64'(command_head) : command_words[command_count - 1'b1];
+  always_comb begin
+    unique case (command_count)
+      3'd0:    command_beat = 64'(command_delete ? delete_head : close_head);
+      3'd1:    command_beat = command_delete ? {host_key[0], host_key[1]} : close.words[0];
+      3'd2:    command_beat = command_delete ? {host_key[2], host_key[3]} : close.words[1];
+      3'd3:    command_beat = close.words[2];
+      3'd4:    command_beat = close.words[3];
+      default: command_beat = close.words[4];
+    endcase
+  end
 
   nf_async_fifo #(.WIDTH(64), .DEPTH_LOG2(7)) command_fifo (
     .wr_clk   (core_clk),
@@ -294,7 +309,7 @@ module nf_conn_core_if
   always_ff @(posedge core_clk) begin
     if (resp_take && resp_rd_beat[64]) resp_head <= resp_beat_head;
     for (int i = 0; i < 5; i++) begin
-      if (resp_take && resp_rd_beat[64] && !resp_beat_head.hit)          resp_words[i] <= '0;
+      if (restarting || (resp_take && resp_rd_beat[64] && !resp_beat_head.hit)) resp_words[i] <= '0;
       else if (resp_take && !resp_rd_beat[64] && resp_rd_count == 3'(i)) resp_words[i] <= resp_rd_beat[63:0];
     end
   end
@@ -302,10 +317,14 @@ module nf_conn_core_if
   always_comb begin
     resp = '{tag: resp_head.tag, lost: 1'b0, hit: resp_head.hit, held: resp_head.held, way: resp_head.way,
              free: resp_head.free, ecc_double: resp_head.ecc_double, words: resp_words};
-    if (lost_pending && !resp_full) begin
-      resp      = '0;
-      resp.tag  = responded[3:0];
-      resp.lost = 1'b1;
+    if (lost_pending) begin
+      resp.tag        = responded[3:0];
+      resp.lost       = 1'b1;
+      resp.hit        = 1'b0;
+      resp.held       = 1'b0;
+      resp.way        = 1'b0;
+      resp.free       = '0;
+      resp.ecc_double = 1'b0;
     end
   end
 

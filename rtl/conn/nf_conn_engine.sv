@@ -75,15 +75,17 @@ module nf_conn_engine
 
   localparam int MAX_PATH = CT_WALK_STEPS + 1;
 
-  // Shared equality terms, so the three modes cost little more than one compare.
+  // Shared equality terms, so the three modes cost little more than one compare. The
+  // address compares of key word 0 come in as flags, because every user reads one key word
+  // a cycle and takes them a cycle early.
   /* verilator lint_off UNUSEDSIGNAL */  // valid, state and expiry are not compared
-  function automatic logic key_match(input ct_key_t key, input logic [1:0] mode,
-                                     input logic [63:0] word0, input logic [63:0] word1);
+  function automatic logic word1_match(input ct_key_t key, input logic [1:0] mode, input logic [63:0] word1,
+                                       input logic same_addr_a, input logic same_addr_b);
     ct_key_t stored;
     logic    same_a, same_b, same_low, same_high, same_segment;
-    stored       = {word0, word1};
-    same_a       = stored.addr_a == key.addr_a && stored.port_a == key.port_a;
-    same_b       = stored.addr_b == key.addr_b && stored.port_b == key.port_b;
+    stored       = {64'd0, word1};
+    same_a       = same_addr_a && stored.port_a == key.port_a;
+    same_b       = same_addr_b && stored.port_b == key.port_b;
     same_low     = stored.proto[3:0] == key.proto[3:0];
     same_high    = stored.proto[7:4] == key.proto[7:4];
     same_segment = stored.segment == key.segment;
@@ -187,18 +189,23 @@ module nf_conn_engine
   logic                   seq_hash_done;
 
   // LOOKUP FRONT
-  logic                   front_valid, front_hashing;
-  ct_lookup_req_t         front;
+  // The crossing FIFO's output register holds a lookup while it hashes, and the lookup
+  // leaves the FIFO when its hash is done. The tag is the record number, which the engine
+  // counts itself.
+  logic                   front_hashing;
   logic                   hashed_valid;
-  ct_lookup_req_t         hashed;
+  ct_lookup_t             hashed;
   logic [CT_BUCKET_W-1:0] hashed_bucket0, hashed_bucket1;
   logic                   front_hash_start;
+  ct_key_t                front_key;
+  logic                   delete_key_load;    // the host key takes the lookup's place
 
-  assign lookup_ready     = table_ready && !front_valid;
-  assign front_hash_start = front_valid && !front_hashing && !hashed_valid && !seq_hash_request;
+  assign front_key        = ct_key_t'({lookup_req.key, 21'd0});
+  assign lookup_ready     = hash_done && !hash_id_out;
+  assign front_hash_start = lookup_valid && table_ready && !front_hashing && !hashed_valid && !seq_hash_request;
   assign hash_start       = (seq_hash_request || front_hash_start) && hash_ready;
-  assign hash_word0       = seq_hash_request ? seq_hash_word0 : front.lookup.key[127:64];
-  assign hash_word1       = seq_hash_request ? seq_hash_word1 : front.lookup.key[63:0];
+  assign hash_word0       = seq_hash_request ? seq_hash_word0 : front_key[127:64];
+  assign hash_word1       = seq_hash_request ? seq_hash_word1 : front_key[63:0];
   assign hash_id_in       = seq_hash_request;
   assign seq_hash_done    = hash_done && hash_id_out;
 
@@ -220,14 +227,11 @@ module nf_conn_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      front_valid   <= 1'b0;
       front_hashing <= 1'b0;
       hashed_valid  <= 1'b0;
     end else begin
-      if (lookup_valid && lookup_ready) front_valid <= 1'b1;
       if (front_hash_start && hash_ready) front_hashing <= 1'b1;
       if (hash_done && !hash_id_out) begin
-        front_valid   <= 1'b0;
         front_hashing <= 1'b0;
         hashed_valid  <= 1'b1;
       end
@@ -236,9 +240,8 @@ module nf_conn_engine
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_valid && lookup_ready) front <= lookup_req;
     if (hash_done && !hash_id_out) begin
-      hashed         <= front;
+      hashed         <= '{key: front_key, mode: lookup_req.mode, arrival: lookup_req.arrival};
       hashed_bucket0 <= hash_bucket0;
       hashed_bucket1 <= hash_bucket1;
     end
@@ -260,31 +263,30 @@ module nf_conn_engine
   assign target_reserved = walk_active && walk_phase != PHASE_SEARCH;
 
   // PENDING-INSERT SLOTS
-  // Key words sit in registers for the parallel search. All five words are kept in a RAM
-  // with two read ports, one for placements and one for responses.
+  // All five words are kept in a RAM with one read port. A placement's data stage has the
+  // port first, then a held response, then the search.
   logic [1:0]             slot_state [CT_SLOTS];
-  logic [63:0]            slot_key0 [CT_SLOTS];
-  logic [63:0]            slot_key1 [CT_SLOTS];
   logic [CT_BUCKET_W-1:0] slot_bucket0 [CT_SLOTS];
   logic [CT_BUCKET_W-1:0] slot_bucket1 [CT_SLOTS];
   logic [CT_RECORD_W-1:0] slot_fail_record [CT_SLOTS];
-  logic [63:0]            slot_place_ram [32];
-  logic [63:0]            slot_resp_ram [32];
+  logic [63:0]            slot_ram [32];
   logic                   slot_ram_write;
   logic [4:0]             slot_ram_address;
   logic [63:0]            slot_ram_data;
   logic [4:0]             slot_place_address, slot_resp_address;
-  logic [63:0]            slot_place_word, slot_resp_word;
+  logic                   slot_placing;
+  logic [63:0]            slot_word;
 
   always_ff @(posedge clk) begin
-    if (slot_ram_write) begin
-      slot_place_ram[slot_ram_address] <= slot_ram_data;
-      slot_resp_ram[slot_ram_address]  <= slot_ram_data;
-    end
+    if (slot_ram_write) slot_ram[slot_ram_address] <= slot_ram_data;
   end
 
-  assign slot_place_word = slot_place_ram[slot_place_address];
-  assign slot_resp_word  = slot_resp_ram[slot_resp_address];
+  logic [4:0]             slot_search_address;
+  logic                   slot_responding;
+
+  assign slot_placing = grant_valid && grant_source == BUS_SLOT;
+  assign slot_word    = slot_ram[slot_placing ? slot_place_address :
+                                 slot_responding ? slot_resp_address : slot_search_address];
 
   // SNAPSHOT STAGE
   localparam logic [2:0] SNAP_IDLE   = 3'd0;
@@ -305,8 +307,8 @@ module nf_conn_engine
   logic                   stale_way;
   logic [CT_BUCKET_W-1:0] stale_bucket;
   logic                   held_hit;
-  logic [1:0]             held_slot;
-  logic                   held_busy;          // a held hit is between its search and its response
+  logic [1:0]             held_slot, resp_slot;
+  logic                   held_busy;          // a held hit is between its decide and its response
   logic [3:0][63:0]       snap_words;
   logic [3:0]             snap_single, snap_double;
 
@@ -318,47 +320,14 @@ module nf_conn_engine
   assign snap_busy  = snap_phase != SNAP_IDLE;
   assign snap_start = grant_snap && snap_phase == SNAP_IDLE;
 
-  // Pending-insert search, with the host key in its place during a delete. The result is
-  // registered, and a snapshot starts no earlier than the cycle after its key arrived, so
-  // the registered result belongs to it. A slot that changes in the cycle before the
-  // snapshot starts is either placed, which holds snapshots off, or written by one of the
-  // last 15 records, which the firewall-balancer's memory covers.
-  logic [CT_SLOTS-1:0] slot_key_match, slot_match, slot_match_q;
-  ct_key_t             match_key;
-  logic [1:0]          match_mode;
-  logic                seq_deleting, match_delete;
-  logic                hashed_settled;
-
-  assign match_key  = match_delete ? ct_key_t'({seq_hash_word0, seq_hash_word1}) : hashed.lookup.key;
-  assign match_mode = match_delete ? MATCH_EXACT : hashed.lookup.mode;
+  // The snapshot starts no earlier than the cycle after its lookup was hashed, which keeps
+  // the hash off the grant path.
+  logic seq_deleting;
+  logic hashed_settled;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      match_delete   <= 1'b0;
-      hashed_settled <= 1'b0;
-    end else begin
-      match_delete   <= seq_deleting;
-      hashed_settled <= hashed_valid && !snap_start;
-    end
-  end
-
-  always_ff @(posedge clk) slot_match_q <= slot_match;
-
-  always_comb begin
-    for (int s = 0; s < CT_SLOTS; s++) begin
-      logic                   findable;
-      logic [CT_RECORD_W-1:0] since;
-      /* verilator lint_off UNUSEDSIGNAL */  // only the valid bit and expiry are read here
-      ct_key_t                stored;
-      /* verilator lint_on UNUSEDSIGNAL */
-      stored            = {slot_key0[s], slot_key1[s]};
-      since             = lookup_record - slot_fail_record[s];
-      findable          = slot_state[s] == SLOT_WAITING || slot_state[s] == SLOT_WALKING ||
-                          (slot_state[s] == SLOT_FAILED && since != '0 && since <= 5'd15);
-      slot_key_match[s] = key_match(match_key, match_mode, slot_key0[s], slot_key1[s]);
-      slot_match[s]     = findable && stored.valid && !ct_expired(stored.expiry, hashed.lookup.arrival) &&
-                          slot_key_match[s];
-    end
+    if (rst) hashed_settled <= 1'b0;
+    else     hashed_settled <= hashed_valid && !snap_start;
   end
 
   // snapshot evaluation, one cycle after the last key word returns
@@ -366,6 +335,7 @@ module nf_conn_engine
   ct_key_t     stored0, stored1;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  entry_valid, entry_live, entry_hit, count_kw0;
+  logic [1:0]  snap_same;
   logic [2:0]  eval_single, eval_double;
   logic [2:0]  decide_single, decide_double;
   logic        decide;
@@ -380,9 +350,9 @@ module nf_conn_engine
     entry_valid[1] = stored1.valid && !snap_double[3] && !snap_double[2];
     entry_live[0]  = entry_valid[0] && !ct_expired(stored0.expiry, lookup_now.arrival);
     entry_live[1]  = entry_valid[1] && !ct_expired(stored1.expiry, lookup_now.arrival);
-    entry_hit[0]   = entry_live[0] && key_match(lookup_now.key, lookup_now.mode, snap_words[0], snap_words[1]) &&
+    entry_hit[0]   = entry_live[0] && snap_same[0] &&
                      !(stale_valid && stale_way == 1'b0 && stale_bucket == lookup_bucket0);
-    entry_hit[1]   = entry_live[1] && key_match(lookup_now.key, lookup_now.mode, snap_words[2], snap_words[3]) &&
+    entry_hit[1]   = entry_live[1] && snap_same[1] &&
                      !(stale_valid && stale_way == 1'b1 && stale_bucket == lookup_bucket1);
     // errors in key word 0 of an invalid entry are not counted
     count_kw0[0]   = stored0.valid && !snap_double[1];
@@ -408,8 +378,88 @@ module nf_conn_engine
   logic [2:0]    resp_count;
   ct_resp_head_t resp_head;
 
-  assign decide            = snap_phase == SNAP_DECIDE && resp_phase == RESP_IDLE;
-  assign slot_resp_address = {held_slot, resp_count};
+  logic search_active, search_busy;
+
+  assign decide            = snap_phase == SNAP_DECIDE && resp_phase == RESP_IDLE && !search_busy;
+  assign slot_responding   = resp_phase == RESP_HELD;
+  assign slot_resp_address = {resp_slot, resp_count};
+
+  // PENDING-INSERT SEARCH
+  // The slots are searched while the snapshot is out, one key word a cycle through the slot
+  // RAM, with the host key in the lookup's place during a delete. Each word is registered
+  // with its slot's state and compared in the next cycle. A slot must be findable at both
+  // of its reads, so a slot filled between them is not matched on an old key word 0. No
+  // slot is placed or retired while a snapshot is open, and any other change comes from
+  // one of the last 15 records, which the firewall-balancer's memory covers.
+  logic                   search_read;
+  logic [2:0]             search_step;        // slot in [2:1], key word in [0]
+  logic [CT_RECORD_W-1:0] search_record;
+  logic                   search_findable, search_first;
+  logic                   word_valid, word_findable;
+  logic [2:0]             word_step;
+  logic [63:0]            search_word;
+  logic [1:0]             search_address;     // addr_a and addr_b agree
+  logic                   search_same, search_live;
+  logic [CT_SLOTS-1:0]    slot_found, slot_same;
+  /* verilator lint_off UNUSEDSIGNAL */  // only the valid bit and expiry are read here
+  ct_key_t                search_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign search_read         = search_active && !slot_placing && !slot_responding;
+  assign search_busy         = search_active || word_valid;
+  assign slot_search_address = {search_step[2:1], 2'b00, search_step[0]};
+  assign search_entry        = {64'd0, search_word};
+  assign search_same         = word1_match(lookup_now.key, lookup_now.mode, search_word, search_address[1],
+                                           search_address[0]);
+  assign search_live         = search_entry.valid && !ct_expired(search_entry.expiry, lookup_now.arrival);
+
+  always_comb begin
+    logic [CT_RECORD_W-1:0] since;
+    logic [1:0]             slot;
+    slot            = search_step[2:1];
+    since           = search_record - slot_fail_record[slot];
+    search_findable = slot_state[slot] == SLOT_WAITING || slot_state[slot] == SLOT_WALKING ||
+                      (slot_state[slot] == SLOT_FAILED && since != '0 && since <= 5'd15);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      search_active <= 1'b0;
+      search_step   <= '0;
+      word_valid    <= 1'b0;
+    end else begin
+      word_valid <= search_read;
+      if (snap_start || delete_key_load) begin
+        search_active <= 1'b1;
+        search_step   <= '0;
+      end else if (search_read) begin
+        search_step <= search_step + 1'b1;
+        if (search_step == 3'd7) search_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_read) begin
+      search_word   <= slot_word;
+      word_step     <= search_step;
+      word_findable <= search_findable;
+    end
+    if (snap_start || delete_key_load) begin
+      slot_found    <= '0;
+      slot_same     <= '0;
+      search_record <= lookup_record;
+    end else if (word_valid && !word_step[0]) begin
+      search_address <= {search_word[63:32] == lookup_now.key.addr_a, search_word[31:0] == lookup_now.key.addr_b};
+      search_first   <= word_findable;
+    end else if (word_valid) begin
+      slot_same[word_step[2:1]]  <= search_same;
+      slot_found[word_step[2:1]] <= search_first && word_findable && search_live && search_same;
+    end
+  end
+
+  assign held_hit  = slot_found != '0;
+  assign held_slot = slot_found[0] ? 2'd0 : slot_found[1] ? 2'd1 : slot_found[2] ? 2'd2 : 2'd3;
 
   // read returns
   // Two stages more than the controller's latency, for the engine's grant and access
@@ -439,6 +489,25 @@ module nf_conn_engine
   assign sweep_return = read_valid && read_tag.valid && read_tag.purpose == READ_SWEEP;
   assign state_drop   = state_return && read_double;
 
+  // KEY COMPARE ON RETURN
+  // Key words are compared with the lookup's key as they come back, word 0's addresses in
+  // one cycle and the rest with word 1, so one compare serves both snapshot candidates and,
+  // with the host key in the lookup's place, both buckets of a delete. No other snapshot or
+  // sequencer read comes back between the two key words of a candidate or of a burst.
+  logic [1:0] return_address;         // addr_a and addr_b agree
+  logic       return_same, seq_same;
+
+  assign return_same = word1_match(lookup_now.key, lookup_now.mode, read_data, return_address[1],
+                                   return_address[0]);
+
+  always_ff @(posedge clk) begin
+    if ((snap_return || seq_return) && !read_tag.index[0])
+      return_address <= {read_data[63:32] == lookup_now.key.addr_a, read_data[31:0] == lookup_now.key.addr_b};
+    if (snap_return && read_tag.index[1:0] == 2'd1) snap_same[0] <= return_same;
+    if (snap_return && read_tag.index[1:0] == 2'd3) snap_same[1] <= return_same;
+    if (seq_return && read_tag.index == 3'd1)       seq_same     <= return_same;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       snap_phase    <= SNAP_IDLE;
@@ -464,7 +533,6 @@ module nf_conn_engine
             snap_count    <= 2'd1;
             snap_returned <= '0;
             lookup_record <= lookup_record + 1'b1;
-            held_busy     <= slot_match_q != '0;
           end
         end
         SNAP_ISSUE: begin
@@ -485,7 +553,9 @@ module nf_conn_engine
             decide_single <= eval_single_q;
             decide_double <= eval_double_q;
             resp_count    <= '0;
+            resp_slot     <= held_slot;
             if (held_hit) begin
+              held_busy  <= 1'b1;
               snap_phase <= SNAP_IDLE;
               resp_phase <= RESP_HELD;
             end else if (eval_hit_q != '0) begin
@@ -508,11 +578,13 @@ module nf_conn_engine
 
       unique case (resp_phase)
         RESP_HELD: begin
-          resp_valid <= 1'b1;
-          resp_count <= resp_count + 1'b1;
-          if (resp_count == 3'd4) begin
-            resp_phase <= RESP_HEADER;
-            held_busy  <= 1'b0;
+          if (!slot_placing) begin
+            resp_valid <= 1'b1;
+            resp_count <= resp_count + 1'b1;
+            if (resp_count == 3'd4) begin
+              resp_phase <= RESP_HEADER;
+              held_busy  <= 1'b0;
+            end
           end
         end
         RESP_KEYS: begin
@@ -548,15 +620,18 @@ module nf_conn_engine
 
   always_ff @(posedge clk) begin
     if (snap_start) begin
-      lookup_now     <= hashed.lookup;
-      lookup_tag     <= hashed.tag;
+      lookup_now     <= hashed;
+      lookup_tag     <= lookup_record[3:0];
       lookup_bucket0 <= hashed_bucket0;
       lookup_bucket1 <= hashed_bucket1;
       stale_valid    <= target_reserved && moved_any;
       stale_way      <= target_way;
       stale_bucket   <= target_bucket;
-      held_hit       <= slot_match_q != '0;
-      held_slot      <= slot_match_q[0] ? 2'd0 : slot_match_q[1] ? 2'd1 : slot_match_q[2] ? 2'd2 : 2'd3;
+    end else if (delete_key_load) begin
+      // A delete runs only while no lookup is open, so its key borrows the lookup's place
+      // for the pending-insert search.
+      lookup_now.key  <= {seq_hash_word0, command_word};
+      lookup_now.mode <= MATCH_EXACT;
     end
 
     if (snap_return) begin
@@ -583,7 +658,7 @@ module nf_conn_engine
     end
 
     unique case (resp_phase)
-      RESP_HELD:   resp_beat <= {1'b0, slot_resp_word};
+      RESP_HELD:   resp_beat <= {1'b0, slot_word};
       RESP_KEYS:   resp_beat <= {1'b0, snap_words[{state_way, resp_count[0]}]};
       RESP_STATE:  resp_beat <= {1'b0, read_data};
       default:     resp_beat <= {1'b1, 64'(resp_head)};
@@ -609,7 +684,6 @@ module nf_conn_engine
   // key word 1 written by the sequencer, two cycles after its grant
   logic                   snoop_valid;
   logic                   snoop_way;
-  logic [CT_BUCKET_W-1:0] snoop_bucket;
   logic [16:0]            snoop_value;
 
   // location changes
@@ -621,12 +695,11 @@ module nf_conn_engine
   location_t              reloc_to;
   logic [CT_BUCKET_W-1:0] reloc_to_bucket;
 
+  // Snoops and location changes never fall in one cycle, so one register pair, loaded by
+  // whichever comes, feeds the 16 compares without a mux in front of them.
   logic                   compare_way;
   logic [CT_BUCKET_W-1:0] compare_bucket;
   logic [CT_CREDITS-1:0]  bucket_match;
-
-  assign compare_way    = snoop_valid ? snoop_way : reloc_way;
-  assign compare_bucket = snoop_valid ? snoop_bucket : reloc_bucket;
 
   always_comb begin
     for (int t = 0; t < CT_CREDITS; t++)
@@ -654,8 +727,8 @@ module nf_conn_engine
 
   always_ff @(posedge clk) begin
     if (snap_start) begin
-      track_bucket_ram[hashed.tag]  <= {hashed_bucket1, hashed_bucket0};
-      track_arrival_ram[hashed.tag] <= hashed.lookup.arrival;
+      track_bucket_ram[lookup_record[3:0]]  <= {hashed_bucket1, hashed_bucket0};
+      track_arrival_ram[lookup_record[3:0]] <= hashed.arrival;
     end
     if (read_state_write0) read_state0_ram[read_state_tag] <= {read_state_valid[0], read_state_expiry[0]};
     if (read_state_write1) read_state1_ram[read_state_tag] <= {read_state_valid[1], read_state_expiry[1]};
@@ -663,7 +736,7 @@ module nf_conn_engine
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < CT_CREDITS; t++) begin
-      if (snap_start && hashed.tag == 4'(t)) begin
+      if (snap_start && lookup_record[3:0] == 4'(t)) begin
         track_bucket0[t] <= hashed_bucket0;
         track_bucket1[t] <= hashed_bucket1;
       end
@@ -680,7 +753,7 @@ module nf_conn_engine
     end else begin
       for (int t = 0; t < CT_CREDITS; t++) begin
         if (snoop_valid && bucket_match[t]) written[t][snoop_way] <= 1'b1;
-        if (snap_start && hashed.tag == 4'(t)) written[t] <= '0;
+        if (snap_start && lookup_record[3:0] == 4'(t)) written[t] <= '0;
       end
     end
   end
@@ -770,11 +843,17 @@ module nf_conn_engine
   assign slot_place_address = {grant_slot, grant_word};
 
   // search chains
-  // The chains sit in registers for the visited check, and again in LUT RAM for the moves,
-  // which read them backwards. The tail of each chain has a register of its own.
-  logic [CT_BUCKET_W-1:0] path [2][MAX_PATH];
-  logic [CT_BUCKET_W-1:0] path_ram0 [32];
-  logic [CT_BUCKET_W-1:0] path_ram1 [32];
+  // Both chains together hold the two start buckets and at most one bucket a step, so the
+  // visited check keeps every bucket once, with its way, in one list of registers. The
+  // chains are kept again in LUT RAM for the moves, which read them backwards and never read
+  // a chain's 17th bucket. The tail of each chain has a register of its own.
+  localparam int SEEN = CT_WALK_STEPS + 2;
+
+  logic [SEEN-1:0]                  seen_valid;
+  logic [SEEN-1:0]                  seen_way;
+  logic [SEEN-1:0][CT_BUCKET_W-1:0] seen_bucket;
+  logic [CT_BUCKET_W-1:0] path_ram0 [16];
+  logic [CT_BUCKET_W-1:0] path_ram1 [16];
   logic [CT_BUCKET_W-1:0] chain_tail [2];
   logic [CT_BUCKET_W-1:0] move_bucket;
   logic [CT_BUCKET_W-1:0] step_bucket, prefetch_bucket;
@@ -807,6 +886,22 @@ module nf_conn_engine
   assign prefetch_ok    = !prefetched && chain_live[prefetch_chain] && steps < 5'(CT_WALK_STEPS - 1) &&
                           budget >= 5'd2 && !burst_active;
 
+  // way of a chain's tail bucket, which alternates along the chain
+  function automatic logic tail_way(input logic chain);
+    return chain ^ path_length[chain][0] ^ 1'b1;
+  endfunction
+
+  // A search step reads both key words of a chain's tail for 2 beats of the budget.
+  task automatic read_chain_tail(input logic chain);
+    budget         <= budget - 5'd2;
+    burst_active   <= 1'b1;
+    burst_write    <= 1'b0;
+    burst_locating <= 1'b0;
+    burst_way      <= tail_way(chain);
+    burst_bucket   <= chain_tail[chain];
+    burst_mask     <= 5'b00011;
+  endtask
+
   // next chain to step: alternate between live chains, chain 0 first
   logic                   next_chain;
   assign next_chain = (steps == '0) ? !chain_live[0] :
@@ -815,32 +910,32 @@ module nf_conn_engine
   // visited check for the bucket the current step computed
   logic                   other_way;
   logic                   visited;
+  logic [CT_BUCKET_W-1:0] hash_other;
   logic [CT_BUCKET_W-1:0] step_bucket0, step_bucket1;
 
-  assign other_way    = !step_way;
+  assign other_way  = !step_way;
+  assign hash_other = other_way ? hash_bucket1 : hash_bucket0;
 
-  always_comb begin
-    visited = 1'b0;
-    for (int c = 0; c < 2; c++) begin
-      for (int k = 0; k < MAX_PATH; k++) begin
-        if (5'(k) < path_length[c] && (c[0] ^ k[0]) == other_way &&
-            path[c][k] == ((c[0] ^ k[0]) ? hash_bucket1 : hash_bucket0))
-          visited = 1'b1;
-      end
-    end
+  // Each visited bucket's compare is registered when the hash is done, and the results
+  // are ORed in the decide cycle. Nothing changes the list in between.
+  logic [SEEN-1:0] visited_entry;
+
+  always_ff @(posedge clk) begin
+    if (seq_hash_done)
+      for (int i = 0; i < SEEN; i++)
+        visited_entry[i] <= seen_valid[i] && seen_way[i] == other_way && seen_bucket[i] == hash_other;
   end
 
+  assign visited = visited_entry != '0;
+
   // Results that the sequencer branches on are registered the cycle their inputs arrive:
-  // the free check with key word 1, the visited and move checks with the hash.
-  logic step_free, visited_q, move_check_q;
+  // the free check with key word 1, the move check with the hash.
+  logic step_free, move_check_q;
 
   always_ff @(posedge clk) begin
     if (seq_return && read_tag.index == 3'd1)
       step_free <= !read_data[20] || seq_double[0] || read_double || ct_expired(read_data[15:0], now_ct);
-    if (seq_hash_done) begin
-      visited_q    <= visited;
-      move_check_q <= (target_way ? hash_bucket1 : hash_bucket0) == target_bucket;
-    end
+    if (seq_hash_done) move_check_q <= (target_way ? hash_bucket1 : hash_bucket0) == target_bucket;
   end
 
   // close of the record in hand, read while idle and judged in the next cycle
@@ -915,21 +1010,10 @@ module nf_conn_engine
   end
 
   // host delete matches
-  logic [1:0]             delete_match, delete_match_q;
-  logic [CT_SLOTS-1:0]    delete_slot_match;
-  logic [63:0]            delete_word0_way0, delete_word1_way0;
+  // Each way's result is taken from the compare on return when its key words are in.
+  logic [1:0]             delete_found;
   logic [CT_BUCKET_W-1:0] delete_bucket0, delete_bucket1;
   logic [CT_SLOTS-1:0]    delete_slot_waiting;
-
-  always_comb begin
-    delete_match[0] = ct_same_identity(delete_word0_way0, delete_word1_way0, seq_hash_word0, seq_hash_word1);
-    delete_match[1] = ct_same_identity(seq_words[0], seq_words[1], seq_hash_word0, seq_hash_word1);
-  end
-
-  always_ff @(posedge clk) begin
-    delete_match_q    <= delete_match;
-    delete_slot_match <= slot_key_match;
-  end
 
   // bucket that the last step found in the other way
   logic [CT_BUCKET_W-1:0] step_other;
@@ -947,12 +1031,12 @@ module nf_conn_engine
 
   assign retire_record = close_record - 5'd15;
 
-  // The RAM copy of the chains is written with the registers: start buckets when a walk
+  // The chains and the visited list are written together: start buckets when a walk
   // begins, appended buckets when a step decides.
   logic                   path_write_start, path_write_step;
 
   assign path_write_start = seq_state == SEQ_WALK && queue_count != '0 && !walk_active;
-  assign path_write_step  = (seq_state == SEQ_STEP_DECIDE || decide_fire) && !visited_q &&
+  assign path_write_step  = (seq_state == SEQ_STEP_DECIDE || decide_fire) && !visited &&
                             path_length[step_chain] != 5'(MAX_PATH);
 
   logic [CT_BUCKET_W-1:0] path_data [2];
@@ -969,15 +1053,24 @@ module nf_conn_engine
   end
 
   always_ff @(posedge clk) begin
-    if (path_write[0]) path_ram0[path_index[0]] <= path_data[0];
-    if (path_write[1]) path_ram1[path_index[1]] <= path_data[1];
-    for (int c = 0; c < 2; c++)
-      for (int k = 0; k < MAX_PATH; k++)
-        if (path_write[c] && path_index[c] == 5'(k)) path[c][k] <= path_data[c];
+    if (path_write[0] && !path_index[0][4]) path_ram0[path_index[0][3:0]] <= path_data[0];
+    if (path_write[1] && !path_index[1][4]) path_ram1[path_index[1][3:0]] <= path_data[1];
   end
 
-  assign move_bucket = found_chain ? path_ram1[move_index] : path_ram0[move_index];
+  always_ff @(posedge clk) begin
+    if (path_write_start) begin
+      seen_valid     <= SEEN'(2'b11);
+      seen_way[1:0]  <= 2'b10;
+      seen_bucket[0] <= path_data[0];
+      seen_bucket[1] <= path_data[1];
+    end else if (path_write_step) begin
+      seen_valid  <= {seen_valid[SEEN-2:0], 1'b1};
+      seen_way    <= {seen_way[SEEN-2:0], other_way};
+      seen_bucket <= {seen_bucket[SEEN-2:0], step_other};
+    end
+  end
 
+  assign move_bucket = found_chain ? path_ram1[move_index[3:0]] : path_ram0[move_index[3:0]];
 
   always_comb begin
     if      (copy_mask[0]) copy_next = 3'd0;
@@ -988,6 +1081,7 @@ module nf_conn_engine
   end
 
   assign command_release  = seq_state == SEQ_FINISH || seq_state == SEQ_DEL_DONE;
+  assign delete_key_load  = seq_state == SEQ_DEL_KEY1;
   assign slot_ram_write   = seq_state == SEQ_COPY && copy_mask != '0;
   assign slot_ram_address = {copy_slot, copy_next};
   assign slot_ram_data    = command_word;
@@ -1035,6 +1129,10 @@ module nf_conn_engine
     end else begin
       reloc_valid <= 1'b0;
       seq_events  <= '0;
+      if (grant_snoop) begin
+        compare_way    <= grant_way;
+        compare_bucket <= grant_bucket;
+      end
 
       // burst progress
       if (grant_seq) begin
@@ -1135,8 +1233,6 @@ module nf_conn_engine
 
         SEQ_COPY: begin
           copy_mask[copy_next] <= 1'b0;
-          if (copy_mask != '0 && copy_next == 3'd0) slot_key0[copy_slot] <= command_word;
-          if (copy_mask != '0 && copy_next == 3'd1) slot_key1[copy_slot] <= command_word;
           if ((copy_mask & ~(5'd1 << copy_next)) == '0) begin
             seq_state <= SEQ_AFTER;
             if (copy_insert) begin
@@ -1187,17 +1283,11 @@ module nf_conn_engine
             if (steps == 5'(CT_WALK_STEPS) || chain_live == '0) begin
               seq_state <= SEQ_FAIL;
             end else if (budget >= 5'd2) begin
-              budget         <= budget - 5'd2;
+              read_chain_tail(next_chain);
               step_chain     <= next_chain;
               step_index     <= path_length[next_chain] - 1'b1;
-              step_way       <= next_chain ^ path_length[next_chain][0] ^ 1'b1;
-              burst_active   <= 1'b1;
-              burst_write    <= 1'b0;
-              burst_locating <= 1'b0;
-              burst_way      <= next_chain ^ path_length[next_chain][0] ^ 1'b1;
-              burst_bucket   <= chain_tail[next_chain];
+              step_way       <= tail_way(next_chain);
               step_bucket    <= chain_tail[next_chain];
-              burst_mask     <= 5'b00011;
               if (!walk_started) seq_events.walks <= 3'd1;
               walk_started   <= 1'b1;
               seq_state      <= SEQ_STEP_READ;
@@ -1259,17 +1349,11 @@ module nf_conn_engine
 
         SEQ_STEP_HASH: begin
           if (prefetch_ok) begin
-            budget         <= budget - 5'd2;
-            prefetched     <= 1'b1;
-            prefetch_index <= path_length[prefetch_chain] - 1'b1;
-            prefetch_way   <= prefetch_chain ^ path_length[prefetch_chain][0] ^ 1'b1;
-            burst_active   <= 1'b1;
-            burst_write    <= 1'b0;
-            burst_locating <= 1'b0;
-            burst_way      <= prefetch_chain ^ path_length[prefetch_chain][0] ^ 1'b1;
-            burst_bucket   <= chain_tail[prefetch_chain];
+            read_chain_tail(prefetch_chain);
+            prefetched      <= 1'b1;
+            prefetch_index  <= path_length[prefetch_chain] - 1'b1;
+            prefetch_way    <= tail_way(prefetch_chain);
             prefetch_bucket <= chain_tail[prefetch_chain];
-            burst_mask     <= 5'b00011;
           end
           if (seq_hash_done) begin
             seq_state <= SEQ_STEP_DECIDE;
@@ -1282,7 +1366,7 @@ module nf_conn_engine
         SEQ_STEP_DECIDE: begin
           steps      <= steps + 1'b1;
           last_chain <= step_chain;
-          if (visited_q || path_length[step_chain] == 5'(MAX_PATH)) begin
+          if (visited || path_length[step_chain] == 5'(MAX_PATH)) begin
             chain_live[step_chain] <= 1'b0;
           end else begin
             chain_tail[step_chain]  <= step_other;
@@ -1347,6 +1431,8 @@ module nf_conn_engine
             reloc_from_slot <= 1'b0;
             reloc_way       <= !target_way;
             reloc_bucket    <= move_bucket;
+            compare_way     <= !target_way;
+            compare_bucket  <= move_bucket;
             reloc_to        <= sram_location(target_way);
             reloc_to_bucket <= target_bucket;
             moved_any       <= 1'b1;
@@ -1424,8 +1510,7 @@ module nf_conn_engine
 
         SEQ_DEL_READ0: begin
           if (seq_idle_bus) begin
-            delete_word0_way0 <= seq_words[0];
-            delete_word1_way0 <= seq_words[1];
+            delete_found[0] <= seq_same;
             burst_active      <= 1'b1;
             burst_way         <= 1'b1;
             burst_bucket      <= delete_bucket1;
@@ -1435,19 +1520,22 @@ module nf_conn_engine
         end
 
         SEQ_DEL_READ1: begin
-          if (seq_idle_bus) seq_state <= SEQ_DEL_COMPARE;
+          if (seq_idle_bus && !search_busy) begin
+            delete_found[1] <= seq_same;
+            seq_state       <= SEQ_DEL_COMPARE;
+          end
         end
 
         SEQ_DEL_COMPARE: begin
           begin
             for (int s = 0; s < CT_SLOTS; s++)
-              delete_slot_waiting[s] <= delete_slot_match[s] && slot_state[s] == SLOT_WAITING;
-            host_found <= delete_match_q != '0 ||
-                          (delete_slot_match[0] && (slot_state[0] == SLOT_WAITING || slot_state[0] == SLOT_WALKING)) ||
-                          (delete_slot_match[1] && (slot_state[1] == SLOT_WAITING || slot_state[1] == SLOT_WALKING)) ||
-                          (delete_slot_match[2] && (slot_state[2] == SLOT_WAITING || slot_state[2] == SLOT_WALKING)) ||
-                          (delete_slot_match[3] && (slot_state[3] == SLOT_WAITING || slot_state[3] == SLOT_WALKING));
-            if (delete_match_q[0]) begin
+              delete_slot_waiting[s] <= slot_same[s] && slot_state[s] == SLOT_WAITING;
+            host_found <= delete_found != '0 ||
+                          (slot_same[0] && (slot_state[0] == SLOT_WAITING || slot_state[0] == SLOT_WALKING)) ||
+                          (slot_same[1] && (slot_state[1] == SLOT_WAITING || slot_state[1] == SLOT_WALKING)) ||
+                          (slot_same[2] && (slot_state[2] == SLOT_WAITING || slot_state[2] == SLOT_WALKING)) ||
+                          (slot_same[3] && (slot_state[3] == SLOT_WAITING || slot_state[3] == SLOT_WALKING));
+            if (delete_found[0]) begin
               burst_active   <= 1'b1;
               burst_write    <= 1'b1;
               burst_way      <= 1'b0;
@@ -1458,6 +1546,8 @@ module nf_conn_engine
               reloc_from_slot <= 1'b0;
               reloc_way       <= 1'b0;
               reloc_bucket    <= delete_bucket0;
+              compare_way     <= 1'b0;
+              compare_bucket  <= delete_bucket0;
               reloc_to        <= NOWHERE;
             end
             seq_state <= SEQ_DEL_WRITE0;
@@ -1466,7 +1556,7 @@ module nf_conn_engine
 
         SEQ_DEL_WRITE0: begin
           if (seq_settled) begin
-            if (delete_match_q[1]) begin
+            if (delete_found[1]) begin
               burst_active    <= 1'b1;
               burst_write     <= 1'b1;
               burst_way       <= 1'b1;
@@ -1477,6 +1567,8 @@ module nf_conn_engine
               reloc_from_slot <= 1'b0;
               reloc_way       <= 1'b1;
               reloc_bucket    <= delete_bucket1;
+              compare_way     <= 1'b1;
+              compare_bucket  <= delete_bucket1;
               reloc_to        <= NOWHERE;
             end
             seq_state <= SEQ_DEL_WRITE1;
@@ -1503,7 +1595,7 @@ module nf_conn_engine
               queue_count <= queue_count - 1'b1;
             end
           end
-          if (walk_active && delete_slot_match[walk_slot]) seq_state <= SEQ_DEL_ABORT;
+          if (walk_active && slot_same[walk_slot]) seq_state <= SEQ_DEL_ABORT;
         end
 
         SEQ_DEL_ABORT: begin
@@ -1542,7 +1634,7 @@ module nf_conn_engine
         decide_pending <= 1'b0;
         steps          <= steps + 1'b1;
         last_chain     <= step_chain;
-        if (visited_q || path_length[step_chain] == 5'(MAX_PATH)) begin
+        if (visited || path_length[step_chain] == 5'(MAX_PATH)) begin
           chain_live[step_chain] <= 1'b0;
         end else begin
           chain_tail[step_chain]  <= step_other;
@@ -1624,7 +1716,6 @@ module nf_conn_engine
 
   always_ff @(posedge clk) begin
     snoop_way    <= grant_way;
-    snoop_bucket <= grant_bucket;
     snoop_value  <= {stage_data[20], stage_data[15:0]};
   end
 
@@ -1982,7 +2073,7 @@ module nf_conn_engine
     unique case (grant_source)
       BUS_COMMAND: stage_data = command_word;
       BUS_READ:    stage_data = (grant_clear_key && grant_word == 3'd1) ? 64'd0 : seq_words[grant_word];
-      BUS_SLOT:    stage_data = slot_place_word;
+      BUS_SLOT:    stage_data = slot_word;
       BUS_SCRUB:   stage_data = scrub_data;
       BUS_SWEEP:   stage_data = sweep_data;
       default:     stage_data = '0;
@@ -2042,7 +2133,7 @@ module nf_conn_engine
       events <= '0;
     end else begin
       status.ready        <= table_ready;
-      status.empty        <= table_ready && open_records == '0 && !front_valid && !hashed_valid &&
+      status.empty        <= table_ready && open_records == '0 && !lookup_valid && !hashed_valid &&
                              !seq_deleting &&
                              slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE &&
                              slot_state[2] == SLOT_FREE && slot_state[3] == SLOT_FREE;

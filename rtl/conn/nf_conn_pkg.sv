@@ -60,9 +60,12 @@ package nf_conn_pkg;
   } ct_stat_t;
 
   // SRAM-SIDE STREAMS
+  // A lookup crosses without the ignored low bits of key word 1 and without its tag, which
+  // the engine counts itself.
   typedef struct packed {
-    ct_lookup_t lookup;
-    logic [3:0] tag;
+    logic [127:21] key;
+    logic [1:0]    mode;
+    logic [15:0]   arrival;
   } ct_lookup_req_t;
 
   // A command crosses as a header beat and five word beats, a response as zero or five word

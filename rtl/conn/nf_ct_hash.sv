@@ -31,27 +31,23 @@ module nf_ct_hash
     return next;
   endfunction
 
-  // The step is linear in the CRC and the data, so it is built from one constant column
-  // for each of the 64 input bits. Written this way it maps to a flat XOR network instead
-  // of 32 chained conditional steps.
-  function automatic logic [63:0][31:0] step_columns(input logic [31:0] poly);
-    logic [63:0][31:0] columns;
-    for (int j = 0; j < 64; j++)
-      columns[j] = crc_serial(j < 32 ? 32'(64'd1 << j) : 32'd0, j >= 32 ? 32'(64'd1 << (j - 32)) : 32'd0, poly);
+  // A 32-bit step over 32 data bits depends only on the CRC XORed with the data, so the
+  // register holds that sum and the step is a flat XOR network of 32 inputs, one constant
+  // column for each.
+  function automatic logic [31:0][31:0] step_columns(input logic [31:0] poly);
+    logic [31:0][31:0] columns;
+    for (int j = 0; j < 32; j++) columns[j] = crc_serial(32'd1 << j, 32'd0, poly);
     return columns;
   endfunction
 
-  localparam logic [63:0][31:0] COLUMNS0 = step_columns(CT_POLY0);
-  localparam logic [63:0][31:0] COLUMNS1 = step_columns(CT_POLY1);
+  localparam logic [31:0][31:0] COLUMNS0 = step_columns(CT_POLY0);
+  localparam logic [31:0][31:0] COLUMNS1 = step_columns(CT_POLY1);
 
-  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] data,
-                                           input logic [63:0][31:0] columns);
+  function automatic logic [31:0] crc_step(input logic [31:0] sum, input logic [31:0][31:0] columns);
     logic [31:0] next;
-    logic [63:0] inputs;
-    inputs = {data, crc};
-    next   = '0;
-    for (int j = 0; j < 64; j++)
-      if (inputs[j]) next = next ^ columns[j];
+    next = '0;
+    for (int j = 0; j < 32; j++)
+      if (sum[j]) next = next ^ columns[j];
     return next;
   endfunction
 
@@ -74,7 +70,9 @@ module nf_ct_hash
   end
 
   // CRC STAGE
-  logic [127:0]    shift;
+  // crc0 and crc1 hold the CRC XORed with the key word still to come, which is zero after
+  // the fourth step, so they end holding the CRC itself.
+  logic [95:0]     shift;
   logic [31:0]     crc0, crc1;
   logic [1:0]      count;
   logic            busy;
@@ -83,7 +81,6 @@ module nf_ct_hash
 
   assign ready = !busy;
 
-  // The CRC registers start at the initial value, so one step network serves all four words.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy     <= 1'b0;
@@ -98,14 +95,14 @@ module nf_ct_hash
       if (start && !busy) begin
         busy   <= 1'b1;
         count  <= '0;
-        shift  <= hash_key;
-        crc0   <= 32'hFFFF_FFFF;
-        crc1   <= 32'hFFFF_FFFF;
+        shift  <= hash_key[95:0];
+        crc0   <= ~hash_key[127:96];
+        crc1   <= ~hash_key[127:96];
         crc_id <= id_in;
       end else if (busy) begin
-        crc0  <= crc_step(crc0, shift[127:96], COLUMNS0);
-        crc1  <= crc_step(crc1, shift[127:96], COLUMNS1);
-        shift <= {shift[95:0], 32'd0};
+        crc0  <= crc_step(crc0, COLUMNS0) ^ shift[95:64];
+        crc1  <= crc_step(crc1, COLUMNS1) ^ shift[95:64];
+        shift <= {shift[63:0], 32'd0};
         count <= count + 1'b1;
         if (count == 2'd3) begin
           busy     <= 1'b0;

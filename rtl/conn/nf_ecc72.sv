@@ -45,17 +45,36 @@ module nf_ecc72 (
   // ENCODE
   assign encode_check = check_bits(encode_data);
 
+  function automatic logic [255:0] make_data_syndromes();
+    logic [255:0] found;
+    found = '0;
+    for (int i = 0; i < 64; i++) found[COLUMNS[i]] = 1'b1;
+    return found;
+  endfunction
+
+  localparam logic [255:0] DATA_SYNDROMES = make_data_syndromes();
+
   // DECODE
+  // Each half of the syndrome is decoded once into 16 lines, so the correction of a data bit
+  // is one AND of two shared lines instead of a compare of its own. Whether any data bit
+  // flips is read from a table of the 64 columns.
   logic [7:0]  syndrome;
-  logic [63:0] flip;
+  logic [15:0] low_line, high_line;
+  logic [63:0] correction;
+  logic        flip;
 
   assign syndrome = check_bits(decode_word[63:0]) ^ decode_word[71:64];
+  assign flip     = DATA_SYNDROMES[syndrome];
 
   always_comb begin
-    for (int i = 0; i < 64; i++) flip[i] = syndrome == COLUMNS[i];
+    for (int v = 0; v < 16; v++) begin
+      low_line[v]  = syndrome[3:0] == 4'(v);
+      high_line[v] = syndrome[7:4] == 4'(v);
+    end
+    for (int i = 0; i < 64; i++) correction[i] = low_line[COLUMNS[i][3:0]] && high_line[COLUMNS[i][7:4]];
   end
 
-  assign decode_data   = decode_word[63:0] ^ flip;
+  assign decode_data   = decode_word[63:0] ^ correction;
   assign decode_single = syndrome != '0 && ($countones(syndrome) == 1 || flip != '0);
   assign decode_double = syndrome != '0 && !decode_single;
 

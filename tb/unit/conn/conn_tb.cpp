@@ -293,7 +293,7 @@ private:
   uint64_t stat_[8] = {};          // lookups hits inserts insert_fails walks ecc_corrected ecc_double lost
   uint64_t stat_base_[8] = {};
   CtStats model_base_;
-  uint64_t raw_hits_ = 0, lost_ = 0;
+  uint64_t raw_hits_ = 0, held_hits_ = 0, lost_ = 0;
   uint64_t compared_ = 0, skipped_ = 0, responses_ = 0, write_backs_ = 0, inserts_ = 0, cancels_ = 0;
   uint64_t from_record_ = 0, deletes_found_ = 0, singles_injected_ = 0;
   int idle_ = 0;
@@ -596,6 +596,7 @@ void Bench::on_response(const Inputs& in) {
   }
 
   if (hit) raw_hits_++;
+  if (hit && held) held_hits_++;
   expected_beats_ += 4 + ((hit && !held) ? 3 : 0);
   if (debug_)
     std::printf("  record %u response hit %d held %d way %u, expected %" PRIu64 "\n", record.number, hit, held,
@@ -1242,8 +1243,8 @@ int Bench::cycle(const Inputs& in, Outputs& out) {
 void Bench::summary() {
   const CtStats& model = model_.stats();
   std::printf("conn_tb summary: %" PRIu64 " responses, %" PRIu64 " compared with the model, %" PRIu64
-              " skipped under the exactness rule\n",
-              responses_, compared_, skipped_);
+              " skipped under the exactness rule, %" PRIu64 " hits from the pending-insert buffer\n",
+              responses_, compared_, skipped_, held_hits_);
   std::printf("  closes: %" PRIu64 " write-backs (%" PRIu64 " from an earlier record), %" PRIu64
               " inserts, %" PRIu64 " cancels\n",
               write_backs_, from_record_, inserts_, cancels_);
