@@ -372,8 +372,9 @@ was drawn in its place:
    python3 scripts/plant_bugs.py draw --seed 7 --pool acl --count 1
 
 b008 inverts the classifier's window decode (``pending_addr[17:14] != SWIN_ACL``) and is
-caught by ``acl-ci``. The engine rework later moved b001's line from 126 to 151 of
-``nf_ct_hash.sv``; the script finds rows by their text.
+caught by ``acl-ci``. Later reworks moved lines without changing them: b001's from 126 to
+148 of ``nf_ct_hash.sv``, and b003's and b008's to 444 and 119 of ``nf_acl.sv``. The script
+finds rows by their text.
 
 Open items
 ----------

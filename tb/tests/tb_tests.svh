@@ -1191,12 +1191,14 @@ task automatic test_client_port_two_services();
     tb_send_tcp(1, cmac, smac[v], -1, v ? 32'hAC100001 : 32'hAC100002, 32'h0B000009, 80, 46000,
                 TCP_FLAG_SYN | TCP_FLAG_ACK, 7000 * (v + 1), 1000 * v + 101, 8192, -1, 0, 12);
   #4us;
-  for (int v = 0; v < 2; v++) begin
+  // The server's ACK acknowledges the client's data, so it must reach the slot second.
+  for (int v = 0; v < 2; v++)
     tb_send_tcp(0, host_mac(1, 9), cmac, -1, 32'h0B000009, 32'hC0000201 + v, 46000, 80,
                 TCP_FLAG_ACK, 1000 * v + 101, 7000 * (v + 1) + 1, 8192, -1, 20, 12);
+  #4us;
+  for (int v = 0; v < 2; v++)
     tb_send_tcp(1, cmac, smac[v], -1, v ? 32'hAC100001 : 32'hAC100002, 32'h0B000009, 80, 46000,
                 TCP_FLAG_ACK, 7000 * (v + 1) + 1, 1000 * v + 121, 8192, -1, 20, 12);
-  end
   wait_phys_idle(100);
   expect_no_flow_drops(0);
   expect_slice_reg(0, STAT_DROPS + 4 * 10, 0, "DROPS[NO_SERVER]");
