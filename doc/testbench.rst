@@ -522,3 +522,152 @@ Not covered
   buffer banks, so a rename there breaks the build of the testbench.
 - Verilator has two states, so X checks act only in a four-state simulator, and an SRAM
   write with the bus undriven stores zeros instead of X.
+
+Four-state run
+--------------
+
+Verilator has two states, so the release check that no control output is unknown after
+reset runs in Icarus Verilog 13, from ``tb/fourstate``. The whole ``canopy_nf`` is simulated
+on its pins from the end of configuration through the reset sequence, and every output and
+bidirectional pin is then sampled for 10 us.
+
+Route through Yosys
+~~~~~~~~~~~~~~~~~~~
+
+Icarus cannot read the RTL as it is. It stops on structure assignment patterns
+(``'{field: value}``) and on packed array parameters. Yosys therefore elaborates the RTL with
+``read_slang``, as ``flow/synth.sh`` does, and writes it back with ``write_verilog``. Only
+``chformal -remove``, ``hierarchy``, ``proc`` and ``opt_clean`` run in between, so nothing is
+mapped to cells and every memory stays an array. ``rename -enumerate`` then names the
+internal wires, so that the JSON copy written beside the netlist uses the same names. This
+changes the unknown values in these ways:
+
+- An ``if`` or ``?:`` becomes a multiplexer written as ``?:``, which merges both inputs bit by
+  bit under an unknown select. RTL simulation takes the ``else`` branch there, so the run is
+  more pessimistic than the RTL. A ``case`` becomes a parallel multiplexer that falls to its
+  default under an unknown select, as the RTL does.
+- A register without a reset or an initial value starts as X, where the device clears it at
+  configuration. Such a register may reach a pin only after it has been loaded.
+- A memory starts as X unless the RTL initializes it, where block RAM starts as zero.
+- Icarus applies a declaration's initial value without an event. A reset that starts
+  asserted (``power_rst`` and ``request`` in the reset controller) would then act only at
+  the first edge of its clock, later than on the device. ``netlist_init.py`` turns every
+  initial value of the netlist into an assignment after a zero delay, so every asynchronous
+  reset sees its edge at time 0. Without it, the first ``wd_clk`` edge loads the reset
+  controller's acknowledge toggle, which no reset touches, under a command state that is
+  still unknown, and every domain reset stays X.
+- Assertions are removed, as in synthesis.
+- Bitwise multiplexers stay ``$bwmux`` cells, which ``write_verilog`` writes as instances.
+  ``bwmux_cell.sv`` models them with one ``?:`` a bit.
+
+The ECP5 primitives are the models in ``tb/sim`` (EHXPLLL, OSCG, IDDRX1F, ODDRX1F, DELAYG, BB
+and OB), which Icarus reads unchanged. The SRAM pair model there keeps its words in an
+associative array, which Icarus does not support, so ``sram_pair_fourstate.sv`` holds all 1M
+words of each chip in plain arrays. It has the same timing and the same address pattern in
+words never written, and it stores the bus as it finds it, so an X written is read back as X.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+The testbench drives the pins the way an idle board does:
+
+- ``clk_25m`` at 25 MHz, and each ``rgmii_rxc`` at 125 MHz with its first edge 0.7 + 0.45p ns
+  after time 0 for port p, while ``rgmii_rx_ctl`` and ``rgmii_rxd`` stay low
+- ``usb_clk`` at 60 MHz with ``usb_rxf_n`` high and ``usb_txe_n`` low, and ``usb_d`` driven
+  with zeros while ``usb_oe_n`` is low
+- pull-ups on ``mdc``, ``mdio`` and ``phy_reset_n``, pull-downs on ``relay``, and no PHY
+  driving MDIO
+- both SRAM pairs.
+
+No command reaches the bridge, so the chip stays as the power-up leaves it. The window opens
+when the last domain reset is released, that is when ``wd_rst``, ``core_rst``, ``host_rst``,
+``tx_rst``, both ``sram_rst`` and the eight receive requests are all low. The power-up of
+:doc:`clocks_resets` takes 20.9 us here, and the run fails if it has not ended by 60 us. The
+pins are then sampled every 1 ns, which sees each phase of the fastest output clock
+(133.33 MHz) at least three times. A fault counts only when it is still present 1 ps later,
+so the order of events inside one time step cannot create one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Pins
+     - Pass
+   * - ``relay``
+     - 0 or 1, driven. A relay left to its pull-down fails as Z.
+   * - ``phy_reset_n``, ``mdc``, ``mdio``
+     - 0, or released to the pull-up
+   * - ``led_port_n``, ``led_status_n``, ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``, the
+       SRAM address, control and clock pins, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``,
+       ``usb_siwu_n``
+     - 0 or 1
+   * - ``sram_a_dq``, ``sram_b_dq``, ``usb_d``
+     - 0, 1 or Z. An X means an unknown output enable or output data, or two drivers that
+       disagree.
+
+These are all 286 output and bidirectional pins. The run prints the release time of each
+domain and then one PASS line, or a FAIL line for each faulty pin with its share of the
+samples and the time it was first seen, and exits with status 1.
+
+Commands
+~~~~~~~~
+
+=========================================  ==================================================
+Command                                    Result
+=========================================  ==================================================
+``make -C tb/fourstate run``               netlist, build and run under ``build/fourstate``
+``make -C tb/fourstate fault``             the run on a copy of ``nf_mdio.sv`` without the
+                                           reset of ``PHY_RESET``, which must fail and name
+                                           ``phy_reset_n``
+``make -C tb/fourstate trace PIN=name``    the run again with a waveform, and the causes of
+                                           the pin's unknown value
+=========================================  ==================================================
+
+``RTL_OVERRIDE`` names copies of RTL files that replace the files of the same name, as in the
+main testbench. ``WINDOW_US`` sets the window (10 us) and ``TIMEOUT_S`` the wall-clock limit
+of the simulation (1,800 s). A run passes only with status 0 and exactly one PASS line in
+``run.log``, so a crash, a time-out or a file that does not parse fails it. A run from an
+empty build folder takes about 4 minutes on one core, of which Yosys takes 23 s,
+``iverilog`` 100 s and the 31 us of simulated time 100 to 130 s, depending on the load.
+
+``xtrace.py`` follows an unknown pin back through the netlist that Yosys also writes as JSON,
+reading each signal from the waveform. At a multiplexer with a known select it follows the
+chosen input, at a flop the inputs just before the edge that made it unknown, and it stops at
+a flop that was never known, at a memory and at a pin. It prints the path and then these
+roots, by default from the last time the pin became unknown (``AT_PS`` sets another). The
+waveform makes the simulation take about 130 s. To trace a run with an override, give
+``trace`` the same ``BUILD`` and ``RTL_OVERRIDE`` as that run.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - RTL as it stands
+     - PASS, all 286 pins known in 10,000 samples from 20.891 to 30.891 us
+   * - ``PHY_RESET`` without its reset
+     - FAIL, ``phy_reset_n[0]`` to ``phy_reset_n[7]`` X in all 10,000 samples. The trace of
+       ``phy_reset_n[3]`` ends at ``host/mdio.phy_reset[3]``, never known since time 0.
+
+Before the window the run checks nothing, but the waveform shows two early unknowns. The SRAM
+data pins are X until the first ``sram_clk`` edge at 0.26 us, because the enable register
+beside each pad has no reset, and the SRAM address is X for one cycle at 0.275 us, because
+the address register has none either. Both end long before the watchdog domain leaves reset
+at 6.8 us. The ODDRX1F models start at 0, so CE# and WE# are low until the first
+``sram_clk`` edges, and OE# and ADV/LD# are tied low in the RTL. This differs from the pin
+states that :doc:`clocks_resets` gives for an SRAM domain in reset (CE# and OE# high).
+
+Limits
+~~~~~~
+
+- Only the power-up is run. A reset by command 0x04, a PLL or receive clock loss, traffic
+  and register access are not.
+- Pins are not checked during the reset sequence.
+- An X inside the chip that does not reach a pin within the 10 us goes unseen, and the
+  engines spend the whole window invalidating their tables.
+- The run simulates the elaborated RTL, not the synthesized netlist.
+- The SRAM model ignores unknown control inputs, which the pin checks catch instead.
