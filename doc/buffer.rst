@@ -32,9 +32,10 @@ Structure
      - last slot: queue, host queue under the token bucket, or drop
    * - ``nf_egress_reader``
      - one read sequencer for the four port queues and the host queue, which reads each
-       frame's cells, frees them and feeds the output FIFOs
+       frame's cells, frees them and feeds the output FIFOs, and the four port output FIFOs
+       in one shared block RAM
    * - ``nf_egress_fifo``
-     - output FIFO of 16 words in LUT RAM, one for each queue
+     - the host queue's output FIFO, 16 words in LUT RAM
    * - ``nf_rewrite``
      - address, port and checksum rewrite on the read returns, shared by the four ports
    * - ``nf_buffer_regs``
@@ -275,6 +276,32 @@ frames handed to the MAC.
 
 A parity error on any word read for a frame sets the abort status on its last word.
 
+Output FIFOs
+~~~~~~~~~~~~
+
+Every queue has an output FIFO of 16 words, which its credits track. The host queue's FIFO
+is an ``nf_egress_fifo`` in LUT RAM. The four port FIFOs share one block RAM of 64 words of 70
+bits (two DP16KD), 16 words a port, and each port has an output register that drives its
+transmit stream.
+
+The RAM's read port serves the ports in turn, one a cycle. At its turn a port is read if it
+has a word in the RAM and its output register is empty. The word goes from the RAM's read
+register straight into the output register, because the block RAM's output delay leaves no
+room for logic at 133 MHz. It is valid there from the second cycle after the turn, so a port
+moves at most one word in four cycles, 1.6 times its line rate. A queue is served once in
+three cycles, so a busy port's FIFO fills and its credits then pace the queue.
+
+A word that has left the output register returns its credit, so the RAM words and the
+output register together never exceed 16 words. The reader writes a place in the RAM only
+after the word it held has been read, and reads a place only from the cycle after its
+write, so a read and a write of the same word never meet. The RAM is marked ``no_rw_check``
+for that reason, and Yosys adds no bypass logic.
+
+A word reaches its port two to five cycles later than it did from the LUT RAM FIFOs, which
+could be read in the cycle after the write. In the unit testbench the line-rate phase went
+from 13.0 to 13.1 cycles a frame, and the longest wait from a frame's last word into the
+unit to its first word out at an idle port stayed at 68 cycles.
+
 Rewrite
 -------
 
@@ -362,8 +389,9 @@ out of cells.
 - 100 rewritten TCP and UDP frames, tagged and untagged, with IPv4 options up to 16 bytes,
   some with a wrong header checksum and some with a UDP checksum of 0, matched the model
   byte for byte.
-- 240 frames of 60 bytes on four ports, offered faster than line rate, passed in 13.0 cycles
-  a frame against the 16.8 of line rate (14.1 before the changes below). No record waited
+- 240 frames of 60 bytes on four ports, offered faster than line rate, passed in 13.1 cycles
+  a frame against the 16.8 of line rate (14.1 before the changes below, 13.0 before the
+  port FIFOs moved to block RAM). No record waited
   more than 3 cycles at the egress slot.
 - From the last word into the unit to the first word out took at most 68 cycles (0.68 µs)
   for a frame whose port was idle, in every phase in which the testbench does not hold the
@@ -445,6 +473,16 @@ run was started from the worst path of the run before.
      - 6,548
      - 133.3 (seeds 2 and 3: 124.5 and 126.2)
      - read sequencer step through the word index into the queue's registers
+   * - the same sources by ``flow/ooc_unit.sh``, default seed
+     - 6,544
+     - 130.8
+     - read sequencer serve register into the served queue's flush and pending state
+   * - port output FIFOs in one block RAM, default seed
+     - 6,160
+     - 116.0
+     - egress slot state through the write port's priority, the frame writer's commit and
+       the free list's refill into the ingress arbiter's pick enable, 6.79 ns of its 8.62 ns
+       in routing
 
 The unit does not meet the out-of-context target. The last run reaches 133.30 MHz on seed
 1, against the 133.33 MHz that the flow constrains, so nextpnr reports it as failing by
@@ -463,6 +501,38 @@ The staging FIFOs, the quarter registers and the per-queue copies added flip-flo
 the read sequencer, the ingress arbiter's record merge and the rewrite are unchanged in
 structure.
 
+The port output FIFOs moved from four FIFOs in LUT RAM (72 ``TRELLIS_DPR16X4``) to the
+shared block RAM of two DP16KD. Out of context that took 384 logic cells and 72 LUT RAMs off
+and added 289 flip-flops, most of them the four output registers.
+
+========================  ==========  ==========
+Figure                    Before      After
+========================  ==========  ==========
+LUT4                      4,646       4,694
+CCU2C                     370         370
+LUTs                      5,386       5,434
+Logic cells               6,544       6,160
+Flip-flops                7,849       8,138
+``TRELLIS_DPR16X4``       146         74
+DP16KD                    32          34
+Fmax                      130.8 MHz   116.0 MHz
+========================  ==========  ==========
+
+The frequency fell by 15 MHz, and the write port's priority path, which the shared writer
+had taken out of the worst paths, is the worst path again. It passes through none of the
+changed logic and is mostly routing. The new output FIFOs move the placement, and this unit
+has spread by 9 MHz across seeds before. ``nf_egress_reader`` placed alone reaches
+134.75 MHz, and its worst path is the read sequencer's step again, so the output FIFOs are
+not the limit. Only the default seed was run, so how much of the loss is placement is not
+known.
+
+::
+
+  Info:   clk-to-q  0.40  0.40 Source slot.state_TRELLIS_FF_Q_1.Q
+  Info:    routing  1.88  2.27 Net buffer.next_wdata_LUT4_Z_10_C_LUT4_Z_B_LUT4_Z_B[2] (13,12) -> (45,9)
+  Info: 1.84 ns logic, 6.79 ns routing
+  ERROR: Max frequency for clock 'clk': 115.98 MHz (FAIL at 133.33 MHz)
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -472,15 +542,15 @@ structure.
      - Budget
      - Status
    * - block RAMs
-     - 32 DP16KD
+     - 34 DP16KD
      - 32
-     - met
+     - not met, two more for 72 LUT RAMs
    * - logic cells (LUT4, carry and distributed RAM)
-     - 6,548
+     - 6,160
      - about 2,500
      - not met
-   * - maximum frequency, out of context, seed 1
-     - 133.30 MHz
+   * - maximum frequency, out of context, default seed
+     - 116.0 MHz
      - 133.33 MHz
      - not met
 

@@ -19,9 +19,9 @@ Unit                    Clock                        Contents
 ``nf_async_fifo``       ``rgmii_rxc`` to core        receive FIFO, 512 words of 72 bits
 ``nf_mac_port``         core                         receive staging and framing, clock
                                                      watch, counters, register window
-``nf_async_fifo``       core to ``tx_clk``           transmit FIFO, 16 words of 70 bits
-``nf_mac_tx``           ``tx_clk``                   prefetch buffer, preamble, padding, FCS,
-                                                     gap
+``nf_mac_tx_fifo``      core to ``tx_clk``           transmit FIFO, 32 words of 70 bits, with
+                                                     the start rule
+``nf_mac_tx``           ``tx_clk``                   preamble, padding, FCS, gap
 ``nf_rgmii_tx``         ``tx_clk``                   ODDRX1F on TXD, TX_CTL and TXC
 ======================  ===========================  ==========================================
 
@@ -49,7 +49,8 @@ both ends empty and the pointers equal, however short the reset was.
 A transfer can still complete on the far side in the two or three cycles that the request
 takes to cross. That transfer is flushed with the rest. A side whose clock has stopped
 keeps its request up, because the request flop is set asynchronously by the reset, so the
-far side stays flushed until the clock returns and the reset ends.
+far side stays flushed until the clock returns and the reset ends. The transmit FIFO
+``nf_mac_tx_fifo`` carries its own copy of this handshake.
 
 Receive path
 ------------
@@ -90,7 +91,10 @@ in every other word.
 A frame whose first word finds the FIFO full is dropped whole and counted in
 ``RX_ABORT``. A frame cut later by a full FIFO or by RX_ER ends with an abort word, a
 single zero byte with ``RXS_ABORT``. Until that word is written, new frames are dropped
-whole and counted the same way.
+whole and counted the same way. The receive FIFO takes its full flag from a register
+(``REGISTERED_FULL`` of ``nf_async_fifo``), so the pointer compare is not on the path into
+the write enable. The flag may stay up one cycle after a word has been read, which costs
+nothing at 512 words.
 
 On the core side one register stage sits between the FIFO and the slice. The port drops
 words outside a frame that carry no start, which are tails of frames cut by a flush. It
@@ -113,28 +117,45 @@ words arrive, and the write pointer needs another 3 cycles to cross, so 8 words 
 need in normal operation. A 72-bit FIFO in block RAM takes two DP16KD at 512 words each,
 and a smaller depth saves nothing, so we keep 512 words (4,096 bytes). That holds 2.7
 maximum frames, or 32.8 µs at line rate, which is the longest stall the slice may impose
-before a frame is aborted. The port uses exactly the 2 block RAMs that the specification
-allows it.
+before a frame is aborted.
 
 Transmit path
 -------------
 
-Egress words cross into ``tx_clk`` through a 16-word FIFO in LUT RAM. ``nf_mac_tx`` moves
-them into its own 16-word prefetch buffer, whose fill level it knows. It starts a frame
-only when the frame's last word is in the buffer or the buffer is full. The egress then
-has the wire time of 16 words and the preamble, 1.09 µs or 109 core cycles, to deliver
-the next word. If a word is late the frame ends with a bad FCS, and its remaining words,
-which carry no start, are dropped.
+Egress words cross into ``tx_clk`` through ``nf_mac_tx_fifo``, a FIFO of 32 words of 70 bits
+in two DP16KD. Besides the word pointers, its write side counts frame ends in a Gray counter
+of its own, which crosses beside the write pointer. The read side thus knows how many words
+and how many frame ends it holds, and ``rd_frame_ready`` is high while it holds a frame end
+or at least 16 words. ``nf_mac_tx`` starts a frame only when its start word is at the head
+and ``rd_frame_ready`` is high. A frame longer than 16 words then gives the egress the wire
+time of 16 words and the preamble, 1.09 µs or 109 core cycles, to deliver its next word. If a
+word is late the frame ends with a bad FCS, and its remaining words, which carry no start,
+are dropped.
 
-The transmit FIFO flushes on a core reset, but the prefetch buffer is in the transmit
-domain and keeps its words. A partial frame left there would be sent ahead of the first
-frame after the reset and cut with a bad FCS where the new start word follows it. The core
-reset is therefore carried into ``tx_clk`` by an ``nf_reset_sync`` of four stages, and while
-it is asserted ``nf_mac_tx`` empties the buffer and discards the words that the FIFO still
-delivers. Only a start word whose preamble is already on the wire is kept, so that frame
-underruns. The four stages hold the flush for at least four ``tx_clk`` edges after the
-core reset ends, which outlasts the two-flop request synchronizer inside the FIFO, so
-every word written before the reset is either discarded here or flushed in the FIFO.
+The two crossings can be a ``tx_clk`` cycle apart, because each Gray counter goes through its
+own synchronizer. An end that is seen first only moves the start ahead by a cycle, while the
+rest of the frame is visible within a cycle and is needed only after the 8 preamble bytes.
+An end that is seen late delays the start by a cycle, and the end count is only taken as a
+count from 1 to 32, so it can never be read as a negative number.
+
+A word leaves the block RAM's read register straight into the FIFO's head register, and the
+transmitter's logic works only from that register. The RAM's clock-to-output delay of about
+4.3 ns is more than half of the 8 ns period, which leaves no room for logic behind it. The
+read side fetches ahead into both registers, so the head can move every cycle, and the
+write side judges space against the words popped from the head. The FIFO therefore never
+holds more than 32 words, the RAM and both registers included.
+
+The start word leaves the FIFO when the preamble starts and waits in the transmitter's own
+registers. A core reset flushes the whole FIFO through the reset handshake, head register
+included. A frame on the wire then underruns at its next word and ends with a bad FCS, and
+one whose preamble has started still sends its first word and then underruns. Words of a cut
+frame that arrive later carry no start and are dropped. A drain that finds a start word
+ends there, since the rest of its frame was flushed.
+
+Beyond its egress queue a port holds at most 48 words in FIFOs, 16 in the egress output
+FIFO and 32 here, and one more in the transmitter. The queue cap and ``tx_gap_short`` are
+taken from the queue depth alone, so this figure sets how much a port holds beyond its cap,
+and it must not grow.
 
 The transmitter sends 7 preamble bytes and the SFD, the frame, zero padding up to 60
 bytes, and the FCS. When the egress marks the end word with abort (``tx_status[0]``, after
@@ -186,18 +207,17 @@ Receive domain     ``rx_reset`` or a lost clock. The receive MAC and the FIFO wr
                    with an abort word and counted in ``RX_ABORT``. Frames that arrive
                    during the reset are not seen. Counters, configuration and the
                    transmit path are untouched.
-Transmit domain    The transmit MAC and its prefetch buffer reset, and a frame on the
-                   wire stops short, so its receiver sees a bad frame. The transmit FIFO
-                   flushes and ``tx_ready`` stays low until the handshake ends. Words of
-                   the cut frame written later carry no start and are dropped. Counters
-                   count at the stream, so the cut frame is counted in ``TX_FRAMES``.
+Transmit domain    The transmit MAC resets, and a frame on the wire stops short, so its
+                   receiver sees a bad frame. The transmit FIFO flushes and ``tx_ready``
+                   stays low until the handshake ends. Words of the cut frame written
+                   later carry no start and are dropped. Counters count at the stream, so
+                   the cut frame is counted in ``TX_FRAMES``.
 Core domain        Counters and ``CONFIG`` return to their reset values, and the clock
-                   watch restarts. Both FIFOs flush, and so does the transmit prefetch
-                   buffer. A received frame with words already in the FIFO is lost,
-                   because the receive MAC finds its FIFO refusing and ends it, and the
-                   next frame arrives whole. A frame whose preamble has started
-                   underruns and ends with a bad FCS, and frames not yet started are
-                   lost.
+                   watch restarts. Both FIFOs flush. A received frame with words already
+                   in the FIFO is lost, because the receive MAC finds its FIFO refusing
+                   and ends it, and the next frame arrives whole. A frame whose preamble
+                   has started underruns and ends with a bad FCS, and frames not yet
+                   started are lost.
 =================  ======================================================================
 
 ``rx_reset`` must be asserted at power-up together with the other resets. Neither stream
@@ -318,7 +338,7 @@ Offset  Name             Access  Contents
 ======  ===============  ======  ============================================================
 
 Receive enable is applied at the next SFD, so a frame in progress finishes. With transmit
-enable low the transmitter takes whole frames from its buffer and discards them, so the
+enable low the transmitter takes whole frames from its FIFO and discards them, so the
 egress never stalls.
 
 Clock crossings
@@ -328,16 +348,16 @@ Clock crossings
 Signal                      Direction           Method
 ==========================  ==================  =============================================
 receive words               rx to core          ``nf_async_fifo``, 512 x 72
-transmit words              core to tx          ``nf_async_fifo``, 16 x 70
-FIFO reset requests         both ways           ``nf_sync`` inside the FIFO
+transmit words              core to tx          ``nf_mac_tx_fifo``, 32 x 70
+transmit frame ends         core to tx          Gray counter beside the write pointer in
+                                                ``nf_mac_tx_fifo``
+FIFO reset requests         both ways           ``nf_sync`` inside each FIFO
 frame lost                  rx to core          ``nf_pulse_sync``
 clock activity              rx to core          ``nf_sync``
 receive domain in reset     rx to core          ``nf_sync``
 ``CONFIG[0]``               core to rx          ``nf_sync``
 ``CONFIG[1]``, gap level    core to tx          ``nf_sync``
 clock lost                  core to rx          asynchronous reset through ``nf_reset_sync``
-core reset                  core to tx          ``nf_reset_sync``, four stages, flushes the
-                                                prefetch buffer
 ==========================  ==================  =============================================
 
 Results
@@ -352,19 +372,21 @@ replaced them with fabric registers. Their own timing is part of the top-level I
 ===============  ==================  =========================
 Figure           Port                Specification, a port
 ===============  ==================  =========================
-LUTs             1,660               2,000 LUTs
-Logic cells      1,982
-Flip-flops       1,197
-Block RAMs       2                   2
-``rgmii_rxc``    179.9 MHz           166.7 MHz target
-``tx_clk``       194.7 MHz           166.7 MHz target
-``core_clk``     161.4 MHz           133.3 MHz target
+LUTs             1,700               2,000 LUTs
+Logic cells      1,818
+Flip-flops       1,238
+LUT RAMs         0
+Block RAMs       4                   2
+``rgmii_rxc``    189.7 MHz           166.7 MHz target
+``tx_clk``       167.2 MHz           166.7 MHz target
+``core_clk``     156.0 MHz           133.3 MHz target
 ===============  ==================  =========================
 
 The LUT figure is the flow's count after synthesis, LUT4 cells plus two for each CCU2C.
-The logic-cell figure is nextpnr's ``TRELLIS_COMB`` count after packing. It includes the
-carry cells of the counters and 72 cells used as LUT RAM by the transmit FIFO and
-prefetch buffer. The log lists no hold violation.
+The logic-cell figure is nextpnr's ``TRELLIS_COMB`` count after packing, which includes the
+carry cells of the counters. The log lists no hold violation. The port uses two block RAMs
+more than the specification's estimate, which buy back the 36 LUT RAMs of the transmit
+path (below).
 
 Counter events
 ~~~~~~~~~~~~~~
@@ -406,3 +428,73 @@ Figure          Before       Flush, adder counts    After
 LUTs            1,668        1,656                  1,660
 Flip-flops      1,193        1,197                  1,197
 ==============  ===========  =====================  ===========
+
+Transmit FIFO in block RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO and the prefetch buffer were two FIFOs of 16 words in LUT RAM, 36
+``TRELLIS_DPR16X4`` a port, and each of those costs about 8.7 logic cells in the packed
+design. They are now the one FIFO of 32 words in two DP16KD described above, which keeps
+the pair's 32 words and the start rule. The write side of the FIFO is driven by the port's
+own transfer (``tx_valid`` and ``tx_ready``), the one the counters count.
+
+The first run of the change missed ``rgmii_rxc`` at 161.2 MHz. Its worst path ran from the
+receive FIFO's synchronized read pointer through the full compare and ``nf_mac_rx`` into the
+write enable, with 4.88 ns of its 6.20 ns in routing. The change does not touch that path,
+which has moved with placement before (see above), so the receive FIFO now takes its full
+flag from a register. ``tx_clk`` is now limited by the block RAM's output straight into the
+FIFO's head register, with no logic in between. It passes by 0.3% at the out-of-context
+target and has 2 ns of slack at 125 MHz.
+
+::
+
+  Info:   clk-to-q  4.26  4.26 Source tx_fifo.memory.0.1.DOB4
+  Info:    routing  1.72  5.98 Net tx_fifo.ram_data[58] (22,22) -> (40,9)
+  Info: Max frequency for clock    'tx_clk': 167.17 MHz (PASS at 166.69 MHz)
+  Info: Max frequency for clock  'core_clk': 155.96 MHz (PASS at 133.33 MHz)
+  Info: Max frequency for clock 'rgmii_rxc': 189.65 MHz (PASS at 166.69 MHz)
+
+===================  ===========  ================  ===================
+Figure               Before       Block RAM FIFO    Registered full
+===================  ===========  ================  ===================
+LUT4                 1,214        1,217             1,236
+CCU2C                223          232               232
+LUTs                 1,660        1,681             1,700
+Logic cells          1,982        1,799             1,818
+Flip-flops           1,197        1,237             1,238
+``TRELLIS_DPR16X4``  36           0                 0
+DP16KD               2            4                 4
+``core_clk``         161.4 MHz    158.4 MHz         156.0 MHz
+``rgmii_rxc``        179.9 MHz    161.2 MHz         189.7 MHz
+``tx_clk``           194.7 MHz    179.8 MHz         167.2 MHz
+===================  ===========  ================  ===================
+
+Over the eight ports this takes off 288 LUT RAMs and 1,312 logic cells out of context, and
+adds 16 block RAMs and 328 flip-flops. Each figure is from one run on the default seed.
+
+The unit testbench (``make -C tb/unit mac-ci``) gained the phases below. They were written
+with the FIFO, so they are not independent of it. Each check was seen to fail on a copy of
+the design with the fault in the last column.
+
+=============================  ===============================================  =====================================
+Phase                          Checked                                          Fault that failed it
+=============================  ===============================================  =====================================
+receive FIFO overflow          four maximum frames against a held slice: each   full flag held low
+                               arrives whole, as an aborted prefix or not at
+                               all, and the counters agree (2, 1 and 1)
+start rule                     no frame starts before its 16th or last word is  start at 8 words
+                               taken
+start latency                  a frame on an idle wire starts at most 160 ns    start only with two frame ends held
+                               after its release (77.5 ns measured)
+underrun                       a frame offered slower than the wire leaves as   no bad FCS on an underrun
+                               a prefix of whole words, at least 128 bytes,
+                               with a bad FCS
+port capacity                  at most 34 words taken and not yet on the wire   FIFO of 64 words
+                               (33 measured)
+transmit disabled              frames are taken and discarded whole             enable ignored
+core reset in a frame and in   the frame leaves with a bad FCS, and a slow      pop pointer kept through a flush
+a preamble                     frame offered just after waits for its end
+=============================  ===============================================  =====================================
+
+The landed design passes the same phases, with a start latency of 75.5 ns and 34 words
+held, so the change adds 2 ns, a quarter of a ``tx_clk`` cycle, to the start.

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and a reset handshake between its two sides.
 module nf_async_fifo #(
-  parameter int WIDTH      = 72,
-  parameter int DEPTH_LOG2 = 9
+  parameter int WIDTH           = 72,
+  parameter int DEPTH_LOG2      = 9,
+  parameter bit REGISTERED_FULL = 1'b0   // full flag from a register, a cycle late to clear
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -90,9 +91,29 @@ module nf_async_fifo #(
     .sync_out (wr_gray_sync)
   );
 
-  assign full     = wr_gray == {~rd_gray_sync[PTR_W-1 -: 2], rd_gray_sync[PTR_W-3:0]};
+  logic full_now;
+
+  assign full_now = wr_gray == {~rd_gray_sync[PTR_W-1 -: 2], rd_gray_sync[PTR_W-3:0]};
   assign wr_ready = !full && !wr_flush;
   assign write    = wr_valid && wr_ready;
+
+  // The registered flag is formed for the pointer after this cycle's write, against a read
+  // pointer that can only move on, so it may stay up one cycle too long but never clears early.
+  if (REGISTERED_FULL) begin : full_register
+    logic full_after_write;
+    logic full_held;
+
+    assign full_after_write = to_gray(wr_binary + 1'b1) == {~rd_gray_sync[PTR_W-1 -: 2], rd_gray_sync[PTR_W-3:0]};
+
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+      if (wr_rst) full_held <= 1'b0;
+      else        full_held <= !wr_flush && (write ? full_after_write : full_now);
+    end
+
+    assign full = full_held;
+  end else begin : full_compare
+    assign full = full_now;
+  end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin

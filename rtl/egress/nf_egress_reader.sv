@@ -431,30 +431,78 @@ module nf_egress_reader
 
   assign free_req = free_busy;
 
-  // OUTPUT FIFOS
-  logic [3:0][69:0] port_word;
+  // PORT OUTPUT FIFOS
+  // The four port FIFOs share one block RAM of 16 words a port. The ports take turns at its
+  // read port, and a port is read only into a free output register, which takes the RAM
+  // output with no logic in between. The credits count the output register with the RAM.
+  (* ram_style = "block", no_rw_check *) logic [69:0] port_words [64];
+
+  logic [3:0][3:0]  fill_index;
+  logic [3:0][3:0]  drain_index;
+  logic [3:0][4:0]  stored;                   // words in the RAM, not yet read
+  logic             fill;
+  logic [1:0]       fill_port;
+  logic [1:0]       turn;
+  logic             drain;
+  logic             landing;
+  logic [1:0]       landing_port;
+  logic [69:0]      ram_word;
+  logic [3:0]       out_valid;
+  logic [3:0][69:0] out_word;
+
+  // A word never lands on a slot that is being read, because the reader writes a slot only
+  // after its credit came back from the output register.
+  assign fill      = word_write[3:0] != '0;
+  assign fill_port = {word_write[3] || word_write[2], word_write[3] || word_write[1]};
+  assign drain     = stored[turn] != '0 && !out_valid[turn];
+
+  always_ff @(posedge clk) begin
+    if (fill) port_words[{fill_port, fill_index[fill_port]}] <= {word_abort, word_bytes, word_eop, word_sop, word_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain) ram_word <= port_words[{turn, drain_index[turn]}];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_index   <= '0;
+      drain_index  <= '0;
+      stored       <= '0;
+      turn         <= '0;
+      landing      <= 1'b0;
+      landing_port <= '0;
+      out_valid    <= '0;
+    end else begin
+      turn         <= turn + 1'b1;
+      landing      <= drain;
+      landing_port <= turn;
+      for (int p = 0; p < 4; p++) begin
+        if (fill && fill_port == 2'(p))   fill_index[p]  <= fill_index[p] + 1'b1;
+        if (drain && turn == 2'(p))       drain_index[p] <= drain_index[p] + 1'b1;
+        stored[p] <= stored[p] + 5'(fill && fill_port == 2'(p)) - 5'(drain && turn == 2'(p));
+        if (landing && landing_port == 2'(p)) out_valid[p] <= 1'b1;
+        else if (tx_ready[p])                 out_valid[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      if (landing && landing_port == 2'(p)) out_word[p] <= ram_word;
+  end
 
   for (genvar p = 0; p < 4; p++) begin : port
-    nf_egress_fifo #(
-      .WIDTH (70)
-    ) fifo (
-      .clk        (clk),
-      .rst        (rst),
-      .write      (word_write[p]),
-      .write_data ({word_abort, word_bytes, word_eop, word_sop, word_data}),
-      .read_valid (tx_valid[p]),
-      .read_ready (tx_ready[p]),
-      .read_data  (port_word[p])
-    );
-
-    assign tx_data[p]   = port_word[p][63:0];
-    assign tx_sop[p]    = port_word[p][64];
-    assign tx_eop[p]    = port_word[p][65];
-    assign tx_bytes[p]  = port_word[p][68:66];
-    assign tx_status[p] = {3'd0, port_word[p][69] && port_word[p][65]};
+    assign tx_valid[p]  = out_valid[p];
+    assign tx_data[p]   = out_word[p][63:0];
+    assign tx_sop[p]    = out_word[p][64];
+    assign tx_eop[p]    = out_word[p][65];
+    assign tx_bytes[p]  = out_word[p][68:66];
+    assign tx_status[p] = {3'd0, out_word[p][69] && out_word[p][65]};
     assign taken[p]     = tx_valid[p] && tx_ready[p];
   end
 
+  // HOST OUTPUT FIFO
   logic [84:0] host_word;
 
   nf_egress_fifo #(

@@ -53,9 +53,10 @@ module nf_mac_port
   output logic [31:0]       reg_rdata
 );
 
-  localparam int RX_FIFO_LOG2  = 9;
-  localparam int TX_FIFO_LOG2  = 4;
-  localparam int CLOCK_TIMEOUT = 200;          // core cycles, 2 us
+  localparam int RX_FIFO_LOG2   = 9;
+  localparam int TX_FIFO_LOG2   = 5;
+  localparam int TX_START_WORDS = 16;
+  localparam int CLOCK_TIMEOUT  = 200;         // core cycles, 2 us
 
   // RECEIVE FIFO WORD
   // Data and control fit the 72 bits of two block RAMs. The end word carries the status
@@ -161,8 +162,9 @@ module nf_mac_port
   logic        lost_core;
 
   nf_async_fifo #(
-    .WIDTH      (72),
-    .DEPTH_LOG2 (RX_FIFO_LOG2)
+    .WIDTH           (72),
+    .DEPTH_LOG2      (RX_FIFO_LOG2),
+    .REGISTERED_FULL (1'b1)
   ) rx_fifo (
     .wr_clk   (rgmii_rxc),
     .wr_rst   (rx_rst),
@@ -322,37 +324,39 @@ module nf_mac_port
   end
 
   // TRANSMIT PATH
+  // The FIFO holds 32 words, and a frame starts only when its last word is in it or 16 of its
+  // words are, which gives the egress 16 words of wire time to catch up before an underrun.
+  logic        tx_take;
   logic        tx_on;
   logic        gap_short;
   logic        txq_valid;
   logic        txq_ready;
   logic [69:0] txq_word;
+  logic        txq_frame_ready;
   logic [7:0]  txd_byte;
   logic        txd_en;
-  logic        core_reset_tx;
 
-  // Four stages, so the flush outlasts the FIFO's own request synchronizer even after a
-  // core reset of a single cycle.
-  nf_reset_sync #(.STAGES(4)) core_reset_tx_sync (
-    .clk     (tx_clk),
-    .rst_in  (core_rst),
-    .rst_out (core_reset_tx)
-  );
+  // The FIFO writes the port's own transfers, the ones the counters count, so the two agree
+  // even while a testbench forces tx_ready, which reaches no signal inside the FIFO.
+  assign tx_take = tx_valid && tx_ready;
 
-  nf_async_fifo #(
-    .WIDTH      (70),
-    .DEPTH_LOG2 (TX_FIFO_LOG2)
+  nf_mac_tx_fifo #(
+    .WIDTH       (70),
+    .END_BIT     (65),
+    .DEPTH_LOG2  (TX_FIFO_LOG2),
+    .START_WORDS (TX_START_WORDS)
   ) tx_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst   (core_rst),
-    .wr_valid (tx_valid),
-    .wr_ready (tx_ready),
-    .wr_data  ({tx_status[0], tx_bytes, tx_eop, tx_sop, tx_data}),
-    .rd_clk   (tx_clk),
-    .rd_rst   (tx_rst),
-    .rd_valid (txq_valid),
-    .rd_ready (txq_ready),
-    .rd_data  (txq_word)
+    .wr_clk         (core_clk),
+    .wr_rst         (core_rst),
+    .wr_valid       (tx_take),
+    .wr_ready       (tx_ready),
+    .wr_data        ({tx_status[0], tx_bytes, tx_eop, tx_sop, tx_data}),
+    .rd_clk         (tx_clk),
+    .rd_rst         (tx_rst),
+    .rd_valid       (txq_valid),
+    .rd_ready       (txq_ready),
+    .rd_data        (txq_word),
+    .rd_frame_ready (txq_frame_ready)
   );
 
   nf_sync #(.WIDTH(2), .RESET_VALUE(2'b01)) tx_level_sync (
@@ -363,20 +367,20 @@ module nf_mac_port
   );
 
   nf_mac_tx mac_tx (
-    .clk        (tx_clk),
-    .rst        (tx_rst),
-    .enable     (tx_on),
-    .gap_short  (gap_short),
-    .flush      (core_reset_tx),
-    .word_valid (txq_valid),
-    .word_ready (txq_ready),
-    .word_data  (txq_word[63:0]),
-    .word_sop   (txq_word[64]),
-    .word_eop   (txq_word[65]),
-    .word_bytes (txq_word[68:66]),
-    .word_abort (txq_word[69]),
-    .tx_data    (txd_byte),
-    .tx_en      (txd_en)
+    .clk         (tx_clk),
+    .rst         (tx_rst),
+    .enable      (tx_on),
+    .gap_short   (gap_short),
+    .word_valid  (txq_valid),
+    .word_ready  (txq_ready),
+    .word_data   (txq_word[63:0]),
+    .word_sop    (txq_word[64]),
+    .word_eop    (txq_word[65]),
+    .word_bytes  (txq_word[68:66]),
+    .word_abort  (txq_word[69]),
+    .frame_ready (txq_frame_ready),
+    .tx_data     (txd_byte),
+    .tx_en       (txd_en)
   );
 
   nf_rgmii_tx rgmii_out (
@@ -392,7 +396,6 @@ module nf_mac_port
   // The counting events are registered before the 32-bit adders, to keep the stream
   // handshakes out of the carry chains. The counters trail the streams by one cycle.
   logic        rx_take;
-  logic        tx_take;
   logic [31:0] rx_frames, rx_octets, rx_fcs_errors, rx_runts, rx_oversize, rx_aborts, rx_no_cells;
   logic [31:0] tx_frames, tx_octets, tx_aborts;
   logic [10:0] tx_length;                        // bytes of the frame before this word
@@ -407,7 +410,6 @@ module nf_mac_port
   logic        tx_end_abort;
 
   assign rx_take = rx_valid && rx_ready;
-  assign tx_take = tx_valid && tx_ready;
 
   // TX_BYTES counts each frame as sent, padded to 60 bytes.
   always_comb begin

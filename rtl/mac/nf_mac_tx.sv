@@ -1,10 +1,9 @@
-// Transmit MAC: preamble, padding, FCS and inter-frame gap, fed through a small prefetch buffer.
+// Transmit MAC: preamble, padding, FCS and inter-frame gap.
 module nf_mac_tx (
   input  logic        clk,
   input  logic        rst,
   input  logic        enable,
   input  logic        gap_short,
-  input  logic        flush,             // the transmit FIFO's writer is in reset
 
   input  logic        word_valid,
   output logic        word_ready,
@@ -13,13 +12,12 @@ module nf_mac_tx (
   input  logic        word_eop,
   input  logic [2:0]  word_bytes,
   input  logic        word_abort,
+  input  logic        frame_ready,       // the FIFO holds the head frame's end or enough of its words
 
   output logic [7:0]  tx_data,
   output logic        tx_en
 );
 
-  localparam int          PREFETCH_LOG2 = 4;
-  localparam int          PREFETCH      = 1 << PREFETCH_LOG2;
   localparam int          MIN_PAYLOAD   = 60;
   localparam int          GAP           = 12;
   localparam int          GAP_SHORT     = 11;
@@ -32,64 +30,6 @@ module nf_mac_tx (
     for (int i = 0; i < 8; i++) next = next[0] ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
     return next;
   endfunction
-
-  // PREFETCH BUFFER
-  // A frame starts only when its last word is here or the buffer is full, which gives
-  // the egress 16 words of wire time (1 us) to catch up before an underrun.
-  typedef struct packed {
-    logic        aborted;
-    logic [2:0]  bytes;
-    logic        eop;
-    logic        sop;
-    logic [63:0] data;
-  } entry_t;
-
-  (* ram_style = "distributed" *) entry_t buffer [PREFETCH];
-
-  logic [PREFETCH_LOG2-1:0] write_index;
-  logic [PREFETCH_LOG2-1:0] read_index;
-  logic [PREFETCH_LOG2-1:0] next_read;
-  logic [PREFETCH_LOG2:0]   count;
-  logic [PREFETCH_LOG2:0]   eop_count;
-  entry_t                   head;
-  logic                     push;
-  logic                     pop;
-  logic                     keep_head;
-
-  // Words that arrive during a flush are taken and discarded, so the FIFO never holds them.
-  assign word_ready = flush || count != (PREFETCH_LOG2+1)'(PREFETCH);
-  assign push       = word_valid && word_ready && !flush;
-  assign head       = buffer[read_index];
-  assign next_read  = read_index + PREFETCH_LOG2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (push) buffer[write_index] <= {word_abort, word_bytes, word_eop, word_sop, word_data};
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
-      eop_count   <= '0;
-    end else if (flush) begin
-      read_index  <= next_read;
-      write_index <= next_read + PREFETCH_LOG2'(keep_head);
-      count       <= (PREFETCH_LOG2+1)'(keep_head);
-      eop_count   <= (PREFETCH_LOG2+1)'(keep_head && head.eop);
-    end else begin
-      if (push) write_index <= write_index + 1'b1;
-      read_index <= next_read;
-
-      // Both sums are formed from the registers alone and pop only selects among them,
-      // because pop comes late, through the LUT RAM read of the head word.
-      if (push && !pop)      count <= count + 1'b1;
-      else if (pop && !push) count <= count - 1'b1;
-
-      if (push && word_eop && !(pop && head.eop))      eop_count <= eop_count + 1'b1;
-      else if (pop && head.eop && !(push && word_eop)) eop_count <= eop_count - 1'b1;
-    end
-  end
 
   // FRAME SEQUENCE
   typedef enum logic [2:0] {IDLE, DRAIN, PREAMBLE_OUT, DATA, PAD, FCS, GAP_OUT} state_t;
@@ -105,26 +45,21 @@ module nf_mac_tx (
   logic [31:0] crc;
   logic [31:0] fcs;
   logic        available;
-  logic        ready_to_send;
+  logic        start;
   logic [7:0]  next_byte;
 
-  assign available     = count != '0;
-  assign ready_to_send = eop_count != '0 || count == (PREFETCH_LOG2+1)'(PREFETCH);
+  assign available = word_valid;
+  assign start     = available && word_sop && enable && frame_ready;
 
-  // FLUSH
-  // The FIFO flushes on a core reset, and a partial frame left in this buffer would go out
-  // ahead of the next frame and be cut there. A flush therefore empties the buffer, keeping
-  // only a start word whose preamble is already out, so that frame underruns instead.
-  assign keep_head = state == PREAMBLE_OUT && step != 3'd7;
-
+  // The start word is taken as the preamble begins. A flush of the FIFO on a core reset then
+  // cannot take it away, and a frame whose preamble is out underruns instead.
   always_comb begin
-    pop = 1'b0;
+    word_ready = 1'b0;
     case (state)
-      IDLE:         pop = available && (!head.sop || !enable);
-      DRAIN:        pop = available;
-      PREAMBLE_OUT: pop = step == 3'd7;
-      DATA:         pop = step == last_byte && !last_word && available && !head.sop;
-      default:      pop = 1'b0;
+      IDLE:    word_ready = available && (!word_sop || !enable || frame_ready);
+      DRAIN:   word_ready = available && !word_sop;
+      DATA:    word_ready = step == last_byte && !last_word && available && !word_sop;
+      default: word_ready = 1'b0;
     endcase
   end
 
@@ -151,15 +86,20 @@ module nf_mac_tx (
       case (state)
         // words ahead of a start of frame are the tail of a frame cut by a reset
         IDLE: begin
-          if (available && head.sop && !flush) begin
-            if (!enable && !head.eop) state <= DRAIN;
-            else if (enable && ready_to_send) state <= PREAMBLE_OUT;
-          end
           step <= '0;
+          if (available && word_sop && !enable && !word_eop) state <= DRAIN;
+          if (start) begin
+            state     <= PREAMBLE_OUT;
+            shift     <= word_data;
+            last_word <= word_eop;
+            last_byte <= word_eop ? word_bytes - 1'b1 : 3'd7;
+            bad_fcs   <= word_eop && word_abort;
+          end
         end
 
+        // A start word ends the drain too, because the rest of the frame was flushed.
         DRAIN: begin
-          if (flush || (available && head.eop)) state <= IDLE;
+          if (available && (word_eop || word_sop)) state <= IDLE;
         end
 
         PREAMBLE_OUT: begin
@@ -167,13 +107,9 @@ module nf_mac_tx (
           tx_data <= (step == 3'd7) ? SFD : PREAMBLE;
           step    <= step + 1'b1;
           if (step == 3'd7) begin
-            state     <= DATA;
-            shift     <= head.data;
-            last_word <= head.eop;
-            last_byte <= head.eop ? head.bytes - 1'b1 : 3'd7;
-            bad_fcs   <= head.eop && head.aborted;
-            sent      <= '0;
-            crc       <= '1;
+            state <= DATA;
+            sent  <= '0;
+            crc   <= '1;
           end
         end
 
@@ -187,11 +123,11 @@ module nf_mac_tx (
 
           if (step == last_byte) begin
             step <= '0;
-            if (!last_word && available && !head.sop) begin
-              shift     <= head.data;
-              last_word <= head.eop;
-              last_byte <= head.eop ? head.bytes - 1'b1 : 3'd7;
-              bad_fcs   <= head.eop && head.aborted;
+            if (!last_word && available && !word_sop) begin
+              shift     <= word_data;
+              last_word <= word_eop;
+              last_byte <= word_eop ? word_bytes - 1'b1 : 3'd7;
+              bad_fcs   <= word_eop && word_abort;
             end else begin
               // An underrun ends the frame with a bad FCS. Its remaining words are dropped
               // in IDLE because they carry no start of frame.

@@ -187,8 +187,43 @@ module tb_mac;
     end
   end
 
+  // While the receive FIFO overflows, a frame arrives whole, as a prefix closed by an abort
+  // word, or not at all, and only its counters say which.
+  bit rx_overflow = 1'b0;
+  int over_whole = 0, over_cut = 0, over_lost = 0;
+
+  function automatic void check_rx_overflow(input logic [3:0] status);
+    rx_frame_t want;
+    while (rx_expected.size() != 0) begin
+      want = rx_expected.pop_front();
+      if (status == '0 && rx_collected == want.data) begin
+        over_whole++;
+        rx_frames_expected++;
+        rx_bytes_expected += rx_collected.size();
+        return;
+      end
+      if (status == 4'(1 << RXS_ABORT) && rx_collected.size() != 0 && rx_collected[$] == 0 &&
+          rx_collected.size() - 1 <= want.data.size() &&
+          (rx_collected.size() == 1 || rx_collected[0:rx_collected.size()-2] == want.data[0:rx_collected.size()-2])) begin
+        over_cut++;
+        rx_frames_expected++;
+        rx_abort_expected++;
+        rx_bytes_expected += rx_collected.size();
+        return;
+      end
+      over_lost++;
+      rx_abort_expected++;
+    end
+    fail($sformatf("frame %0d of %0d bytes, status %b, matches no frame sent during the overflow",
+                   rx_seen, rx_collected.size(), status));
+  endfunction
+
   function automatic void check_rx_frame(input logic [3:0] status);
     rx_frame_t want;
+    if (rx_overflow) begin
+      check_rx_overflow(status);
+      return;
+    end
     if (rx_expected.size() == 0) begin
       fail($sformatf("unexpected frame of %0d bytes, status %b", rx_collected.size(), status));
       return;
@@ -244,6 +279,7 @@ module tb_mac;
   typedef struct {
     byte data[$];
     bit  abort;
+    bit  underrun;         // offered slower than the wire, so a prefix leaves with a bad FCS
   } tx_frame_t;
 
   tx_frame_t tx_expected [$];
@@ -258,15 +294,29 @@ module tb_mac;
 
   tx_word_t tx_words [$];
   longint   tx_word_sum = 0;
+  longint   tx_words_taken = 0;
+  int       tx_pace = 0;            // idle core cycles after each word taken
+  int       tx_pace_left = 0;
+  int       tx_frame_word = 0;
+  realtime  tx_release [$];         // per frame, when its 16th or last word was taken
+  realtime  tx_last_end = 0;
 
   // The stream is driven from a clocked block, so a word leaves the queue exactly when the
-  // edge samples valid and ready both high.
+  // edge samples valid and ready both high. The slice loses its words on a core reset.
   always @(posedge core_clk) begin
     if (tx_valid && tx_ready) begin
       tx_word_sum += (tx_eop && tx_bytes != 0) ? int'(tx_bytes) : 8;
+      tx_words_taken++;
+      tx_frame_word = tx_sop ? 0 : tx_frame_word + 1;
+      if (tx_frame_word == 15 || (tx_eop && tx_frame_word < 15)) tx_release.push_back($realtime);
+      if (tx_eop) tx_last_end = $realtime;
       void'(tx_words.pop_front());
+      tx_pace_left = tx_pace;
+    end else if (tx_pace_left > 0) begin
+      tx_pace_left--;
     end
-    if (tx_words.size() != 0) begin
+    if (core_rst) tx_words = {};
+    if (tx_words.size() != 0 && tx_pace_left == 0) begin
       tx_valid  <= 1'b1;
       tx_data   <= tx_words[0].data;
       tx_sop    <= tx_words[0].sop;
@@ -278,11 +328,13 @@ module tb_mac;
     end
   end
 
-  task automatic tx_send(input byte frame[$], input bit abort, input bit expect_wire);
+  task automatic tx_send(input byte frame[$], input bit abort, input bit expect_wire,
+                         input bit underrun = 1'b0);
     int words = (frame.size() + 7) / 8;
     tx_frame_t expected;
     expected.data = frame;
     expected.abort = abort;
+    expected.underrun = underrun;
     if (expect_wire) tx_expected.push_back(expected);
     for (int w = 0; w < words; w++) begin
       tx_word_t word;
@@ -317,22 +369,51 @@ module tb_mac;
     tx_en_rise = rgmii_tx_ctl;
   end
 
+  // Start rule
+  // A frame must not start before its 16th or last word was taken, and a frame that finds the
+  // wire idle must start soon after its last word.
+  bit      start_checks = 1'b0;
+  realtime start_latency_max = 0;
+  int      start_latency_count = 0;
+  realtime wire_end = 0;
+  longint  wire_words = 0;
+
   always @(negedge rgmii_txc) begin
     #2;
     if (tx_en_rise) begin
       if (!tx_wire_active) begin
         if (tx_seen > 0) tx_gaps.push_back(tx_gap_bytes);
         tx_wire = {};
+        if (start_checks) check_start();
       end
       tx_wire_active = 1'b1;
       tx_wire.push_back({rgmii_txd, tx_low});
+      if (tx_wire.size() > 8 && tx_wire.size() % 8 == 0) wire_words++;
       tx_gap_bytes = 0;
     end else begin
-      if (tx_wire_active) check_tx_frame();
+      if (tx_wire_active) begin
+        wire_end = $realtime;
+        check_tx_frame();
+      end
       tx_wire_active = 1'b0;
       tx_gap_bytes++;
     end
   end
+
+  function automatic void check_start();
+    realtime release_time;
+    if (tx_release.size() == 0) begin
+      fail("a frame started on the wire before its 16th or last word was offered");
+      return;
+    end
+    release_time = tx_release.pop_front();
+    if ($realtime < release_time)
+      fail($sformatf("a frame started %0t before its 16th or last word was taken", release_time - $realtime));
+    else if (release_time > wire_end + 100.0) begin
+      start_latency_count++;
+      if ($realtime - release_time > start_latency_max) start_latency_max = $realtime - release_time;
+    end
+  endfunction
 
   bit tx_cut_expected = 1'b0;
 
@@ -363,6 +444,14 @@ module tb_mac;
     end
     if (tx_expected.size() == 0) begin fail("unexpected frame on the wire"); return; end
     want = tx_expected.pop_front();
+    if (want.underrun) begin
+      if (body.size() < 128 || body.size() >= want.data.size() || body.size() % 8 != 0 ||
+          body != want.data[0:body.size()-1])
+        fail($sformatf("wire frame %0d: underrun left %0d bytes, expected a whole-word prefix of 128 to %0d",
+                       tx_seen, body.size(), want.data.size() - 1));
+      if (fcs == crc32(body)) fail($sformatf("wire frame %0d: an underrun left a valid FCS", tx_seen));
+      return;
+    end
     while (want.data.size() < 60) want.data.push_back(8'h00);
     if (body != want.data) fail($sformatf("wire frame %0d: %0d bytes, expected %0d, or contents differ", tx_seen, body.size(), want.data.size()));
     if ((fcs == crc32(body)) == want.abort) fail($sformatf("wire frame %0d: FCS %s, abort %0d", tx_seen, fcs == crc32(body) ? "valid" : "invalid", want.abort));
@@ -439,6 +528,31 @@ module tb_mac;
     end
     if (tx_expected.size() != 0) fail($sformatf("%s: %0d frames never left the wire", where, tx_expected.size()));
     repeat (40) @(posedge core_clk);
+  endtask
+
+  // PORT CAPACITY
+  // The words taken at the port and not yet on the wire are at most the FIFO's 32, the word in
+  // the transmitter's shift register, and one more while the decoder trails the output registers.
+  localparam int HELD_LIMIT = 34;
+
+  bit     capacity_check = 1'b0;
+  longint held_max = 0;
+
+  always @(posedge core_clk) begin
+    if (capacity_check) begin
+      if (tx_words_taken - wire_words > held_max) held_max = tx_words_taken - wire_words;
+      if (tx_words_taken - wire_words > HELD_LIMIT)
+        fail($sformatf("the port holds %0d words beyond the wire, limit %0d", tx_words_taken - wire_words, HELD_LIMIT));
+    end
+  end
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk) #1 core_rst = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #1 core_rst = 1'b0;
+    rx_frames_expected = 0; rx_bytes_expected = 0; rx_fcs_expected = 0; rx_runt_expected = 0;
+    rx_oversize_expected = 0; rx_abort_expected = 0; no_cell_pulses = 0;
+    tx_frames_expected = 0; tx_bytes_expected = 0; tx_abort_expected = 0;
   endtask
 
   // TEST
@@ -579,6 +693,126 @@ module tb_mac;
     wait_tx_drained("idle transmit reset");
     check_counters("idle transmit reset");
 
+    // RECEIVE FIFO OVERFLOW
+    // Four maximum frames arrive while the slice takes nothing, and 512 words hold fewer than
+    // three of them.
+    rx_overflow = 1'b1;
+    rx_hold = 1'b1;
+    repeat (4) begin
+      random_frame(frame, 1514);
+      rx_send(frame, 1'b0, -1, 1'b1, 1'b0);
+    end
+    repeat (200) @(posedge core_clk);
+    rx_hold = 1'b0;
+    repeat (3000) @(posedge core_clk);
+    over_lost += rx_expected.size();
+    rx_abort_expected += rx_expected.size();
+    rx_expected = {};
+    rx_overflow = 1'b0;
+    if (over_whole + over_cut + over_lost != 4 || over_cut + over_lost == 0 || over_whole < 2)
+      fail($sformatf("overflow: %0d frames whole, %0d cut, %0d lost, expected 4 with at least two whole and one cut or lost",
+                     over_whole, over_cut, over_lost));
+    rx_good(200, 1'b0);
+    wait_rx_drained("receive overflow");
+    check_counters("receive overflow");
+
+    // START RULE, UNDERRUN AND START LATENCY
+    // A word every 11 core cycles is slower than the wire, so a short frame must wait for its
+    // last word. A word every 6 cycles keeps ahead of the wire once 16 words are in, and a
+    // word every 13 cycles underruns after the start.
+    tx_release = {};
+    start_checks = 1'b1;
+    tx_pace = 10;
+    random_frame(frame, 80);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("paced short frame");
+    random_frame(frame, 1);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("paced one-word frame");
+    tx_pace = 5;
+    random_frame(frame, 400);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("paced long frame");
+    tx_pace = 12;
+    random_frame(frame, 600);
+    tx_send(frame, 1'b0, 1'b1, 1'b1);
+    tx_pace = 0;
+    random_frame(frame, 150);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("underrun");
+    start_checks = 1'b0;
+    if (tx_release.size() != 0) fail($sformatf("%0d frames released at the port never started", tx_release.size()));
+    if (start_latency_count < 4 || start_latency_max > 160.0)
+      fail($sformatf("%0d frames started on an idle wire, at most %.1f ns after their release, expected 4 within 160 ns",
+                     start_latency_count, start_latency_max));
+    check_counters("start rule");
+
+    // PORT CAPACITY
+    capacity_check = 1'b1;
+    wire_words = 0;
+    tx_words_taken = 0;
+    repeat (4) begin random_frame(frame, 1000); tx_send(frame, 1'b0, 1'b1); end
+    wait_tx_drained("capacity");
+    capacity_check = 1'b0;
+    if (held_max < HELD_LIMIT - 2) fail($sformatf("the port never held more than %0d words, the check saw no full FIFO", held_max));
+
+    // TRANSMIT DISABLED
+    // Frames are taken and discarded whole, and the next frame after the enable goes out.
+    reg_access(1'b1, 8'h30, 32'h5, value);
+    repeat (20) @(posedge core_clk);
+    random_frame(frame, 300);
+    tx_send(frame, 1'b0, 1'b0);
+    random_frame(frame, 8);
+    tx_send(frame, 1'b0, 1'b0);
+    random_frame(frame, 100);
+    tx_send(frame, 1'b0, 1'b0);
+    repeat (400) @(posedge core_clk);
+    if (tx_words.size() != 0) fail("frames offered with transmit disabled were not taken");
+    reg_access(1'b1, 8'h30, 32'h7, value);
+    repeat (20) @(posedge core_clk);
+    random_frame(frame, 70);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("transmit disabled");
+    check_counters("transmit disabled");
+
+    // CORE-DOMAIN RESET DURING A FRAME AND DURING A PREAMBLE
+    // The frame on the wire leaves with a bad FCS. A short frame offered slowly in the first
+    // cycle after each reset must still wait for its last word.
+    random_frame(frame, 1000);
+    fork
+      tx_send(frame, 1'b0, 1'b0);
+      begin
+        wait (tx_wire_active);
+        repeat (60) @(posedge tx_clk);
+        tx_cut_expected = 1'b1;
+        core_reset_pulse();
+      end
+    join
+    tx_pace = 10;
+    random_frame(frame, 80);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("core reset during a frame");
+    tx_pace = 0;
+    if (tx_short_cut != 2) fail($sformatf("%0d frames cut by resets seen on the wire, expected 2", tx_short_cut));
+    check_counters("core reset during a frame");
+
+    random_frame(frame, 500);
+    fork
+      tx_send(frame, 1'b0, 1'b0);
+      begin
+        wait (tx_wire_active);
+        tx_cut_expected = 1'b1;
+        core_reset_pulse();
+      end
+    join
+    tx_pace = 10;
+    random_frame(frame, 80);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("core reset during a preamble");
+    tx_pace = 0;
+    if (tx_short_cut != 3) fail($sformatf("%0d frames cut by resets seen on the wire, expected 3", tx_short_cut));
+    check_counters("core reset during a preamble");
+
     // CORE-DOMAIN RESET IN MID-TRAFFIC, A TRANSFER IN THE FIRST CYCLE AFTER
     fork
       begin
@@ -618,6 +852,9 @@ module tb_mac;
     if (value != 32'h7) fail($sformatf("CONFIG reads %h after the core reset", value));
 
     $display("tb_mac summary: %0d frames received, %0d frames sent, %0d length step", rx_seen, tx_seen, step);
+    $display("tb_mac receive overflow: %0d frames whole, %0d cut, %0d lost", over_whole, over_cut, over_lost);
+    $display("tb_mac transmit: start at most %.1f ns after release on an idle wire, at most %0d words held beyond the wire",
+             start_latency_max, held_max);
     if (failures != 0) $fatal(1, "tb_mac: FAIL (%0d failures)", failures);
     $display("tb_mac: PASS");
     $finish;
