@@ -125,15 +125,11 @@ Only four kinds of crossing are used:
    * - transmit FIFO, per port
      - ``core_clk``, ``tx_clk``
      - FIFO, block RAM
-     - same format, abort status on eop
+     - same format, abort status on eop; a second Gray counter carries the frame ends written
    * - ``tx_gap_short``, per port
      - ``core_clk``, ``tx_clk``
      - level
      - sampled at the start of each gap
-   * - core reset into the transmit MAC, per port
-     - ``core_clk``, ``tx_clk``
-     - reset synchronizer, four stages
-     - empties the transmit prefetch, held longer than the FIFO's own flush
    * - MAC receive and transmit enables, per port
      - ``core_clk``, ``rx_clk[p]`` and ``tx_clk``
      - level
@@ -323,11 +319,17 @@ At the pins this means the following while the named domain is in reset:
 - ``rx_clk[p]``: the receive pins of port p are ignored
 - ``tx_clk``: ``rgmii_tx_ctl`` is low and ``rgmii_txd`` zero, and ``rgmii_txc`` keeps running
   once the PLL is locked
-- SRAM domain: CE# and OE# are high and the DQ pins are released
+- SRAM domain: CE# is high and the DQ pins are released. OE# stays low at all times,
+  because the SRAMs drive DQ only in the read cycles that CE# starts.
 - ``host_clk``: ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` are high and
   ``usb_d`` is released
 - ``core_clk``: ``mdc`` and ``mdio`` are released and ``phy_reset_n`` is low, because
   ``PHY_RESET`` returns to 0xFF.
+
+This holds once the domain's clock runs. Between configuration and the first edges of
+``sram_clk``, the SRAM pins' I/O registers keep their configuration value of zero, so CE#
+and WE# are low and the DQ pins are driven. The forwarded SRAM clocks come from the same
+registers and stay low meanwhile, so the SRAMs see no edge and no access takes place.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
