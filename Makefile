@@ -22,11 +22,25 @@ OTHER_SEEDS := 2 3 4
 PNR_JOBS    ?= 4
 
 .SECONDARY:
-.PHONY: ci lint model-test unit tb pins flow-test synth pack pnr-full ooc model bugs clean FORCE
+.PHONY: ci lint model-test unit tb fourstate pins flow-test synth pack pnr-full ooc model bugs clean FORCE
 
+# Synthesis runs on one core beside the simulation stages, and its log is shown when it ends.
 ci:
 	@failed=""; \
-	for stage in lint model-test unit tb pins flow-test synth pack bugs; do \
+	mkdir -p $(BUILD)/ci; \
+	rm -f $(BUILD)/ci/synth.log $(BUILD)/ci/synth.status; \
+	{ $(MAKE) --no-print-directory synth > $(BUILD)/ci/synth.log 2>&1; \
+	  echo $$? > $(BUILD)/ci/synth.status; } & \
+	synth_job=$$!; \
+	for stage in lint model-test unit tb pins flow-test; do \
+	  echo "=== make $$stage"; \
+	  $(MAKE) --no-print-directory $$stage || failed="$$failed $$stage"; \
+	done; \
+	wait $$synth_job || true; \
+	echo "=== make synth"; \
+	cat $(BUILD)/ci/synth.log; \
+	test "$$(cat $(BUILD)/ci/synth.status 2>/dev/null)" = 0 || failed="$$failed synth"; \
+	for stage in pack bugs; do \
 	  echo "=== make $$stage"; \
 	  $(MAKE) --no-print-directory $$stage || failed="$$failed $$stage"; \
 	done; \
@@ -54,6 +68,10 @@ unit:
 
 tb:
 	$(MAKE) -C tb ci JOBS=$(SIM_JOBS)
+
+# Four-state run of the top level in Icarus, outside CI
+fourstate:
+	$(MAKE) -C tb/fourstate run
 
 # PINS
 pins:
