@@ -196,4 +196,13 @@ have not been through a review:
 - both slices share one exception FIFO, held by a slice for a whole frame
 - ``CT_INSERTS`` counts the inserts that the firewall-balancer hands over, placed or not
 - the classifier keeps both banks of every table, 21 block RAMs a slice against the 12
-  estimated
+  estimated, and its record FIFO takes 11 more, so that records the slot passes on take
+  three cycles instead of two
+- each transmit port has one 32-word block-RAM FIFO from ``core_clk`` to ``tx_clk`` in place
+  of the clock-crossing FIFO and the prefetch buffer, and the four port FIFOs of the egress
+  reader share one block RAM a slice (:doc:`mac`, :doc:`buffer`)
+- the engine searches the pending-insert buffer one key word a cycle from the slot RAM, so a
+  lookup's decision waits for that search, and a close is accepted with its last beat
+  (:doc:`conn_engine`)
+- the host must not write ``CT_HOST_KEY0`` to ``CT_HOST_KEY3`` while a delete is in progress
+- a host-bound frame that meets a buffer parity error is dropped by the exception FIFO

@@ -92,8 +92,11 @@ The RTL must pass ``read_slang`` without any relaxing option, so a name used bef
 declaration is an error here even where Verilator accepts it.
 
 ``synth_ecp5`` maps the logic to LUTs with ABC9 and then runs ABC's ``&mfs`` on the mapped
-network. On this design the mapping takes about three minutes and ``&mfs`` more than half an
-hour, so the flow sets ``abc9.nomfs`` and leaves it out. The out-of-context runs do the same.
+network. On the first, larger version of the design ``&mfs`` ran for more than half an hour,
+so the flow left it out. On the sources that first fitted the device, synthesis took 13
+minutes with and without it, and the netlist with it packed into 513 fewer logic cells
+(77,862 against 78,375), so the whole-design flow now keeps it. The out-of-context runs
+still set ``abc9.nomfs``, so that their figures compare with the earlier records.
 
 The Yosys warnings are copied to ``build/synth/warnings.txt``. They do not fail the target,
 because Yosys warns about patterns (an asynchronous load value that the RTL never needs)

@@ -12,15 +12,13 @@ rm -f "$out/$top.json" "$out/stat.json"
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # Assertions are for simulation and formal runs, so synthesis drops them. ABC's &mfs pass,
-# which synth_ecp5 runs after LUT mapping, ran for over half an hour on the first, larger
-# version of this design and is left out. On the current sources a whole synthesis with it
-# took 14 minutes and packed 502 fewer logic cells (runs/synth_full); that choice has not
-# been revisited. Without wide-LUT muxes the packed design took 827 fewer logic cells
-# (85,511 against 86,338 in a trial on the same sources).
+# which synth_ecp5 runs after LUT mapping, is kept. On the design that first fitted, two
+# syntheses of the same sources took the same 13 minutes, and the one with it packed 513
+# fewer logic cells (runs/synth_full). Without wide-LUT muxes the packed design took 827
+# fewer logic cells (85,511 against 86,338 in a trial on earlier sources).
 yosys -q -l "$out/yosys.log" -p "
   read_slang -v $cells -v flow/ecp5_io_cells.v --empty-blackboxes $* --top $top
   chformal -remove
-  scratchpad -set abc9.nomfs 1
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -q -o $out/stat.json stat -json
 "

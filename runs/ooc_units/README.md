@@ -65,3 +65,27 @@ Per slice the units came to about 36,800 LUTs at `d28434c` and 550 LUT RAMs, aga
 estimate of 25,200 (four MACs and parsers, one each of the other units). The connection unit, the buffer and
 egress group and the firewall-balancer account for most of the excess. Only one seed was
 run per unit here.
+
+## After the block-RAM and engine changes
+
+Five units were run again with `flow/ooc_unit.sh`, each on the tree of the commit that changed
+it (before that commit's neighbours landed, so other units' sources may differ): nf_fwlb at
+`a3321cf`, nf_acl at `6165e41`, nf_conn_unit at `a5b4088`, nf_mac_port and nf_buffer_unit at
+`e2ccd92`. One seed each.
+
+| Unit | LUTs | FFs | Distributed RAMs | Block RAMs | Clock: achieved / target MHz | Result |
+| --- | --- | --- | --- | --- | --- | --- |
+| nf_mac_port | 1,700 (was 1,660) | 1,238 | 0 (was 36) | 4 (was 2) | core 156.0 / 133.3, tx 167.2 / 166.7, rx 189.7 / 166.7 | pass |
+| nf_buffer_unit | 5,434 (was 5,386) | 8,138 | 74 (was 146) | 34 (was 32) | 116.0 / 133.3 (was 130.8) | fail |
+| nf_conn_unit | 7,654 (was 9,412) | 5,985 (was 7,213) | 138 (was 160) | 4 | sram 119.1 / 177.8, core 132.2 / 133.3 | fail |
+| nf_acl | 855 (was 953) | 1,132 | 32 (was 131) | 32 (was 21) | 142.7 / 133.3 | pass, RAMs over |
+| nf_fwlb | 5,159 (was 5,355) | 5,274 | 79 (was 108) | 6 (was 2) | 135.0 / 133.3 | pass, LUTs over |
+
+The buffer group's loss is on a path that the change did not touch (egress slot through the
+write arbiter, frame writer and free list, 6.79 of 8.62 ns in routing), and its reader placed
+alone reaches 134.75 MHz, so placement is the likely cause; no other seed was run. The
+connection unit's worst `sram_clk` path is now the tracking compare into the snooped-state
+clock enables (8.4 ns, mostly routing), and its worst `core_clk` path starts at the response
+FIFO's block RAM output, which has no register behind it. A run of the same engine logic
+before one cosmetic edit gave 134.3 and 133.6 MHz, so these figures move by about 15 MHz with
+placement.
