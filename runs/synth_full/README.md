@@ -55,3 +55,47 @@ rose. The next step is to move the LUT-RAM FIFOs and context tables whose reads 
 registered cycle into block RAM, starting with the MAC transmit FIFOs and the classifier's
 record FIFO, which together would free about 4,000 logic cells for 32 block RAMs, and then
 the connection unit's and the buffer's tables. This was not done in this session.
+
+## The design fits (commit `902d7b6`)
+
+The transmit path FIFOs (`e2ccd92`), the classifier's record FIFO (`6165e41`) and the
+firewall-balancer's lookup FIFO (`a3321cf`) moved into block RAM, and the connection engine
+lost 1,758 LUTs a slice (`a5b4088`). Two exports of the same sources were then synthesized
+side by side, one with ABC's `&mfs` pass left out as before and one with it, and each was
+packed. Both took 13 minutes 20 seconds.
+
+| Run | LUT4 + 2 x CCU2C | Distributed RAMs | Block RAMs | Flip-flops | Logic cells packed | Share |
+| --- | --- | --- | --- | --- | --- | --- |
+| `d28434c`, without `&mfs` | 72,469 | 1,422 | 152 | 76,254 | 84,863 | 101.5% |
+| `902d7b6` sources, without `&mfs` | 70,621 | 660 | 202 | 75,370 | 78,375 | 93.7% |
+| `902d7b6` sources, with `&mfs` (the flow since `902d7b6`) | 70,152 | 660 | 202 | 75,370 | 77,862 | 93.1% |
+
+```
+TRELLIS_COMB     77862      83640   93.1%
+TRELLIS_FF       75370      83640   90.1%
+TRELLIS_RAMW       660      10455    6.3%
+DP16KD             202        208   97.1%
+TRELLIS_IO         338        365   92.6%
+```
+
+Most of the gain is the 762 distributed RAMs that left, at about 8.8 packed logic cells
+each. Block RAM is now nearly full (202 of 208), so further moves of this kind have no room
+left.
+
+By instance, from the names in the netlist (a few cells land in a neighbouring unit, so the
+split is approximate), against the requirements' estimates:
+
+| Unit | Count | LUTs each | Estimate | Block RAMs each | Estimate |
+| --- | --- | --- | --- | --- | --- |
+| RGMII MAC, FIFOs, counters | 8 | 1,692 | 2,000 | 4 | 2 |
+| Parser | 8 | 1,136 | 1,100 | 0 | 0 |
+| Buffer and egress | 2 | 4,732 | 1,500 and the egress share | 34 | 32 |
+| Dispatcher with path tables, connection unit, SRAM controller | 2 | 10,332 | 3,000 | 5 | 8 |
+| Classifier | 2 | 815 | 3,000 | 32 | 12 |
+| Firewall and balancer | 2 | 4,870 | 3,500 | 6 | 4 |
+| L2 switch | 2 | 1,365 | 1,800 with egress | 6 | 8 |
+| Host bridge, registers, statistics, MDIO, watchdog, top level | 1 | 3,302 | 3,500 | 4 | 8 |
+
+The whole design takes 70,152 LUTs and 202 block RAMs against the requirements' estimate of
+about 54,000 and 152. The connection unit with the dispatcher is 7,300 LUTs a slice over
+its share and is most of the excess.
