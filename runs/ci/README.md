@@ -10,6 +10,7 @@ running other jobs.
 | `9818ba9` | fail | 23 min 21 s | `tb` | the engine's third timing pass made `client_port_two_services` drop one record as out of state (`flow drops: slice 0 +70014 reads 1, expected 0`); reverted in `54f5e07` |
 | `54f5e07` | pass | 23 min 14 s | none | |
 | `cfd3096` | pass | 26 min 27 s | none | |
+| `902d7b6` | pass | 15 min 46 s | none | |
 
 At `54f5e07` the stages gave: lint clean, the model's eight tests, 10 of 10 unit targets
 in 109 s, 59 of 59 top-level tests in 385 s, pins and flow checks, synthesis, pack with the
@@ -20,4 +21,18 @@ unit ci: 10 of 10 targets passed
 tb: 59 of 59 tests passed in 385 s
 ci: PASS
 ci: finished in 1394 s
+```
+
+At `902d7b6` synthesis runs beside the simulation stages, and the design fits, so pack passes
+with no known miss. The run gave 10 of 10 unit targets, 59 of 59 top-level tests in 463 s,
+and 7 of 7 live planted bugs caught (b001, b002, b003 and b008 found at the lines that later
+changes moved them to).
+
+```
+unit ci: 10 of 10 targets passed
+tb: 59 of 59 tests passed in 463 s
+check_known: pack: PASS
+plant_bugs: PASS
+ci: PASS
+ci: finished in 946 s
 ```
