@@ -47,13 +47,13 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `d28434c`.
+commit. The landed RTL is that of commit `902d7b6`.
 
-`.ci/run` passed in a clean clone of commit `54f5e07` with an empty `HOME`, in 23 minutes
-14 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
-pin and flow checks, synthesis, packing with the one listed known miss, and all 7 live
-planted bugs caught. It passed again at `cfd3096` in 26 minutes 27 seconds, after one
-comment in `flow/synth.sh` changed; later commits change only documents and run records. The CI runs and what each failed one led to are in `runs/ci`.
+`.ci/run` passed in a clean clone of commit `902d7b6` with an empty `HOME`, in 15 minutes
+46 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
+pin and flow checks, synthesis, packing with no known miss, and all 7 live planted bugs
+caught. Later commits change only documents and run records. The CI runs and what each
+failed one led to are in `runs/ci`.
 
 ### Met
 
@@ -65,51 +65,67 @@ comment in `flow/synth.sh` changed; later commits change only documents and run 
 | Reference model | unit tests pass; compiler against linear match on 480,480 packets of random 128-rule sets (five and six fields), no mismatch | `make model-test` |
 | Insertion failures | full 209,714-entry table, loads 25% to 50%; about 10 per million inserts at 31% load with one record in ten new | `runs/insert_failure` |
 | RTL | both slices at full width: 8 MACs, 8 parsers, 512-cell buffers, 128-rule classifiers, 2,048-entry L2 tables, full SRAM space | `rtl/` |
+| Fit | 77,862 logic cells of 83,640 (93.1%), 75,370 flip-flops (90.1%), 202 of 208 block RAMs, 338 of 365 I/O | `runs/synth_full`, `make synth pack` |
 | Top-level testbench | 59 of 59 CI tests pass against the reference model, driving every pin | `make tb` |
 | Unit testbenches | 10 of 10 pass | `make unit` |
+| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys); the planted reset fault is caught | `make fourstate`, `doc/testbench.rst` |
 | Lint | Verilator `-Wall` clean over the whole design | `make lint` |
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
-| Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit | `runs/acl_ooc` |
+| Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks | `runs/ooc_units` |
+| CI time | 15 min 46 s, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 
 Every missed target, failing check and part not built stands here.
 
-1. The design does not fit the LFE5U-85F. It packs into 84,863 logic cells of 83,640
-   (101.5%) at commit `d28434c`, whose RTL is the landed RTL. No clock has been timed on the
-   device, no hold or cross-domain delay is reported and no bitstream exists
-   (`runs/pnr_full`). The 1,422 distributed RAMs cost about seven
-   logic cells each; moving them into the 56 spare block RAMs is the next step
-   (`runs/synth_full`). CI's pack stage passes only because `flow/known_misses.txt` lists
-   the overflow.
-2. Units over their estimates (out of context, `runs/ooc_units`): the connection unit
-   9,412 LUTs a slice (estimate 3,000 shared with the dispatcher, which takes 2,174), the
-   buffer and egress group 5,386 (about 2,500), the firewall-balancer 5,355 (3,500), the
-   parser 1,176 (1,100), the classifier 21 block RAMs (12, because both banks of every table
-   are kept).
-3. The connection unit misses its `sram_clk` clock after three attempts, and the landed
-   engine misses the real 133.33 MHz too: 105.2 MHz out of context against a target of
-   177.8 (core_clk 120.8 against 133.3). The attempts reached 60.8, 105.2 and 133.6 MHz; the
-   third failed the top-level test `client_port_two_services` and was reverted. Limit of
-   the landed engine: the bucket hash through the walk's 34 gated visited comparators.
+1. Place and route does not finish. The design fits (93.1% of the logic cells, 90.1% of the
+   flip-flops), but in the second `make pnr-full` run all four seeds of the static placer
+   were still in strict legalisation after 145 minutes, and HeAP runs on the same netlist
+   either stopped with a flip-flop that found no legal place or, with a density target of
+   0.97, were still legalising after 123 minutes (`runs/pnr_full`). So no clock has been
+   timed on the device, no hold or cross-domain delay is reported, and no placement picture
+   or bitstream exists. Cause: nextpnr's ECP5 legality check, as read in its source, lets the
+   flip-flops of one tile share only one clock and one set/reset net, and the netlist has
+   518 such control sets, 381 of them under 8
+   flip-flops (mostly synchronous resets in the firewall-balancer and the parsers), which
+   costs 2,334 flip-flop places. Mapping every synchronous reset into logic instead costs
+   6,749 LUTs and overflows the device. Next: fewer flip-flops (the dispatcher's rings hold
+   3,500 a slice) and the small synchronous-reset groups rewritten in the RTL.
+2. Units over their estimates (`runs/synth_full`, `runs/ooc_units`): the connection unit
+   with the dispatcher about 10,300 LUTs a slice in the whole design (estimate 3,000), the
+   buffer and egress group 4,700 (about 2,500 with the egress share), the firewall-balancer
+   4,900 (3,500), the parser 1,136 (1,100); block RAMs of the classifier 32 a slice (12,
+   because both banks of every table are kept and the record FIFO is in block RAM) and of
+   the MAC 4 a port (2). The whole design is 70,152 LUTs and 202 block RAMs against about
+   54,000 and 152, so only 6 block RAMs remain for the sixth classifier field, which needs
+   4.
+3. The connection unit misses its `sram_clk` target after three attempts and a later area
+   pass: 119.1 MHz out of context against 177.8, which also misses the real 133.33 MHz
+   (core_clk 132.2 against 133.3). The attempts reached 60.8, 105.2 and 133.6 MHz; the third
+   was reverted, and its test failure turned out to be an order-sensitive test, since fixed.
+   Limit now: the tracking compare into the snooped-state clock enables, and the response
+   FIFO's unregistered block RAM output on core_clk.
 4. The buffer and egress group misses its out-of-context target after three attempts:
-   best 133.3 MHz on one seed (124.5 and 126.2 on others, 130.8 in the latest run) against
-   133.33. Limit: the read sequencer's serve step into the served queue's registers.
+   best 133.3 MHz on one seed, 116.0 MHz in the latest run (`e2ccd92`) against 133.33, on
+   a path from the egress slot through the write arbiter, frame writer and free list that
+   is mostly routing.
 5. A one-port SYN flood at the reset tick of one second fills the connection table
    (99.35% of new inserts fail, no established entry lost); a tick near 100 us keeps the
    flood to 2% of the table (`runs/insert_failure`).
-6. A host-bound frame that meets a buffer parity error reaches the host with its damaged
-   bytes, because the exception FIFO has no abort input (`rtl/slice/nf_slice.sv`).
-7. SRAM bus turnarounds: the interface budget (`doc/pins.rst`) shows up to 2.97 ns of
+6. SRAM bus turnarounds: the interface budget (`doc/pins.rst`) shows up to 2.97 ns of
    overlap on a change of direction, while the engine schedules no idle cycle
    (`doc/conn_engine.rst`). Unresolved.
-8. Slice B's receive clocks enter on GR_PCLK inputs whose extra delay is not known, so its
+7. Slice B's receive clocks enter on GR_PCLK inputs whose extra delay is not known, so its
    RGMII hold margin is not established and its DELAYG values are not set from a
    measurement (`doc/pins.rst`). Every ECP5 I/O figure in the budgets is assumed.
-9. Not run: the long Verilator runs at line rate with 64K connections a slice, the `full`
-   testbench sets, line coverage, the netlist smoke test, the four-state Icarus run of the
-   top level, and timing of the full image with six classifier fields.
+8. Not run: the long Verilator runs at line rate with 64K connections a slice, the `full`
+   testbench sets, line coverage, the netlist smoke test, and timing of the full image with
+   six classifier fields. The four-state run covers power-up only (no reset by command, no
+   clock loss, no traffic), and only its unknown-value rule was seen to fail on a bad input.
+9. 44 registers are written in an asynchronous-reset block without being reset there (41 in
+   `nf_conn_engine.sv`), so they hold an unknown value through reset in a four-state
+   simulation. None reaches a pin in the four-state run.
 10. The Murphi models are cut down to finish in five minutes (three credits, two recent
     writes, one pending insert; no ECC, match modes, failed walks or move aborts; no host
     delete in the pipeline model, no reset in the message model), as `doc/conn_models.rst`
@@ -117,6 +133,6 @@ Every missed target, failing check and part not built stands here.
     empty, so it does not exercise the race it describes.
 11. The engine's displacement search is latency-bound: a close and two search steps take 40
     to 45 cycles against 11.2 available at line rate. Decisions still follow record order.
-12. Records that the classifier does not act on pass through several register stages, not
-    the one that `doc/datapath.rst` gives.
-13. CI takes 23 to 27 minutes, against the aim of 20.
+12. Records that the classifier does not act on pass through several register stages (three
+    cycles in the slot since the record FIFO moved to block RAM), not the one that
+    `doc/datapath.rst` gives.

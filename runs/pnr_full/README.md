@@ -54,3 +54,85 @@ The overflow is analysed in `runs/synth_full`: the logic is 86.6% of the device,
 1,422 distributed RAMs add about seven logic cells each. The next run needs the LUT-RAM
 FIFOs and tables moved into block RAM (56 are spare) before placement can succeed. Until
 then the unit timing out of context (`runs/ooc_units`) is the only timing evidence.
+
+# Second run: the design fits, placement still does not finish
+
+`make pnr-full PNR_JOBS=4` was run on an export of commit `902d7b6`, reusing that export's
+synthesis with ABC's `&mfs` pass (the flow since `902d7b6`). The design now packs into 93.1%
+of the logic cells and 90.1% of the flip-flops (`runs/synth_full`).
+
+```
+Info: 	          TRELLIS_FF:   75370/  83640    90%
+Info: 	        TRELLIS_COMB:   77862/  83640    93%
+Info: 	              DP16KD:     202/    208    97%
+```
+
+The static placer's global placement ran 621 iterations in 14 minutes on every seed and
+stopped at its exit threshold of 10% logic overlap, which the first run could not reach.
+All four seeds then entered strict legalisation of 109,394 cells at 23:17, and none had left
+it when the runs were stopped after 145 minutes, before the session's landing. Seed 1:
+
+| Overlap report | Logic overlap | Flip-flop overlap | Block RAM overlap |
+| --- | --- | --- | --- |
+| 1 | 99.9% | 99.9% | 97.5% |
+| 200 | 96.5% | 95.9% | 80.9% |
+| 400 | 62.0% | 58.0% | 47.3% |
+| 600 | 11.3% | 6.1% | 0.0% |
+| 622 | 9.9% | 5.6% | 0.0% |
+
+Beside it, four runs of the HeAP placer were started on the same netlist (seeds 1 to 4),
+outside the make target. With its defaults all four stopped after 16 minutes in the first
+legalisation:
+
+```
+ERROR: Unable to find legal placement for cell 'slice_b.conn.engine.burst_locating_TRELLIS_FF_Q'
+of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+Stopping the seeds ended the target as it must, after 162 minutes:
+
+```
+report: ERROR: build/pnr/seed4/report.json missing, nextpnr stopped before writing it (figures below are from the log)
+report: FAIL: 8 error(s)
+FileNotFoundError: [Errno 2] No such file or directory: 'build/pnr/seed1/routed.json'
+pnr-full: FAIL: seed 1 did not pack
+```
+
+HeAP spreads to a target density of 0.9, below the 93% the logic needs, so four more runs
+were started with `--placer-heap-beta 0.97` and no limit on attempts per cell. They passed
+the initial placement in 2 minutes and were still in the first legalisation of the main
+placer, with no further output, when they were stopped after 123 minutes.
+
+## Cause
+
+The flip-flops are the limit, not the LUTs. nextpnr's ECP5 legality check, as read in its
+source (not in the installed 0.11.1 build), lets the flip-flops of one tile share only one
+clock and one set/reset net with one set/reset mode, so every control set fills whole tiles. The netlist has 518 such sets (13 clocks, 506 set/reset
+nets); 381 of them hold fewer than 8 flip-flops, and rounding every set up to whole tiles
+leaves 2,334 flip-flop places unusable, so the flip-flops need about 93% of the usable
+places. Most of the small sets are synchronous resets that synthesis maps onto the
+flip-flops' set/reset input (8,036 flip-flops in `LSR_OVER_CE` mode), in the firewall-
+balancer (442 lost places a slice), the parsers (240), the connection unit (120) and the
+buffer group (115).
+
+| Control sets | Flip-flops |
+| --- | --- |
+| no set/reset | 41,643 |
+| `core_rst`, asynchronous | 19,437 |
+| 32 other asynchronous resets | 6,254 |
+| synchronous set/reset, 472 nets | 8,036 |
+
+## Next step
+
+A trial synthesis of the same sources with every synchronous set/reset mapped into logic
+(`dfflegalize` without the `$_SDFF` cells, between the `map_ffs` steps of `synth_ecp5`) left
+33 set/reset nets but took 6,749 more LUT4s and packed into 84,619 logic cells (101.2%), so
+that cannot be done wholesale.
+
+The flip-flop count has to come down, or the small synchronous-reset sets have to go, before
+placement can legalise in a useful time. The largest flip-flop users are the buffer group
+(7,575 a slice), the connection unit (6,460), the firewall-balancer (5,060), the dispatcher
+(4,620, of which 3,500 are the server and service rings) and the parsers (1,230 each). The
+small synchronous-reset sets of the firewall-balancer and the parsers can be written as plain
+logic in the RTL where a LUT input is free, one register group at a time. No timing, hold,
+crossing figure, placement picture or bitstream exists yet.
