@@ -28,8 +28,9 @@ image cannot forward.
 `.ci/run` checks the tools, installs what is missing and runs `make ci`, which runs in order:
 lint (Verilator `-Wall` over the whole RTL), the reference model's unit tests, the unit
 testbenches (`make -C tb/unit ci`), the top-level testbench (`make -C tb ci`), the pin-file
-check, the flow-setting and report checks, synthesis of the whole design for the LFE5U-85F,
-packing with nextpnr-ecp5, and the planted-bug table. The testbench stages fail on any
+check, the flow-setting and report checks, synthesis of the whole design for the LFE5U-85F
+(started first, beside the simulation stages), packing with nextpnr-ecp5, and the
+planted-bug table. The testbench stages fail on any
 failure that `tb/known_failures.txt` or `tb/unit/known_failures.txt` does not list, and on a
 listed test that passes. Outside CI:
 
@@ -37,6 +38,7 @@ listed test that passes. Outside CI:
 | --- | --- |
 | `make pnr-full` | place and route on the committed seed and three others side by side, reports, placement picture, bitstream |
 | `make ooc` | every unit placed and routed out of context a third above its clock |
+| `make fourstate` | four-state run of the top level in Icarus, no unknown output after power-up (about 4 minutes) |
 | `make model` | both Murphi models (rumur), under five minutes each |
 | `make -C model/ref insert-study` | insertion-failure study at the full 209,714 entries |
 | `make -C tb full`, `make -C tb/unit full` | long testbench runs |
