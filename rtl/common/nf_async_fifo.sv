@@ -28,45 +28,17 @@ module nf_async_fifo #(
   endfunction
 
   // RESET HANDSHAKE
-  // Each side raises its request when its own reset asserts and holds it until the far side
-  // acknowledges. A side flushes while it is in reset, while its request or the far side's
-  // request is up, and while the far side still acknowledges its own request. A reset of
-  // any length on either side therefore empties both ends before either accepts again.
-  logic wr_request;
-  logic rd_request;
-  logic rd_request_sync;          // also the write side's acknowledge
-  logic wr_request_sync;          // also the read side's acknowledge
-  logic rd_ack_sync;
-  logic wr_ack_sync;
   logic wr_flush;
   logic rd_flush;
 
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst)           wr_request <= 1'b1;
-    else if (rd_ack_sync) wr_request <= 1'b0;
-  end
-
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst)           rd_request <= 1'b1;
-    else if (wr_ack_sync) rd_request <= 1'b0;
-  end
-
-  nf_sync #(.WIDTH(2)) wr_side_sync (
-    .clk      (wr_clk),
-    .rst      (1'b0),
-    .async_in ({rd_request, wr_request_sync}),
-    .sync_out ({rd_request_sync, rd_ack_sync})
+  nf_fifo_reset reset_handshake (
+    .wr_clk   (wr_clk),
+    .wr_rst   (wr_rst),
+    .rd_clk   (rd_clk),
+    .rd_rst   (rd_rst),
+    .wr_flush (wr_flush),
+    .rd_flush (rd_flush)
   );
-
-  nf_sync #(.WIDTH(2)) rd_side_sync (
-    .clk      (rd_clk),
-    .rst      (1'b0),
-    .async_in ({wr_request, rd_request_sync}),
-    .sync_out ({wr_request_sync, wr_ack_sync})
-  );
-
-  assign wr_flush = wr_rst || wr_request || rd_request_sync || rd_ack_sync;
-  assign rd_flush = rd_rst || rd_request || wr_request_sync || wr_ack_sync;
 
   // POINTERS
   logic [PTR_W-1:0] wr_binary, wr_gray, wr_gray_sync;

@@ -37,44 +37,17 @@ module nf_mac_tx_fifo #(
   endfunction
 
   // RESET HANDSHAKE
-  // The same four-phase handshake as nf_async_fifo. Both sides flush until a reset of either
-  // side has been seen and released by both, so the first word after it finds every pointer
-  // and count at zero.
-  logic wr_request;
-  logic rd_request;
-  logic rd_request_sync;
-  logic wr_request_sync;
-  logic rd_ack_sync;
-  logic wr_ack_sync;
   logic wr_flush;
   logic rd_flush;
 
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst)           wr_request <= 1'b1;
-    else if (rd_ack_sync) wr_request <= 1'b0;
-  end
-
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst)           rd_request <= 1'b1;
-    else if (wr_ack_sync) rd_request <= 1'b0;
-  end
-
-  nf_sync #(.WIDTH(2)) wr_side_sync (
-    .clk      (wr_clk),
-    .rst      (1'b0),
-    .async_in ({rd_request, wr_request_sync}),
-    .sync_out ({rd_request_sync, rd_ack_sync})
+  nf_fifo_reset reset_handshake (
+    .wr_clk   (wr_clk),
+    .wr_rst   (wr_rst),
+    .rd_clk   (rd_clk),
+    .rd_rst   (rd_rst),
+    .wr_flush (wr_flush),
+    .rd_flush (rd_flush)
   );
-
-  nf_sync #(.WIDTH(2)) rd_side_sync (
-    .clk      (rd_clk),
-    .rst      (1'b0),
-    .async_in ({wr_request, rd_request_sync}),
-    .sync_out ({wr_request_sync, wr_ack_sync})
-  );
-
-  assign wr_flush = wr_rst || wr_request || rd_request_sync || rd_ack_sync;
-  assign rd_flush = rd_rst || rd_request || wr_request_sync || wr_ack_sync;
 
   // WRITE SIDE
   // Space is judged against the pop pointer, so words already fetched into the read
