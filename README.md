@@ -49,13 +49,16 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `902d7b6`.
+commit. The landed RTL is that of commit `39f2095`, which differs from `902d7b6`, where
+most figures were taken, only by one module split out of the two clock-crossing FIFOs with
+no change of logic.
 
-`.ci/run` passed in a clean clone of commit `902d7b6` with an empty `HOME`, in 15 minutes
-46 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
-pin and flow checks, synthesis, packing with no known miss, and all 7 live planted bugs
-caught. Later commits change only documents and run records. The CI runs and what each
-failed one led to are in `runs/ci`.
+`.ci/run` passed in a clean clone of commit `39f2095` with an empty `HOME`, in 17 minutes
+57 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
+pin and flow checks, synthesis, packing into 77,901 logic cells (93.1%) with no known miss,
+and all 7 live planted bugs caught. It passed at `902d7b6` in 15 minutes 46 seconds. Later
+commits change only documents and run records. The CI runs and what each failed one led to
+are in `runs/ci`.
 
 ### Met
 
@@ -75,7 +78,7 @@ failed one led to are in `runs/ci`.
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks | `runs/ooc_units` |
-| CI time | 15 min 46 s, inside the aim of 20 | `runs/ci` |
+| CI time | 15 min 46 s and 17 min 57 s, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

@@ -11,6 +11,7 @@ running other jobs.
 | `54f5e07` | pass | 23 min 14 s | none | |
 | `cfd3096` | pass | 26 min 27 s | none | |
 | `902d7b6` | pass | 15 min 46 s | none | |
+| `39f2095` | pass | 17 min 57 s | none | |
 
 At `54f5e07` the stages gave: lint clean, the model's eight tests, 10 of 10 unit targets
 in 109 s, 59 of 59 top-level tests in 385 s, pins and flow checks, synthesis, pack with the
@@ -36,3 +37,6 @@ plant_bugs: PASS
 ci: PASS
 ci: finished in 946 s
 ```
+
+`39f2095` only moves the FIFOs' reset handshake into its own module. Its run gave the same
+stage results, with 59 of 59 top-level tests in 488 s and pack at 77,901 logic cells (93.1%).
