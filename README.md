@@ -30,9 +30,8 @@ lint (Verilator `-Wall` over the whole RTL), the reference model's unit tests, t
 testbenches (`make -C tb/unit ci`), the top-level testbench (`make -C tb ci`), the pin-file
 check, the flow-setting and report checks, synthesis of the whole design for the LFE5U-85F
 (started first, beside the simulation stages), packing with nextpnr-ecp5, and the
-planted-bug table. The testbench stages fail on any
-failure that `tb/known_failures.txt` or `tb/unit/known_failures.txt` does not list, and on a
-listed test that passes. Outside CI:
+planted-bug table. The testbench stages fail on any failure that `tb/known_failures.txt` or
+`tb/unit/known_failures.txt` does not list, and on a listed test that passes. Outside CI:
 
 | Target | What it does |
 | --- | --- |
@@ -73,7 +72,7 @@ are in `runs/ci`.
 | Fit | 77,862 logic cells of 83,640 (93.1%), 75,370 flip-flops (90.1%), 202 of 208 block RAMs, 338 of 365 I/O | `runs/synth_full`, `make synth pack` |
 | Top-level testbench | 59 of 59 CI tests pass against the reference model, driving every pin | `make tb` |
 | Unit testbenches | 10 of 10 pass | `make unit` |
-| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys); the planted reset fault is caught | `make fourstate`, `doc/testbench.rst` |
+| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys); the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
 | Lint | Verilator `-Wall` clean over the whole design | `make lint` |
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
@@ -90,13 +89,13 @@ Every missed target, failing check and part not built stands here.
    either stopped with a flip-flop that found no legal place or, with a density target of
    0.97, were still legalising after 123 minutes (`runs/pnr_full`). So no clock has been
    timed on the device, no hold or cross-domain delay is reported, and no placement picture
-   or bitstream exists. Cause: nextpnr's ECP5 legality check, as read in its source, lets the
-   flip-flops of one tile share only one clock and one set/reset net, and the netlist has
-   518 such control sets, 381 of them under 8
-   flip-flops (mostly synchronous resets in the firewall-balancer and the parsers), which
-   costs 2,334 flip-flop places. Mapping every synchronous reset into logic instead costs
-   6,749 LUTs and overflows the device. Next: fewer flip-flops (the dispatcher's rings hold
-   3,500 a slice) and the small synchronous-reset groups rewritten in the RTL.
+   or bitstream exists. Cause: nextpnr's ECP5 legality check, as read in an older version of
+   its source, lets the flip-flops of one tile share only one clock and one set/reset net,
+   and the netlist has 518 such control sets, 381 of them under 8 flip-flops (mostly
+   synchronous resets in the firewall-balancer and the parsers), which costs 2,334
+   flip-flop places. Mapping every synchronous reset into logic instead costs 6,749 LUTs
+   and overflows the device. Next: fewer flip-flops (the dispatcher's rings hold 3,500 a
+   slice) and the small synchronous-reset groups rewritten in the RTL.
 2. Units over their estimates (`runs/synth_full`, `runs/ooc_units`): the connection unit
    with the dispatcher about 10,300 LUTs a slice in the whole design (estimate 3,000), the
    buffer and egress group 4,700 (about 2,500 with the egress share), the firewall-balancer

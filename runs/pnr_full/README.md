@@ -80,15 +80,6 @@ it when the runs were stopped after 145 minutes, before the session's landing. S
 | 600 | 11.3% | 6.1% | 0.0% |
 | 622 | 9.9% | 5.6% | 0.0% |
 
-Beside it, four runs of the HeAP placer were started on the same netlist (seeds 1 to 4),
-outside the make target. With its defaults all four stopped after 16 minutes in the first
-legalisation:
-
-```
-ERROR: Unable to find legal placement for cell 'slice_b.conn.engine.burst_locating_TRELLIS_FF_Q'
-of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
-```
-
 Stopping the seeds ended the target as it must, after 162 minutes:
 
 ```
@@ -98,6 +89,15 @@ FileNotFoundError: [Errno 2] No such file or directory: 'build/pnr/seed1/routed.
 pnr-full: FAIL: seed 1 did not pack
 ```
 
+Beside it, four runs of the HeAP placer were started on the same netlist (seeds 1 to 4),
+outside the make target. With its defaults all four stopped after 16 minutes in the first
+legalisation:
+
+```
+ERROR: Unable to find legal placement for cell 'slice_b.conn.engine.burst_locating_TRELLIS_FF_Q'
+of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
 HeAP spreads to a target density of 0.9, below the 93% the logic needs, so four more runs
 were started with `--placer-heap-beta 0.97` and no limit on attempts per cell. They passed
 the initial placement in 2 minutes and were still in the first legalisation of the main
@@ -105,10 +105,11 @@ placer, with no further output, when they were stopped after 123 minutes.
 
 ## Cause
 
-The flip-flops are the limit, not the LUTs. nextpnr's ECP5 legality check, as read in its
-source (not in the installed 0.11.1 build), lets the flip-flops of one tile share only one
-clock and one set/reset net with one set/reset mode, so every control set fills whole tiles. The netlist has 518 such sets (13 clocks, 506 set/reset
-nets); 381 of them hold fewer than 8 flip-flops, and rounding every set up to whole tiles
+The flip-flops are the limit, not the LUTs. nextpnr's ECP5 legality check, as read in an
+older version of its source than the installed 0.11.1, lets the flip-flops of one tile share
+only one clock and one set/reset net with one set/reset mode, so every control set fills
+whole tiles. The netlist has 518 such sets (13 clocks, 506 set/reset nets); 381 of them
+hold fewer than 8 flip-flops, and rounding every set up to whole tiles
 leaves 2,334 flip-flop places unusable, so the flip-flops need about 93% of the usable
 places. Most of the small sets are synchronous resets that synthesis maps onto the
 flip-flops' set/reset input (8,036 flip-flops in `LSR_OVER_CE` mode), in the firewall-
