@@ -196,7 +196,11 @@ from its stream from the end of a frame until the join has granted or discarded 
 frame's result. Without this stop a one-word frame behind a frame that waits for its grant
 would end at once, and its parser result would overwrite the one that waits. The stop lasts
 until the record is granted, which at line rate is a few cycles and at most the 32 cycles
-that :doc:`mac` allows for. A result pair with ``stored`` clear is discarded. The writer
+that :doc:`mac` allows for. Because of this stop the parser's own output registers stay
+unchanged until the grant, so the join keeps only the writer result and a valid flag per
+port and reads the parser result in place. An assertion in the arbiter fails if a parser
+result arrives while the previous one of its port still waits. A result pair with
+``stored`` clear is discarded. The writer
 reports every frame end on one result bus (``done`` per source, with a shared first cell,
 length and ``stored``).
 

@@ -47,10 +47,9 @@ module nf_ingress_arbiter
   } record_t;
 
   // PORT JOIN
+  // The parser holds its result until its next frame, and that frame cannot start before
+  // the writer has handed over this one, so the result is read straight from the parser.
   logic [3:0]       parsed;
-  meta_t [3:0]      join_meta;
-  tcp_sb_t [3:0]    join_tcp;
-  logic [3:0][3:0]  join_status;
   logic [3:0]       written;
   logic [3:0][8:0]  join_cell;
   logic [3:0][10:0] join_length;
@@ -119,11 +118,6 @@ module nf_ingress_arbiter
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (parse_valid[p]) begin
-        join_meta[p]   <= parse_meta[p];
-        join_tcp[p]    <= parse_tcp[p];
-        join_status[p] <= parse_status[p];
-      end
       if (wr_done[p]) begin
         join_cell[p]   <= wr_first_cell;
         join_length[p] <= wr_length;
@@ -163,16 +157,22 @@ module nf_ingress_arbiter
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      assert (!(parse_valid[p] && parsed[p]))
+        else $error("nf_ingress_arbiter: port %0d parsed again before its result was taken", p);
+  end
+
   // OFFER REGISTERS
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (grant_onehot[p]) begin
-        offer[p].meta              <= join_meta[p];
-        offer[p].tcp               <= join_tcp[p];
+        offer[p].meta              <= parse_meta[p];
+        offer[p].tcp               <= parse_tcp[p];
         offer[p].desc              <= '0;
         offer[p].desc.first_cell   <= join_cell[p];
         offer[p].desc.length       <= join_length[p];
-        offer[p].desc.rx_status    <= join_status[p];
+        offer[p].desc.rx_status    <= parse_status[p];
       end else begin
         offer[p] <= '0;
       end
