@@ -458,6 +458,182 @@ the comment names, which lands within about two frame times, and wait for the ta
 because the model cannot place a delete that races an open lookup (:doc:`conn_engine`). The
 case then checks the ordinary delete and no longer the race that the file describes.
 
+Netlist smoke test
+------------------
+
+``make -C tb netlist-smoke`` runs ``top_smoke`` with the synthesized netlist beside the RTL,
+and the two must agree on every pin from the end of the power-up resets to the end of the
+test. The netlist is ``build/synth/canopy_nf.json``, which the target first brings up to
+date with ``make synth``, or the file that ``NETLIST`` names.
+
+The netlist cannot simply take the RTL's place under ``tb_top``. The scoreboard learns the
+record order, the register writes and the end of each record from probes inside the slices,
+and synthesis keeps no net of that name for 15 of the 32 probes of each slice: the receive
+stream's ``rx_valid`` and ``rx_ready``, every slot's ``valid`` and most ``ready`` signals,
+the slice's ``bus_req``, and the egress counts with ``drop_reason``. The slots' state
+machines are re-encoded and these signals end up inside LUTs. ``top_smoke`` needs the probes
+as every other test does.
+
+Lockstep
+~~~~~~~~
+
+The build is the ordinary one with the RTL as ``dut``, and ``tb/netlist/nf_netlist_lockstep.sv``
+is bound into ``tb_top``. It holds the netlist, module ``canopy_nf_netlist`` with the ports of
+``canopy_nf``, on the same input pins.
+
+- The netlist's plain outputs drive wires of their own, which are compared with the RTL's
+  pins.
+- Its pads on ``sram_a_dq``, ``sram_b_dq``, ``usb_d``, ``mdio``, ``mdc`` and
+  ``phy_reset_n`` share the nets with the RTL, so it reads the same data from the bus models.
+  The drive of each of these 164 pads, enable and data, is compared with the RTL's driver of
+  the same pin, so the netlist cannot hide behind the RTL's drive. ``tb/netlist/drives.py``
+  writes these pairs from the netlist at each conversion.
+- A difference that is still there 100 ps later fails the test with its time, pin and both
+  values. Both designs change a pin in the same time step, and no pin changes twice within
+  100 ps.
+- The check starts when the RTL has left every domain reset once, about 21 us into
+  power-up. The RTL's registers without a reset start from the values Verilator gives them
+  and the netlist's from their initial values, so the pins may differ before that. Such a
+  difference is listed as a note, and one that is still there when the check starts fails.
+
+After a mismatch the shared buses carry both drives, so what follows is no reference, the
+RTL's own results included. The first mismatch is the diagnosis, and the test's result line
+names it.
+
+The RTL meets the scoreboard as in any run. The bus models and PHYs see nothing but the
+pins, so a netlist whose pins equal the RTL's under the same stimulus would have passed the
+test in the RTL's place.
+
+Conversion
+~~~~~~~~~~
+
+``tb/netlist/convert.sh`` writes the netlist as Verilog with Yosys. Yosys substitutes its own
+simulation models for the logic cells, reading ``ecp5/cells_sim.v`` and the files it includes
+from ``yosys-config --datdir`` at each conversion.
+
+=====================  ===========  ==========================================================
+Cells                  Count        Simulated with
+=====================  ===========  ==========================================================
+LUT4                   61,501       one lookup into INIT (``lut_map.v``)
+CCU2C                  5,532        Yosys's model
+TRELLIS_FF             76,262       Yosys's model
+TRELLIS_DPR16X4        1,364        Yosys's model
+DP16KD                 160          ``tb/netlist/ecp5_bram_sim.sv``
+TRELLIS_IO             196          BB (144) and OB (52) of ``tb/sim``, as in the RTL run
+IDDRX1F, ODDRX1F       184, 244     the testbench's models in ``tb/sim``
+DELAYG, EHXPLLL, OSCG  40, 2, 1     the testbench's models in ``tb/sim``
+``$_TBUF_``            20           Yosys's ``simcells.v``
+=====================  ===========  ==========================================================
+
+The counts are those of the netlist of the run below. Four choices depart from the plain
+route:
+
+- Yosys's LUT4 model is a tree of three mux levels, and through it the netlist simulates
+  with about 280,000 muxes instead of 80,000. Each LUT is therefore written as one lookup,
+  in which INIT bit n is the output for {D, C, B, A} = n as in the model.
+- Yosys ships DP16KD only as a black box. Our model covers the configurations that
+  synthesis gives this chip (the same width of 9, 18 or 36 bits on both ports, NORMAL and
+  READBEFOREWRITE, byte enables, INITVAL) and stops the run on any other.
+- Verilator cannot build Yosys's TRELLIS_IO model, which tests an input for ``z``, so the
+  pads go back to the BB and OB that synthesis made them from.
+- Every internal name is dropped. Verilator makes a class member for each name. In a trial
+  build that kept the 46,000 names from synthesis, some 150 characters long, the model's
+  header was 36 MB and each of its 280 source files took 160 s to compile at ``-O0``.
+
+Cell check
+~~~~~~~~~~
+
+Before the long run, ``tb/netlist/cell_check.sh`` puts ``nf_cell_check.sv`` through
+``flow/synth.sh`` and the same conversion, and runs it beside its RTL for 200,000 cycles of
+random stimulus with two asynchronous resets. The design holds a block RAM of each
+configuration in the chip's netlist, LUT RAM written and read on different clocks, carries,
+flip-flops with and without resets and a state machine. The check was seen to fail with the
+byte enables of the RAM model swapped, with NORMAL mode read as READBEFOREWRITE, with the
+halves of INITVAL swapped, and with one LUT INIT bit flipped in the netlist. The order of the
+bits inside a DP16KD is not seen, because both ports always have the same width.
+
+Running
+~~~~~~~
+
+==================================================  ==========================================
+Command                                             Result
+==================================================  ==========================================
+``make -C tb netlist-smoke``                        ``make synth`` if the sources changed,
+                                                    then conversion, build, cell check and
+                                                    ``top_smoke`` on that netlist
+``make -C tb netlist-smoke NETLIST=/path/x.json``   the same on another netlist (an absolute
+                                                    path)
+==================================================  ==========================================
+
+``NETLIST_TESTS`` names other tests, each run alone with its own power-up.
+``NETLIST_TIMEOUT`` is the wall-clock limit of one test with its power-up (3,600 s) and
+``NETLIST_JOBS`` the build processes (3). The build goes to ``build/tb/netlist``. A test
+passes only with its ``PASS`` line and the lockstep summary (``[netlist] compared ...``) in
+its log, so a crash, a time-out or a run without the check fails. The model is compiled at
+``-O1``, and its start-up code, which runs once, at ``-O0``.
+
+Figures
+~~~~~~~
+
+We ran ``make -C tb netlist-smoke`` on the netlist that ``make synth`` made from this tree,
+with up to three cores of a shared machine. The build and the test were repeated after the
+last change to ``nf_netlist_lockstep.sv``, and the table gives both runs where they differ.
+
+=======================================  =====================================================
+Step                                     Wall time
+=======================================  =====================================================
+``make synth``, when the sources change  841 s on one core
+conversion                               125 s
+Verilator build                          1,440 s and 1,389 s (elaboration 31 s, C++ 392 s,
+                                         compile 925 s in the second)
+cell check                               30 s
+``top_smoke``, 1,816.6 us simulated      890 s and 1,066 s, 2.1 and 1.7 us a second
+=======================================  =====================================================
+
+``top_smoke`` passed with ``sent 368 transmitted 137 exceptions 2 errors 0``. The lockstep
+check compared 913,143 changes of the RTL's pins with no mismatch, and listed one note
+before it started at 20,890.8 ns:
+
+::
+
+   [netlist] 290.100 ns: note sram_a_addr[0] RTL 0 netlist 1 sram_b_addr[0] RTL 0 netlist 1
+   [netlist] 297.600 ns: the pins agree again
+   [netlist] checking from 20890.831 ns
+   [netlist] compared 913143 changes of the RTL's pins, 0 mismatches, 1 notes
+
+The SRAM address register has no reset, and the note was gone one SRAM clock later, while
+the SRAM domains were still in reset.
+
+To see the check fail, we inverted the INIT of one LUT in front of the SRAM A write data
+(``slice_a.conn.engine.access_data_TRELLIS_FF_Q_15_DI_LUT4_Z``) in a copy of the same
+netlist. The run failed, and its result line named the first mismatch, the drive of
+``sram_a_dq[5]`` and three check bits at 1,650,192.6 ns:
+
+::
+
+   TEST top_smoke FAIL  ...  errors 8  time 2811.9 us  first: netlist differs from the RTL
+   at 1650192.600 ns: sram_a_dq[5] drive RTL 1 netlist 0 sram_a_dq[64] drive RTL 0
+   netlist 1 sram_a_dq[66] drive RTL 1 netlist 0 sram_a_dq[68] drive RTL 1 netlist 0
+
+The seven errors after it followed from it. The RTL read back the entry that both designs
+had written together and dropped a record out of state, as the lockstep section warns.
+
+One build of the lockstep module called ``tb_top``'s ``finish_test`` to end the test at the
+first mismatch. In that build Verilator 5.046 compiled every ``expect_read`` of ``tb_top``
+without its read value, and the RTL failed its first ID read. The module now only calls
+``tb_fail``.
+
+Limits
+~~~~~~
+
+- Timing. Both designs run with zero delay, and the netlist's timing is nextpnr's.
+- Unknown values. Verilator has two states, so a pin that the RTL leaves unknown is
+  compared with whatever value the netlist gives it, once the check has started.
+- The other tests. Those that force or read internal nodes act on the RTL alone and would
+  show a difference at once. The rest were not tried.
+- The netlist meets the model only through the RTL. A fault that the RTL shares, and the
+  scoreboard misses, is missed here as well.
+
 Results
 -------
 

@@ -149,5 +149,71 @@ run: $(SIM)
 	$(call run_set,$(TESTS))
 	@! grep -q FAIL $(BUILD)/logs/results.txt
 
+# NETLIST SMOKE TEST
+# The synthesized netlist runs in lockstep beside the RTL, and every output pin and every
+# tristate drive of the two must match while the test passes its own checks. The default
+# netlist is the one that make synth keeps up to date.
+NETLIST         ?= $(ROOT)/build/synth/canopy_nf.json
+NETLIST_BUILD   := $(BUILD)/netlist
+NETLIST_SIM     := $(NETLIST_BUILD)/obj/Vtb_top
+NETLIST_TESTS   ?= top_smoke
+NETLIST_JOBS    ?= 3
+
+# Wall-clock limit of one test with its power-up, seconds
+NETLIST_TIMEOUT ?= 3600
+
+.PHONY: netlist-smoke
+
+ifeq ($(NETLIST),$(ROOT)/build/synth/canopy_nf.json)
+$(NETLIST): FORCE
+	$(MAKE) -C $(ROOT) synth
+endif
+
+# The netlist's pads on these pins are compared by their drive, not by the pin's value.
+NETLIST_SHARED := sram_a_dq:72 sram_b_dq:72 usb_d:8 mdio:2 mdc:2 phy_reset_n:8
+
+$(NETLIST_BUILD)/drives.svh: $(NETLIST) netlist/convert.sh netlist/io_map.v netlist/lut_map.v \
+                             netlist/drives.py
+	netlist/convert.sh $(NETLIST) canopy_nf canopy_nf_netlist $(NETLIST_BUILD) $(NETLIST_SHARED)
+
+# The model is compiled at -O1, and its start-up code, which runs once, at -O0.
+NETLIST_MODELS := netlist/ecp5_bram_sim.sv netlist/nf_netlist_lockstep.sv
+
+$(NETLIST_SIM): $(RTL) $(SIM_MODELS) $(TB_SOURCES) $(TB_CPP) tests/tb_tests.svh models/tb_frames.h \
+                $(MODEL_LIB) $(NETLIST_BUILD)/drives.svh $(NETLIST_MODELS)
+	verilator --binary --timing -j $(NETLIST_JOBS) --top-module tb_top -Mdir $(NETLIST_BUILD)/obj \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --x-assign unique --x-initial unique \
+	  +incdir+$(CURDIR)/tests +incdir+$(NETLIST_BUILD) \
+	  -CFLAGS "-std=c++17 -I$(ROOT)/model/ref -I$(CURDIR)/models" \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	  -LDFLAGS "$(MODEL_LIB)" \
+	  -v $(shell yosys-config --datdir)/simcells.v \
+	  $(RTL) $(SIM_MODELS) $(TB_SOURCES) $(abspath $(NETLIST_MODELS)) \
+	  $(NETLIST_BUILD)/canopy_nf_netlist.v $(abspath $(TB_CPP)) \
+	  > $(NETLIST_BUILD)/build.log 2>&1 || { tail -40 $(NETLIST_BUILD)/build.log; exit 1; }
+
+# Each test runs alone, power-up included, so that the time-out ends all of it. A test
+# passes only with its PASS line and the lockstep check's summary in its log.
+netlist-smoke: $(NETLIST_SIM)
+	netlist/cell_check.sh $(NETLIST_BUILD)/cells
+	@mkdir -p $(NETLIST_BUILD)/logs
+	@failed=""; \
+	for t in $(NETLIST_TESTS); do \
+	  log=$(NETLIST_BUILD)/logs/$$t.log; \
+	  start=$$(date +%s); \
+	  timeout $(NETLIST_TIMEOUT) $(NETLIST_SIM) +test=$$t +case_dir=$(CASE_DIR) > $$log 2>&1 || true; \
+	  line=$$(grep -s -m1 "^TEST $$t " $$log || true); \
+	  summary=$$(grep -s -m1 "^\[netlist\] compared" $$log || true); \
+	  echo "$${line:-TEST $$t FAIL  no result line (crash, time-out or no run)}" | cut -c1-400; \
+	  grep -s "^\[netlist\]" $$log | head -24 | cut -c1-400 || true; \
+	  [ -n "$$summary" ] || echo "[netlist] no lockstep summary"; \
+	  echo "netlist: $$t took $$(( $$(date +%s) - start )) s"; \
+	  case "$$line" in "TEST $$t PASS"*) [ -n "$$summary" ] || failed="$$failed $$t" ;; \
+	    *) failed="$$failed $$t" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "netlist-smoke: FAIL:$$failed"; exit 1; fi; \
+	echo "netlist-smoke: PASS"
+
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/logs
