@@ -169,8 +169,8 @@ Only the dispatcher's ports change. ``nf_fwlb`` and ``nf_l2`` keep their ports.
 holds its value until the next lookup. For a forward direct key it is the lowest server whose
 enabled endpoint equals the frame's destination, and for a reverse key the lowest server whose
 endpoint equals the frame's source. It is zero for service and canonical keys. The dispatcher
-finds the lowest index by keeping, in each of its eight comparison cycles, the lowest ring that
-matched (ring r holds servers 8r to 8r + 7) and the lower of that and the earlier result.
+finds the lowest index by keeping, in each of its eight comparison cycles, the lowest memory
+that matched (memory r holds servers 8r to 8r + 7) and the lower of that and the earlier result.
 This costs the dispatcher 124 LUTs and 36 flip-flops (2,031 to 2,155 LUTs), and it still
 reaches 140.8 MHz out of context with ``flow/ooc_unit.sh``.
 

@@ -143,13 +143,17 @@ module nf_dispatcher
   end
 
   // SERVICE AND SERVER COPIES
-  // The firewall-balancer answers these writes. We keep our own copy in rings that turn by
-  // one place every cycle, so eight comparisons a ring cover a whole table in eight cycles.
-  // A snooped write waits at most eight cycles for its entry to pass the head, far less than
-  // the host needs between two register writes.
-  endpoint_t  server_ring [8][8];         // [ring][place], place 0 is the head
-  endpoint_t  service_ring [2][8];
-  logic [2:0] phase;                      // slot at the head of every ring
+  // The firewall-balancer answers these writes. We keep our own copy in ten memories of eight
+  // entries in distributed RAM. Entry phase of every memory is compared and written back in
+  // each cycle, so eight cycles cover a whole table. A snooped write waits at most eight
+  // cycles for its entry to come round, far less than the host needs between two register
+  // writes.
+  logic [2:0] phase;                      // entry under the comparators in every memory
+  logic       filled;                     // every entry written since reset
+  endpoint_t  server_entry [8];           // entry at phase, as read a cycle before
+  endpoint_t  service_entry [2];
+  endpoint_t  server_head [8];            // entry at phase, zero until filled
+  endpoint_t  service_head [2];
 
   logic       update;
   logic       update_server;
@@ -196,24 +200,43 @@ module nf_dispatcher
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase <= '0;
-      for (int r = 0; r < 8; r++)
-        for (int p = 0; p < 8; p++) server_ring[r][p] <= '0;
-      for (int r = 0; r < 2; r++)
-        for (int p = 0; p < 8; p++) service_ring[r][p] <= '0;
+      phase  <= '0;
+      filled <= 1'b0;
     end else begin
       phase <= phase + 3'd1;
-      for (int r = 0; r < 8; r++) begin
-        for (int p = 0; p < 7; p++) server_ring[r][p] <= server_ring[r][p+1];
-        server_ring[r][7] <= rewrite(server_ring[r][0], update && update_server &&
-                                     update_index == {3'(r), phase}, 1'b1);
-      end
-      for (int r = 0; r < 2; r++) begin
-        for (int p = 0; p < 7; p++) service_ring[r][p] <= service_ring[r][p+1];
-        service_ring[r][7] <= rewrite(service_ring[r][0], update && !update_server &&
-                                      update_index == {2'b00, 1'(r), phase}, 1'b0);
-      end
+      if (phase == 3'd7) filled <= 1'b1;
     end
+  end
+
+  // Each memory is read a cycle ahead, at phase + 1, into a register, because a read and the
+  // comparators in one cycle reach only 112.7 MHz out of context. That entry was last
+  // written seven cycles before.
+  // Distributed RAM keeps its contents through a reset, so every head counts as zero for the
+  // first eight cycles after one, and each entry is written back from zero. A write snooped
+  // in those cycles still lands. The comparators gate their result with filled instead of
+  // taking the zeroed head, which saves a LUT level on every compared bit.
+  for (genvar r = 0; r < 8; r++) begin : server_copy
+    (* ram_style = "distributed" *) endpoint_t entries [8];
+
+    always_ff @(posedge clk) begin
+      entries[phase]  <= rewrite(server_head[r], update && update_server &&
+                                 update_index == {3'(r), phase}, 1'b1);
+      server_entry[r] <= entries[phase + 3'd1];
+    end
+
+    assign server_head[r] = filled ? server_entry[r] : '0;
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : service_copy
+    (* ram_style = "distributed" *) endpoint_t entries [8];
+
+    always_ff @(posedge clk) begin
+      entries[phase]   <= rewrite(service_head[r], update && !update_server &&
+                                  update_index == {2'b00, 1'(r), phase}, 1'b0);
+      service_entry[r] <= entries[phase + 3'd1];
+    end
+
+    assign service_head[r] = filled ? service_entry[r] : '0;
   end
 
   // ENDPOINT SEARCH
@@ -263,7 +286,7 @@ module nf_dispatcher
 
   // TABLE WRITES BETWEEN RECORDS
   // A class entry written by the host reaches the decision four cycles after the request,
-  // and a snooped service or server write reaches its ring place up to eight cycles later.
+  // and a snooped service or server write reaches its entry up to eight cycles later.
   // The input record is not accepted meanwhile, and its search starts again once the write
   // has landed, so every record accepted from the request's cycle on sees the new value.
   logic class_write;
@@ -281,26 +304,26 @@ module nf_dispatcher
     logic [7:0] direct_hit, reverse_hit;
     logic [1:0] service_hit;
     for (int r = 0; r < 8; r++) begin
-      direct_hit[r]  = endpoint_hit(server_ring[r][0], rec_in_meta.dst_ip, rec_in_meta.dst_port, udp);
-      reverse_hit[r] = endpoint_hit(server_ring[r][0], rec_in_meta.src_ip, rec_in_meta.src_port, udp);
+      direct_hit[r]  = filled && endpoint_hit(server_entry[r], rec_in_meta.dst_ip, rec_in_meta.dst_port, udp);
+      reverse_hit[r] = filled && endpoint_hit(server_entry[r], rec_in_meta.src_ip, rec_in_meta.src_port, udp);
     end
     for (int r = 0; r < 2; r++)
-      service_hit[r] = endpoint_hit(service_ring[r][0], rec_in_meta.dst_ip, rec_in_meta.dst_port, udp);
+      service_hit[r] = filled && endpoint_hit(service_entry[r], rec_in_meta.dst_ip, rec_in_meta.dst_port, udp);
     compared.direct        <= direct_hit != '0;
-    compared.direct_index  <= {lowest_ring(direct_hit), phase};
+    compared.direct_index  <= {lowest_copy(direct_hit), phase};
     compared.reverse       <= reverse_hit != '0;
-    compared.reverse_index <= {lowest_ring(reverse_hit), phase};
+    compared.reverse_index <= {lowest_copy(reverse_hit), phase};
     compared.service       <= service_hit != '0;
     compared.index         <= {!service_hit[0], phase};
     gathered               <= so_far;
   end
 
-  // Ring r holds servers 8r to 8r + 7, so the lowest ring that hits has the lowest server.
-  function automatic logic [2:0] lowest_ring(input logic [7:0] hits);
-    logic [2:0] ring;
-    ring = 3'd0;
-    for (int r = 7; r >= 0; r--) if (hits[r]) ring = 3'(r);
-    return ring;
+  // Memory r holds servers 8r to 8r + 7, so the lowest memory that hits has the lowest server.
+  function automatic logic [2:0] lowest_copy(input logic [7:0] hits);
+    logic [2:0] copy;
+    copy = 3'd0;
+    for (int r = 7; r >= 0; r--) if (hits[r]) copy = 3'(r);
+    return copy;
   endfunction
 
   always_ff @(posedge clk or posedge rst) begin
