@@ -16,10 +16,18 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # syntheses of the same sources took the same 13 minutes, and the one with it packed 513
 # fewer logic cells (runs/synth_full). Without wide-LUT muxes the packed design took 827
 # fewer logic cells (85,511 against 86,338 in a trial on earlier sources).
+#
+# Adders and comparators of up to 12 bits become plain logic instead of carry chains. nextpnr
+# adds about four logic cells to every carry chain when it packs, and 572 of the 930 chains
+# were 8 bits or shorter. On the sources of 39f2095 this took 4,593 logic cells off the
+# packed design (73,308 against 77,901). A limit of 8 bits saved less, and 16 or 24 bits
+# no more.
 yosys -q -l "$out/yosys.log" -p "
   read_slang -v $cells -v flow/ecp5_io_cells.v --empty-blackboxes $* --top $top
   chformal -remove
-  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  synth_ecp5 -nowidelut -top $top -run begin:map_gates
+  techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=12 %i
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json -run map_gates:
   tee -q -o $out/stat.json stat -json
 "
 
