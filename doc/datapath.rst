@@ -34,7 +34,8 @@ the frame on its egress port, sends it to the host or frees it.
    * - RGMII MAC, FIFOs, counters
      - 8
      - DDR receive and transmit, preamble and FCS check, FCS generation, one receive and one
-       transmit FIFO in block RAM, the port's counters. Details in :doc:`mac`.
+       transmit FIFO in block RAM, the port's counters, which a slice keeps for its four
+       ports in one block RAM. Details in :doc:`mac`.
    * - Parser and field extractor
      - 8
      - Reads the receive stream, requests cells and writes the words into the buffer,

@@ -222,7 +222,9 @@ RAM and the low bits in a short counter of its own, 7 bits for the eight ``CT_*`
 and 5 bits for the others. A carry out of the low bits is held in a flag. A scan visits one
 counter a cycle, 32 cycles a round, reads its RAM word, adds the held carry at bit 7 or 5
 and writes the word back three cycles later. The RAM word's low bits therefore stay zero,
-and the counter's value is the RAM word with the low bits filled in.
+and the counter's value is the RAM word with the low bits filled in. The scan, the RAM and
+the read path are ``nf_counter_bank``, which also holds each slice's MAC counters
+(:doc:`mac`).
 
 Between two visits a counter gains at most 32 from a one-bit event and at most 96 from the
 connection engine's 2-bit increments, which arrive every cycle at most. That is less than
@@ -231,7 +233,7 @@ event rate. The RAM word is registered once before the adder, because the block 
 is too slow to feed a 27-bit carry chain at 133 MHz.
 
 A read waits for the scan to reach its counter and answers with the word being written back
-and the low bits taken in the same cycle, at most 36 cycles after the request. The value
+and the low bits taken in the same cycle, at most 35 cycles after the request. The value
 holds every event before the cycle in which the slot was read, which comes after the
 request. ``DROPS[0]`` and offset 0x7C have no counter and read 0 the same way. Writes and
 offsets above 0x7C are answered with 0 at once. After a core reset the first round writes

@@ -4,8 +4,9 @@ RGMII MAC
 Each of the eight ports has one ``nf_mac_port``. It receives frames from its PHY on the
 PHY's own receive clock, checks them, and hands them to its slice as 64-bit words in the
 core domain. In the other direction it takes words from the slice's egress in the core
-domain and sends them on the common 125 MHz transmit clock. The port also keeps the
-counters and the configuration of its register window.
+domain and sends them on the common 125 MHz transmit clock. The port also forms the
+counting events and keeps the configuration of its register window. The counters
+themselves are held for all four ports of a slice in one counter bank (see Counters).
 
 Units
 -----
@@ -18,11 +19,13 @@ Unit                    Clock                        Contents
                                                      word assembly
 ``nf_async_fifo``       ``rgmii_rxc`` to core        receive FIFO, 512 words of 72 bits
 ``nf_mac_port``         core                         receive staging and framing, clock
-                                                     watch, counters, register window
+                                                     watch, counting events, register window
 ``nf_mac_tx_fifo``      core to ``tx_clk``           transmit FIFO, 32 words of 70 bits, with
                                                      the start rule
 ``nf_mac_tx``           ``tx_clk``                   preamble, padding, FCS, gap
 ``nf_rgmii_tx``         ``tx_clk``                   ODDRX1F on TXD, TX_CTL and TXC
+``nf_mac_counters``     core                         counters of the slice's four ports, one
+                                                     ``nf_counter_bank`` in one DP16KD
 ======================  ===========================  ==========================================
 
 The clock-crossing library in ``rtl/common`` is used by the rest of the design:
@@ -308,6 +311,14 @@ Interface
      -
      -
      - register bus slave for the port's window
+   * - ``count_step``
+     - out
+     - 16 x 11
+     - increment of each counter by word offset, one cycle after its transfer
+   * - ``count_read``
+     - out
+     - 1
+     - a read of a counter offset, to be answered by the slice's counter bank
 
 The parameter ``PORT`` (0 to 7) selects the window at 0x080000 + ``PORT`` x 0x10000.
 
@@ -315,8 +326,10 @@ Registers
 ---------
 
 Counters are 32 bits, wrap, and are cleared only by a core reset. A counter changes one
-cycle after the transfer that it counts. Every address in the window is acknowledged one
-cycle after the request, and addresses not listed read zero.
+cycle after the transfer that it counts. A counter read is answered by the slice's counter
+bank 4 to 67 cycles after the port sees the request. Every other access, writes to counter
+offsets included, is acknowledged by the port one cycle after the request, and addresses
+not listed read zero.
 
 ======  ===============  ======  ============================================================
 Offset  Name             Access  Contents
@@ -340,6 +353,53 @@ Offset  Name             Access  Contents
 Receive enable is applied at the next SFD, so a frame in progress finishes. With transmit
 enable low the transmitter takes whole frames from its FIFO and discards them, so the
 egress never stalls.
+
+Counters
+--------
+
+The port registers its counting events (word taken with its byte count, frame end with its
+status, transmit frame end with its padded length and abort bit) and turns them into one
+increment for each counter, ``count_step``, indexed by word offset. The slice's
+``nf_mac_counters`` adds the increments of its four ports in one ``nf_counter_bank``, the
+same bank that holds the slice statistics (:doc:`host`). Slot ``16 lport + offset`` holds
+the counter at that word offset of local port ``lport``, so the bank has 64 slots, 40 of
+them counters, and its RAM of 64 words of 32 bits fits one DP16KD.
+
+Each counter keeps its low bits in a short counter of flip-flops and the rest in the RAM,
+where its low bits stay zero. A carry out of the low bits is held in a flag. A scan visits
+one slot a cycle, reads its RAM word, adds the held carry at the weight of the low part and
+writes the word back three cycles later. A counter therefore loses no event as long as its
+low part wraps at most once in the 64 cycles between two visits.
+
+============  ================================  ============  ==========
+Offset        Counter                           Most a cycle  Low bits
+============  ================================  ============  ==========
+0x00          ``RX_FRAMES``                     1             6
+0x04          ``RX_BYTES``                      8             9
+0x08 to 0x10  ``RX_FCS_ERR``, ``RX_RUNT``,      1             6
+              ``RX_OVERSIZE``
+0x14          ``RX_ABORT``                      2             7
+0x18          ``RX_NO_CELL``                    1             6
+0x20          ``TX_FRAMES``                     1             6
+0x24          ``TX_BYTES``                      2,047         17
+0x28          ``TX_ABORT``                      1             6
+============  ================================  ============  ==========
+
+``RX_ABORT`` can gain 2 in one cycle, when an abort word and a frame dropped whole by the
+receive domain arrive together. ``TX_BYTES`` adds a frame's whole padded length at its end,
+which the 11-bit length limits to 2,047, and a frame end can come every cycle, so its low
+part is sized for 64 of them.
+
+A counter read is passed to the bank with its port and offset (``count_read``). The bank
+waits for the scan to reach the slot and answers with the RAM word being written back and
+the low bits taken in the same cycle as the carry. The value holds every event before that
+cycle, which comes after the request. The answer comes 4 to 67 core cycles after the port
+sees the request, well inside the 256 cycles that the register decoder allows. Writes to
+counter offsets and reads of other offsets are answered by the port itself.
+
+A core reset clears the low counters and the held carries. The RAM is not cleared, so the
+scan's first round after the reset writes every word with its carry alone, and every
+counter counts from 0 from the first cycle after the reset.
 
 Clock crossings
 ---------------
@@ -372,21 +432,22 @@ replaced them with fabric registers. Their own timing is part of the top-level I
 ===============  ==================  =========================
 Figure           Port                Specification, a port
 ===============  ==================  =========================
-LUTs             1,700               2,000 LUTs
-Logic cells      1,818
-Flip-flops       1,238
+LUTs             1,166               2,000 LUTs
+Logic cells      1,244
+Flip-flops       889
 LUT RAMs         0
 Block RAMs       4                   2
-``rgmii_rxc``    189.7 MHz           166.7 MHz target
-``tx_clk``       167.2 MHz           166.7 MHz target
-``core_clk``     156.0 MHz           133.3 MHz target
+``rgmii_rxc``    194.3 MHz           166.7 MHz target
+``tx_clk``       166.8 MHz           166.7 MHz target
+``core_clk``     155.5 MHz           133.3 MHz target
 ===============  ==================  =========================
 
 The LUT figure is the flow's count after synthesis, LUT4 cells plus two for each CCU2C.
 The logic-cell figure is nextpnr's ``TRELLIS_COMB`` count after packing, which includes the
-carry cells of the counters. The log lists no hold violation. The port uses two block RAMs
-more than the specification's estimate, which buy back the 36 LUT RAMs of the transmit
-path (below).
+carry cells. The log lists no hold violation. The port's counters are not in these figures,
+because they live in the slice's counter bank (see Counters in block RAM below). The port
+uses two block RAMs more than the specification's estimate, which buy back the 36 LUT RAMs
+of the transmit path (below).
 
 Counter events
 ~~~~~~~~~~~~~~
@@ -498,3 +559,39 @@ a preamble                     frame offered just after waits for its end
 
 The landed design passes the same phases, with a start latency of 75.5 ns and 34 words
 held, so the change adds 2 ns, a quarter of a ``tx_clk`` cycle, to the start.
+
+Counters in block RAM
+~~~~~~~~~~~~~~~~~~~~~
+
+The full design packed into 93.1% of the logic cells and 90% of the flip-flops, and
+nextpnr could not legalise it. Each port kept its ten counters as 32-bit registers with
+their own carry chains and a read multiplexer. They now live in one counter bank a slice
+(see Counters), which uses one of the device's spare block RAMs for each slice. The port
+keeps its registered events, and the bank adds 85 flip-flops of low counters and carries a
+port and its scan and read pipeline.
+
+The port's figures below are from ``flow/ooc_unit.sh`` as above, before the change and
+after it, and the slice's from ``flow/synth.sh`` run on ``nf_slice`` alone, which includes
+both counter banks.
+
+===================  ===========  ===========  ============  ============
+Figure               Port before  Port after   Slice before  Slice after
+===================  ===========  ===========  ============  ============
+LUT4                 1,231        1,022        28,841        28,240
+CCU2C                232          72           2,580         2,139
+LUTs                 1,695        1,166        34,001        32,518
+Logic cells          1,813        1,244
+Flip-flops           1,238        889          36,755        35,837
+DP16KD               4            4            100           101
+``core_clk``         163.0 MHz    155.5 MHz
+``rgmii_rxc``        180.9 MHz    194.3 MHz
+``tx_clk``           183.7 MHz    166.8 MHz
+===================  ===========  ===========  ============  ============
+
+A slice loses 1,483 LUTs and 918 flip-flops and gains one block RAM, so the design loses
+about 2,970 LUTs and 1,840 flip-flops for two block RAMs. The slice figures include the
+statistics bank, which now uses the same module and lost a few flip-flops of its own with
+it. Out of context the MAC bank (``nf_mac_counters``) takes 916 LUTs and 552 flip-flops and
+reaches 159.3 MHz against the 133.3 MHz target, though its figures there are high because
+the unused bits of its increment inputs are not constant. The ``tx_clk`` path, which the
+change does not touch, moved with the placement as it has before.

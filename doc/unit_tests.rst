@@ -105,7 +105,8 @@ within 256 cycles, and measure the rate with every record classified and no stal
 RGMII MAC
 ---------
 
-``tb_mac.sv`` drives one ``nf_mac_port`` with ``tb/sim/ecp5_io_sim.sv``. The receive clock
+``tb_mac.sv`` drives one ``nf_mac_port`` with ``tb/sim/ecp5_io_sim.sv``, and reads its
+counters through the slice's ``nf_mac_counters`` with the other three ports idle. The receive clock
 runs 100 ppm fast and the transmit clock 100 ppm slow. A PHY model sends frames centred on
 RXC, and a decoder reads TXD 2 ns into each phase of TXC. The core side stalls
 ``rx_ready`` one cycle in ten.
@@ -116,6 +117,8 @@ with a bad FCS, RX_ER in mid-frame, a clock stop of 2.5 µs in mid-frame, and ea
 reset alone in mid-traffic with a frame or word offered in the first cycle after it. Frames
 of 1 to 1,518 bytes are sent in the other direction, then an aborted frame, back-to-back
 frames with ``tx_gap_short`` low and high, and the counters are read after each phase.
+A counter read must be answered within 67 cycles and every other access after one, writes
+to counter offsets included, and such writes must change no counter.
 
 Parser and dispatcher
 ---------------------

@@ -1,4 +1,4 @@
-// One Ethernet port: RGMII MAC, its clock-crossing FIFOs, counters and register window.
+// One Ethernet port: RGMII MAC, its clock-crossing FIFOs, counting events and register window.
 module nf_mac_port
   import nf_pkg::REG_AW, nf_pkg::WIN_MAC;
   import nf_pkg::RXS_FCS_BAD, nf_pkg::RXS_RUNT, nf_pkg::RXS_OVERSIZE, nf_pkg::RXS_ABORT;
@@ -50,13 +50,21 @@ module nf_mac_port
   input  logic [31:0]       reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic              reg_ack,
-  output logic [31:0]       reg_rdata
+  output logic [31:0]       reg_rdata,
+
+  output logic [15:0][10:0] count_step,        // counter increments by word offset
+  output logic              count_read         // a counter read, answered by the slice's bank
 );
 
   localparam int RX_FIFO_LOG2   = 9;
   localparam int TX_FIFO_LOG2   = 5;
   localparam int TX_START_WORDS = 16;
   localparam int CLOCK_TIMEOUT  = 200;         // core cycles, 2 us
+
+  // Window offsets that hold a counter
+  function automatic bit counter_offset(input logic [3:0] index);
+    return index <= 4'd10 && index != 4'd7;
+  endfunction
 
   // RECEIVE FIFO WORD
   // Data and control fit the 72 bits of two block RAMs. The end word carries the status
@@ -393,11 +401,9 @@ module nf_mac_port
   );
 
   // COUNTERS
-  // The counting events are registered before the 32-bit adders, to keep the stream
-  // handshakes out of the carry chains. The counters trail the streams by one cycle.
+  // The counting events are registered, to keep the stream handshakes out of the carry
+  // chains of the slice's counter bank. The counters trail the streams by one cycle.
   logic        rx_take;
-  logic [31:0] rx_frames, rx_octets, rx_fcs_errors, rx_runts, rx_oversize, rx_aborts, rx_no_cells;
-  logic [31:0] tx_frames, tx_octets, tx_aborts;
   logic [10:0] tx_length;                        // bytes of the frame before this word
   logic [10:0] tx_total;
 
@@ -440,46 +446,31 @@ module nf_mac_port
     end
   end
 
-  // Counts
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      rx_frames     <= '0;
-      rx_octets     <= '0;
-      rx_fcs_errors <= '0;
-      rx_runts      <= '0;
-      rx_oversize   <= '0;
-      rx_aborts     <= '0;
-      rx_no_cells   <= '0;
-      tx_frames     <= '0;
-      tx_octets     <= '0;
-      tx_aborts     <= '0;
-    end else begin
-      if (rx_word_event) rx_octets <= rx_octets + 32'(rx_word_bytes);
-      if (rx_end_event) begin
-        rx_frames     <= rx_frames + 1'b1;
-        rx_fcs_errors <= rx_fcs_errors + 32'(rx_end_status[RXS_FCS_BAD]);
-        rx_runts      <= rx_runts + 32'(rx_end_status[RXS_RUNT]);
-        rx_oversize   <= rx_oversize + 32'(rx_end_status[RXS_OVERSIZE]);
-      end
-      rx_aborts   <= rx_aborts + 32'(rx_end_event && rx_end_status[RXS_ABORT]) + 32'(lost_core);
-      rx_no_cells <= rx_no_cells + 32'(rx_no_cell);
-
-      if (tx_end_event) begin
-        tx_octets <= tx_octets + 32'(tx_end_total);
-        tx_frames <= tx_frames + 1'b1;
-        tx_aborts <= tx_aborts + 32'(tx_end_abort);
-      end
-    end
+  // Steps
+  always_comb begin
+    count_step     = '0;
+    count_step[0]  = 11'(rx_end_event);
+    count_step[1]  = rx_word_event ? 11'(rx_word_bytes) : 11'd0;
+    count_step[2]  = 11'(rx_end_event && rx_end_status[RXS_FCS_BAD]);
+    count_step[3]  = 11'(rx_end_event && rx_end_status[RXS_RUNT]);
+    count_step[4]  = 11'(rx_end_event && rx_end_status[RXS_OVERSIZE]);
+    count_step[5]  = 11'(rx_end_event && rx_end_status[RXS_ABORT]) + 11'(lost_core);
+    count_step[6]  = 11'(rx_no_cell);
+    count_step[8]  = 11'(tx_end_event);
+    count_step[9]  = tx_end_event ? tx_end_total : 11'd0;
+    count_step[10] = 11'(tx_end_event && tx_end_abort);
   end
 
   // REGISTER WINDOW
+  // Counter reads wait for the bank's answer. Every other access is answered here.
   logic       reg_hit;
   logic [3:0] reg_index;
   logic       reg_known;
 
-  assign reg_hit   = reg_req && reg_addr[REG_AW-1 -: 5] == WIN_MAC && reg_addr[16:14] == PORT;
-  assign reg_index = reg_addr[3:0];
-  assign reg_known = reg_addr[13:4] == '0;
+  assign reg_hit    = reg_req && reg_addr[REG_AW-1 -: 5] == WIN_MAC && reg_addr[16:14] == PORT;
+  assign reg_index  = reg_addr[3:0];
+  assign reg_known  = reg_addr[13:4] == '0;
+  assign count_read = reg_hit && reg_known && !reg_we && counter_offset(reg_index);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -489,20 +480,10 @@ module nf_mac_port
       cfg_tx_enable <= 1'b1;
       cfg_link_up   <= 1'b1;
     end else begin
-      reg_ack   <= reg_hit;
+      reg_ack   <= reg_hit && !count_read;
       reg_rdata <= '0;
       if (reg_hit && reg_known) begin
         case (reg_index)
-          4'd0:  reg_rdata <= rx_frames;
-          4'd1:  reg_rdata <= rx_octets;
-          4'd2:  reg_rdata <= rx_fcs_errors;
-          4'd3:  reg_rdata <= rx_runts;
-          4'd4:  reg_rdata <= rx_oversize;
-          4'd5:  reg_rdata <= rx_aborts;
-          4'd6:  reg_rdata <= rx_no_cells;
-          4'd8:  reg_rdata <= tx_frames;
-          4'd9:  reg_rdata <= tx_octets;
-          4'd10: reg_rdata <= tx_aborts;
           4'd12: reg_rdata <= {29'd0, cfg_link_up, cfg_tx_enable, cfg_rx_enable};
           4'd13: reg_rdata <= {30'd0, rx_in_reset, !clock_lost};
           default: reg_rdata <= '0;

@@ -83,7 +83,8 @@ module nf_slice
   localparam int ANSWER_CONN     = 9;
   localparam int ANSWER_BUFFER   = 10;
   localparam int ANSWER_STATS    = 11;
-  localparam int ANSWERS         = 12;
+  localparam int ANSWER_COUNTS   = 12;       // MAC counters of the four ports
+  localparam int ANSWERS         = 13;
 
   // REGISTER BUS
   logic              bus_req;
@@ -138,6 +139,9 @@ module nf_slice
   logic [3:0]       tx_gap_short;
   logic [3:0]       tx_enable;
 
+  logic [3:0][15:0][10:0] count_step;
+  logic [3:0]             count_read;
+
   for (genvar lport = 0; lport < PORTS_PER_SLICE; lport++) begin : port
     nf_mac_port #(
       .PORT (3'(PORTS_PER_SLICE * SLICE + lport))
@@ -178,9 +182,21 @@ module nf_slice
       .reg_addr        (bus_addr),
       .reg_wdata       (bus_wdata),
       .reg_ack         (unit_ack[ANSWER_MAC + lport]),
-      .reg_rdata       (unit_rdata[ANSWER_MAC + lport])
+      .reg_rdata       (unit_rdata[ANSWER_MAC + lport]),
+      .count_step      (count_step[lport]),
+      .count_read      (count_read[lport])
     );
   end
+
+  nf_mac_counters counters (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .step        (count_step),
+    .read_req    (count_read),
+    .read_offset (bus_addr[3:0]),
+    .read_ack    (unit_ack[ANSWER_COUNTS]),
+    .read_data   (unit_rdata[ANSWER_COUNTS])
+  );
 
   // ACTIVITY
   always_ff @(posedge core_clk or posedge core_rst) begin

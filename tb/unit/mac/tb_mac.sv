@@ -50,8 +50,36 @@ module tb_mac;
   logic        reg_req = 1'b0, reg_we = 1'b0, reg_ack;
   logic [REG_AW-1:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0, reg_rdata;
+  logic        port_ack, count_ack;
+  logic [31:0] port_rdata, count_rdata;
+  logic [15:0][10:0] count_step;
+  logic        count_read;
 
-  nf_mac_port #(.PORT(PORT)) dut (.*);
+  nf_mac_port #(.PORT(PORT)) dut (.*, .reg_ack(port_ack), .reg_rdata(port_rdata));
+
+  // The port's counters live in its slice's bank, here with the other three ports idle.
+  logic [3:0][15:0][10:0] bank_step;
+  logic [3:0]             bank_read;
+
+  always_comb begin
+    bank_step = '0;
+    bank_read = '0;
+    bank_step[PORT % 4] = count_step;
+    bank_read[PORT % 4] = count_read;
+  end
+
+  nf_mac_counters counters (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .step        (bank_step),
+    .read_req    (bank_read),
+    .read_offset (reg_addr[3:0]),
+    .read_ack    (count_ack),
+    .read_data   (count_rdata)
+  );
+
+  assign reg_ack   = port_ack || count_ack;
+  assign reg_rdata = (port_ack ? port_rdata : '0) | (count_ack ? count_rdata : '0);
 
   // CHECK HELPERS
   int failures = 0;
@@ -458,30 +486,47 @@ module tb_mac;
   endfunction
 
   // REGISTER BUS
+  // A counter read is answered 4 to 67 cycles after the port samples the request, when the
+  // bank's scan has reached the counter. Every other access is answered after one cycle.
+  localparam int COUNTER_LATENCY = 67;
+
   bit          reg_start = 1'b0, reg_done = 1'b0;
   logic [31:0] reg_value;
+  int          reg_cycles = 0;
+  int          reg_latency;
+  int          counter_latency_max = 0;
 
   always @(posedge core_clk) begin
+    if (reg_ack) begin
+      reg_value   = reg_rdata;
+      reg_done    = 1'b1;
+      reg_latency = reg_cycles;
+    end
+    reg_cycles = reg_req ? 1 : reg_cycles + 1;
     reg_req <= reg_start;
     reg_start = 1'b0;
-    if (reg_ack) begin
-      reg_value = reg_rdata;
-      reg_done  = 1'b1;
-    end
   end
 
+  function automatic bit counter_offset(input logic [7:0] offset);
+    return offset <= 8'h28 && offset != 8'h1C;
+  endfunction
+
   task automatic reg_access(input bit write, input logic [7:0] offset, input logic [31:0] data, output logic [31:0] value);
+    int limit;
+    limit     = (counter_offset(offset) && !write) ? COUNTER_LATENCY : 1;
     reg_we    = write;
     reg_addr  = REG_AW'((32'h080000 + 32'(PORT) * 32'h10000 + 32'(offset)) >> 2);
     reg_wdata = data;
     reg_done  = 1'b0;
     reg_start = 1'b1;
-    repeat (4) begin
+    repeat (COUNTER_LATENCY + 8) begin
       @(posedge core_clk);
       if (reg_done) break;
     end
     #1;
     if (!reg_done) fail($sformatf("register +%02x not acknowledged", offset));
+    else if (reg_latency > limit) fail($sformatf("register +%02x answered after %0d cycles, limit %0d", offset, reg_latency, limit));
+    else if (limit > 1 && reg_latency > counter_latency_max) counter_latency_max = reg_latency;
     value = reg_value;
   endtask
 
@@ -558,6 +603,7 @@ module tb_mac;
   // TEST
   bit full = $test$plusargs("full");
   int boundaries [10] = '{59, 60, 1518, 1519, 1, 2, 5, 8, 9, 2000};
+  logic [7:0] empty_offsets [5] = '{8'h1C, 8'h2C, 8'h38, 8'h3C, 8'h40};
   int step;
   logic [31:0] value;
 
@@ -595,6 +641,18 @@ module tb_mac;
     wait_rx_drained("lengths");
     wait_tx_drained("lengths");
     check_counters("lengths");
+
+    // WRITES TO COUNTERS, OFFSETS WITHOUT A REGISTER
+    // Writes are answered at once and change nothing, and empty offsets read 0.
+    for (int offset = 0; offset <= 'h3C; offset += 4) begin
+      if (offset == 'h30) continue;
+      reg_access(1'b1, 8'(offset), 32'hFFFF_FFFF, value);
+    end
+    foreach (empty_offsets[i]) begin
+      reg_access(1'b0, empty_offsets[i], 0, value);
+      if (value != 0) fail($sformatf("empty offset +%02x reads %h", empty_offsets[i], value));
+    end
+    check_counters("writes to counters");
 
     // BAD FCS, RX_ER AND FRAGMENTS
     rx_good(100, 1'b1);
@@ -855,6 +913,7 @@ module tb_mac;
     $display("tb_mac receive overflow: %0d frames whole, %0d cut, %0d lost", over_whole, over_cut, over_lost);
     $display("tb_mac transmit: start at most %.1f ns after release on an idle wire, at most %0d words held beyond the wire",
              start_latency_max, held_max);
+    $display("tb_mac registers: counter reads answered within %0d cycles", counter_latency_max);
     if (failures != 0) $fatal(1, "tb_mac: FAIL (%0d failures)", failures);
     $display("tb_mac: PASS");
     $finish;
