@@ -27,8 +27,26 @@ yosys -q -l "$out/yosys.log" -p "
   chformal -remove
   synth_ecp5 -nowidelut -top $top -run begin:map_gates
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=12 %i
-  synth_ecp5 -nowidelut -top $top -json $out/$top.json -run map_gates:
+  synth_ecp5 -nowidelut -top $top -run map_gates:map_ffs
+  write_rtlil $out/before_ffs.il
+"
+
+# A tile's eight flip-flops must share one clock and one set/reset net in nextpnr, so a
+# synchronous reset that only a few flip-flops use strands a tile and blocks legalisation.
+# The flip-flops of every such group under 16 are marked, and their reset becomes logic.
+python3 flow/small_resets.py "$out/before_ffs.il" "$out/marked.il" 16 | tee "$out/small_resets.txt"
+rm -f "$out/before_ffs.il"
+
+# The library cells are read again, because RTLIL keeps no parameters of a black box.
+yosys -q -l "$out/yosys_ffs.log" -p "
+  read_rtlil $out/marked.il
+  delete =A:blackbox =A:whitebox
+  read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v
+  dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFFE_??_ 01 a:small_reset
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json -run map_ffs:
   tee -q -o $out/stat.json stat -json
 "
+rm -f "$out/marked.il"
+cat "$out/yosys_ffs.log" >> "$out/yosys.log"
 
 grep -E '^Warning|: warning:' "$out/yosys.log" > "$out/warnings.txt" || true
