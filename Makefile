@@ -84,7 +84,7 @@ flow-test:
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha256: FORCE
-	@flow/stamp.sh $@ $(RTL) flow/synth.sh flow/small_resets.py flow/ecp5_io_cells.v
+	@flow/stamp.sh $@ $(RTL) flow/synth.sh flow/ecp5_io_cells.v
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha256
 	flow/synth.sh $(BUILD)/synth $(TOP) $(RTL)

@@ -22,31 +22,20 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # were 8 bits or shorter. On the sources of 39f2095 this took 4,593 logic cells off the
 # packed design (73,308 against 77,901). A limit of 8 bits saved less, and 16 or 24 bits
 # no more.
+#
+# nextpnr lets the flip-flops of one tile share exactly one clock and one set/reset net, and
+# its legaliser cannot clear a tile for a reset group that finds none of its own. Every
+# synchronous reset therefore becomes logic in front of D, and only the asynchronous resets
+# remain as control sets (runs/pnr_full).
 yosys -q -l "$out/yosys.log" -p "
   read_slang -v $cells -v flow/ecp5_io_cells.v --empty-blackboxes $* --top $top
   chformal -remove
   synth_ecp5 -nowidelut -top $top -run begin:map_gates
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=12 %i
   synth_ecp5 -nowidelut -top $top -run map_gates:map_ffs
-  write_rtlil $out/before_ffs.il
-"
-
-# A tile's eight flip-flops must share one clock and one set/reset net in nextpnr, so a
-# synchronous reset that only a few flip-flops use strands a tile and blocks legalisation.
-# The flip-flops of every such group under 16 are marked, and their reset becomes logic.
-python3 flow/small_resets.py "$out/before_ffs.il" "$out/marked.il" 16 | tee "$out/small_resets.txt"
-rm -f "$out/before_ffs.il"
-
-# The library cells are read again, because RTLIL keeps no parameters of a black box.
-yosys -q -l "$out/yosys_ffs.log" -p "
-  read_rtlil $out/marked.il
-  delete =A:blackbox =A:whitebox
-  read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v
-  dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFFE_??_ 01 a:small_reset
+  dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFFE_??_ 01 t:\$_SDFF*
   synth_ecp5 -nowidelut -top $top -json $out/$top.json -run map_ffs:
   tee -q -o $out/stat.json stat -json
 "
-rm -f "$out/marked.il"
-cat "$out/yosys_ffs.log" >> "$out/yosys.log"
 
 grep -E '^Warning|: warning:' "$out/yosys.log" > "$out/warnings.txt" || true
