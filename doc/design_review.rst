@@ -206,3 +206,10 @@ have not been through a review:
   (:doc:`conn_engine`)
 - the host must not write ``CT_HOST_KEY0`` to ``CT_HOST_KEY3`` while a delete is in progress
 - a host-bound frame that meets a buffer parity error is dropped by the exception FIFO
+- the MAC port counters of a slice sit in one block-RAM counter bank, so a counter read
+  is answered up to 67 core cycles after the request, and the MAC uses 4.25 block RAMs a
+  port against the 2 estimated (:doc:`mac`)
+- the dispatcher keeps its server and service copies in distributed RAM read a cycle
+  ahead, in place of rings of flip-flops (:doc:`parser`)
+- the ingress join reads the parser result in place, which relies on the write engine
+  holding back a port's next frame until the grant (:doc:`buffer`)

@@ -99,3 +99,57 @@ split is approximate), against the requirements' estimates:
 The whole design takes 70,152 LUTs and 202 block RAMs against the requirements' estimate of
 about 54,000 and 152. The connection unit with the dispatcher is 7,300 LUTs a slice over
 its share and is most of the excess.
+
+## Room for placement (commit `9236a4b`)
+
+The design fitted at 93.1% but did not legalise (runs/pnr_full). We took logic cells and
+flip-flops out without changing any decision, and then turned every synchronous reset into
+logic, which nextpnr's legaliser needed. The rows with a share are whole-design runs of
+`make synth pack`, the first one the CI run of `39f2095`.
+
+| Step | Commit | Logic cells packed | Flip-flops | Block RAMs |
+| --- | --- | --- | --- | --- |
+| landed design | `39f2095` | 77,901 (93.1%) | 75,370 (90.1%) | 202 |
+| ingress join reads the parser result in place | `9343fde` | not packed alone | 72,710 | 202 |
+| adders and comparators up to 12 bits in logic | `6ab406b` | 73,415 (87.8%) | 72,710 (86.9%) | 202 |
+| dispatcher copies in distributed RAM | `7ed0ba5` | about 74,950 | 65,712 | 202 |
+| MAC counters in a block-RAM bank a slice | `629d865` | not packed alone | 63,876 | 204 |
+| resets of groups under 16 flip-flops in logic | `e62362c` | 72,266 (86.4%) | 63,876 (76.4%) | 204 |
+| resets of groups under 128 flip-flops in logic (trial) | | 75,125 (89.8%) | 63,876 (76.4%) | 204 |
+| every synchronous reset in logic | `9236a4b` | 78,385 (93.7%) | 63,876 (76.4%) | 204 |
+
+The carry-chain limit comes from trials on the sources of `39f2095`: nextpnr adds about
+four logic cells to each of the 930 chains, and mapping every adder and comparator of up to
+8, 12, 16 or 24 bits into logic packed 74,394, 73,308, 73,447 and 73,390 logic cells. The
+12-bit limit keeps the shortest logic paths of the three best. The distributed-RAM row adds
+the change's own whole-design pack (1,531 more logic cells on `0bdc04d`) to the row above
+it, and the counter bank was packed only together with the reset change.
+
+Mapping the 8,039 synchronous-reset flip-flops into logic costs 6,119 logic cells against
+the `e62362c` row. It is the price of a placement that legalises at all (runs/pnr_full).
+
+```
+TRELLIS_COMB     78385      83640   93.7%
+TRELLIS_FF       63876      83640   76.4%
+TRELLIS_RAMW       920      10455    8.8%
+DP16KD             204        208   98.1%
+TRELLIS_IO         338        365   92.6%
+```
+
+By instance at `9236a4b`, against the requirements' estimates (LUT4 and two a CCU2C, no
+distributed RAM):
+
+| Unit | Count | LUTs each | Estimate | Block RAMs each | Estimate |
+| --- | --- | --- | --- | --- | --- |
+| RGMII MAC, FIFOs, counters | 8 | 1,303 | 2,000 | 4.25 | 2 |
+| Parser | 8 | 1,367 | 1,100 | 0 | 0 |
+| Buffer and egress | 2 | 6,094 | 1,500 and the egress share | 34 | 32 |
+| Dispatcher with path tables, connection unit, SRAM controller | 2 | 10,332 | 3,000 | 5 | 8 |
+| Classifier | 2 | 819 | 3,000 | 32 | 12 |
+| Firewall and balancer | 2 | 4,910 | 3,500 | 6 | 4 |
+| L2 switch | 2 | 1,298 | 1,800 with egress | 6 | 8 |
+| Host bridge, registers, statistics, MDIO, watchdog, top level | 1 | 3,701 | 3,500 | 4 | 8 |
+
+The whole design takes 71,967 LUTs and 204 block RAMs. Four block RAMs remain, exactly the
+number the sixth classifier field needs. The parsers and the buffer group grew most from
+the reset change, because most of their synchronous resets sat on wide registers.
