@@ -47,7 +47,7 @@ Targets
      - nextpnr reports an error, a utilization entry is missing or over the device, or a
        clock of ``flow/clocks.txt`` is not constrained at its frequency
    * - ``pnr-full``
-     - ``flow/pnr.sh`` on the committed seed and three others side by side, the report
+     - ``flow/pnr.sh`` (static placer, router2) on the committed seed and three others side by side, the report
        checker, then ``ecppack`` on the committed seed
      - any seed misses a clock, has a hold violation or a crossing over its bound, a report
        section is missing or a line cannot be read, or the committed seed does not pack
@@ -97,6 +97,21 @@ so the flow left it out. On the sources that first fitted the device, synthesis 
 minutes with and without it, and the netlist with it packed into 513 fewer logic cells
 (77,862 against 78,375), so the whole-design flow now keeps it. The out-of-context runs
 still set ``abc9.nomfs``, so that their figures compare with the earlier records.
+
+Two steps are added between the stages of ``synth_ecp5``, because nextpnr's packer and
+legaliser set the limits here rather than the LUT count:
+
+- After the coarse stage, every adder and comparator of up to 12 result bits is mapped into
+  gates instead of a ``CCU2C`` chain. nextpnr adds about four logic cells to every carry
+  chain when it packs, and most chains of the design were 8 bits or shorter, so this saves
+  about 4,600 logic cells.
+- Before the flip-flops are mapped, every synchronous set or reset becomes logic in front of
+  ``D``. nextpnr lets the flip-flops of one tile share exactly one clock and one set/reset
+  net, counting "none" as a net of its own, and its strict legaliser cannot clear a tile for
+  a flip-flop whose group finds no tile of its own. With the 74 synchronous-reset groups of
+  16 flip-flops and more left as they were, placement did not legalise in over an hour on
+  four seeds. Without them it legalises in a few minutes, at a cost of about 6,100 logic
+  cells (runs/pnr_full). Only the asynchronous resets remain as control sets.
 
 The Yosys warnings are copied to ``build/synth/warnings.txt``. They do not fail the target,
 because Yosys warns about patterns (an asynchronous load value that the RTL never needs)
