@@ -12,6 +12,7 @@ running other jobs.
 | `cfd3096` | pass | 26 min 27 s | none | |
 | `902d7b6` | pass | 15 min 46 s | none | |
 | `39f2095` | pass | 17 min 57 s | none | |
+| `6b80860` | pass | 13 min 6 s | none | |
 
 At `54f5e07` the stages gave: lint clean, the model's eight tests, 10 of 10 unit targets
 in 109 s, 59 of 59 top-level tests in 385 s, pins and flow checks, synthesis, pack with the
@@ -40,3 +41,18 @@ ci: finished in 946 s
 
 `39f2095` only moves the FIFOs' reset handshake into its own module. Its run gave the same
 stage results, with 59 of 59 top-level tests in 488 s and pack at 77,901 logic cells (93.1%).
+
+`6b80860` carries the changes made for placement: the ingress join without its copy of the
+parser result, the dispatcher copies in distributed RAM, the MAC counter banks, and the
+synthesis flow with short adders in logic and every synchronous reset in logic. Its run
+gave 10 of 10 unit targets in 116 s, 59 of 59 top-level tests in 388 s, pack at 78,385
+logic cells (93.7%) with no known miss, and 7 of 7 live planted bugs caught.
+
+```
+unit ci: 10 of 10 targets passed
+tb: 59 of 59 tests passed in 388 s
+TRELLIS_COMB     78385      83640   93.7%
+plant_bugs: PASS
+ci: PASS
+ci: finished in 786 s
+```
