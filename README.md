@@ -48,16 +48,15 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `39f2095`, which differs from `902d7b6`, where
-most figures were taken, only by one module split out of the two clock-crossing FIFOs with
-no change of logic.
+commit. The landed RTL is that of commit `629d865`. Commits `e62362c`, `9236a4b` and
+`761f71f` change only the synthesis and place-and-route scripts, and later commits only
+documents and run records.
 
-`.ci/run` passed in a clean clone of commit `39f2095` with an empty `HOME`, in 17 minutes
-57 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
-pin and flow checks, synthesis, packing into 77,901 logic cells (93.1%) with no known miss,
-and all 7 live planted bugs caught. It passed at `902d7b6` in 15 minutes 46 seconds. Later
-commits change only documents and run records. The CI runs and what each failed one led to
-are in `runs/ci`.
+`.ci/run` passed in a clean clone of commit `6b80860` with an empty `HOME`, in 13 minutes
+6 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
+pin and flow checks, synthesis, packing into 78,385 logic cells (93.7%) with no known miss,
+and all 7 live planted bugs caught. The CI runs and what each failed one led to are in
+`runs/ci`.
 
 ### Met
 
@@ -69,15 +68,16 @@ are in `runs/ci`.
 | Reference model | unit tests pass; compiler against linear match on 480,480 packets of random 128-rule sets (five and six fields), no mismatch | `make model-test` |
 | Insertion failures | full 209,714-entry table, loads 25% to 50%; about 10 per million inserts at 31% load with one record in ten new | `runs/insert_failure` |
 | RTL | both slices at full width: 8 MACs, 8 parsers, 512-cell buffers, 128-rule classifiers, 2,048-entry L2 tables, full SRAM space | `rtl/` |
-| Fit | 77,862 logic cells of 83,640 (93.1%), 75,370 flip-flops (90.1%), 202 of 208 block RAMs, 338 of 365 I/O | `runs/synth_full`, `make synth pack` |
+| Fit | 78,385 logic cells of 83,640 (93.7%), 63,876 flip-flops (76.4%), 204 of 208 block RAMs, 338 of 365 I/O, with every synchronous reset in logic | `runs/synth_full`, `make synth pack` |
 | Top-level testbench | 59 of 59 CI tests pass against the reference model, driving every pin | `make tb` |
 | Unit testbenches | 10 of 10 pass | `make unit` |
 | Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys); the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
 | Lint | Verilator `-Wall` clean over the whole design | `make lint` |
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
-| Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks | `runs/ooc_units` |
-| CI time | 15 min 46 s and 17 min 57 s, inside the aim of 20 | `runs/ci` |
+| Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks (runs before this round's changes; the MAC port with its counters moved out and the dispatcher with its copies in distributed RAM were timed again and still meet) | `runs/ooc_units` |
+| Netlist smoke test | the synthesized netlist of `9236a4b` in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke` |
+| CI time | 13 min 6 s at `6b80860`, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

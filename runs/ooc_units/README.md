@@ -89,3 +89,21 @@ clock enables (8.4 ns, mostly routing), and its worst `core_clk` path starts at 
 FIFO's block RAM output, which has no register behind it. A run of the same engine logic
 before one cosmetic edit gave 134.3 and 133.6 MHz, so these figures move by about 15 MHz with
 placement.
+
+## After the counter bank and the dispatcher copies
+
+The two units that changed for placement were run again with `flow/ooc_unit.sh` on the trees
+of their own changes (`629d865` and `7ed0ba5`), one seed each. The whole-design flow's
+reset and carry-chain steps are not part of the out-of-context flow, so these figures keep
+the synchronous resets on the flip-flops.
+
+| Unit | LUT4 | CCU2C | FFs | Distributed RAMs | Block RAMs | Clock: achieved / target MHz | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| nf_mac_port | 1,022 (was 1,231) | 72 (was 232) | 889 (was 1,238) | 0 | 4 | core 155.5 / 133.3, tx 166.8 / 166.7, rx 194.3 / 166.7 | pass |
+| nf_mac_counters | 916 | | 552 | 0 | 1 | 159.3 / 133.3 | pass |
+| nf_dispatcher | 1,973 (was 2,013) | 40 | 1,185 (was 4,684) | 130 (was 0) | 0 | 144.7 / 133.3 (was 141.7) | pass |
+
+The MAC's `tx_clk` passes by 0.1 MHz on a path the change did not touch. The counter bank
+alone has all 64 increment inputs live, so its size out of context is above its cost in the
+slice. Reading the dispatcher's copies in the same cycle as the compare reached only
+112.7 MHz, so each copy is read a cycle ahead into a head register.
