@@ -178,7 +178,9 @@ snooped in those cycles still lands.
 
 The memories replaced ten rings of eight flip-flop places that turned by one place every
 cycle. Both versions behave the same at the ports in every cycle, including after a reset,
-which ``tb/dispatch/run_lockstep.sh`` checks by running them side by side. The head is a
+which ``tb/dispatch/run_lockstep.sh`` checks by running them side by side, and
+``tb/dispatch/run_proof.sh`` proves with sby that every ring place equals its memory entry
+in every cycle. Both take the ring version from the repository's history. The head is a
 register because an asynchronous read and the comparators in one cycle reach only
 112.7 MHz out of context. Out of context with ``flow/ooc_unit.sh``:
 

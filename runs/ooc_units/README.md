@@ -103,6 +103,11 @@ the synchronous resets on the flip-flops.
 | nf_mac_counters | 916 | | 552 | 0 | 1 | 159.3 / 133.3 | pass |
 | nf_dispatcher | 1,973 (was 2,013) | 40 | 1,185 (was 4,684) | 130 (was 0) | 0 | 144.7 / 133.3 (was 141.7) | pass |
 
+The dispatcher's cell counts come from a synthesis with the whole-design options of
+`flow/synth.sh` at the time (before its carry-chain and reset steps), and its clock from
+`flow/ooc_unit.sh`, whose own synthesis counts 2,454 LUTs (doc/parser.rst). The MAC's
+figures are all from `flow/ooc_unit.sh`.
+
 The MAC's `tx_clk` passes by 0.1 MHz on a path the change did not touch. The counter bank
 alone has all 64 increment inputs live, so its size out of context is above its cost in the
 slice. Reading the dispatcher's copies in the same cycle as the compare reached only
