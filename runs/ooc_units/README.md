@@ -105,7 +105,7 @@ the synchronous resets on the flip-flops.
 
 The dispatcher's cell counts come from a synthesis with the whole-design options of
 `flow/synth.sh` at the time (before its carry-chain and reset steps), and its clock from
-`flow/ooc_unit.sh`, whose own synthesis counts 2,454 LUTs (doc/parser.rst). The MAC's
+`flow/ooc_unit.sh`, whose own synthesis counts 2,454 LUTs (the dispatcher section of the specification). The MAC's
 figures are all from `flow/ooc_unit.sh`.
 
 The MAC's `tx_clk` passes by 0.1 MHz on a path the change did not touch. The counter bank
