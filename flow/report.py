@@ -213,8 +213,17 @@ def crossings_from_report(report, path):
     return paths
 
 
+def net_name(clock):
+    # nextpnr names a promoted clock after its global buffer net.
+    if clock.startswith("$glbnet$"):
+        clock = clock[len("$glbnet$"):]
+    if clock.endswith("$TRELLIS_IO_IN"):
+        clock = clock[:-len("$TRELLIS_IO_IN")]
+    return clock
+
+
 def clock_name(event):
-    return event.split(" ", 1)[1] if " " in event else event
+    return net_name(event.split(" ", 1)[1] if " " in event else event)
 
 
 def pnr_seed(directory, clocks, bounds, check):
@@ -244,7 +253,7 @@ def pnr_seed(directory, clocks, bounds, check):
             achieved, target = float(entry["achieved"]), float(entry["constraint"])
         except (KeyError, TypeError, ValueError):
             raise Failure(f"{directory}: cannot read the frequency of {name}")
-        expected = [mhz for pattern, mhz in clocks if fnmatch.fnmatchcase(name, pattern)]
+        expected = [mhz for pattern, mhz in clocks if fnmatch.fnmatchcase(net_name(name), pattern)]
         result = "PASS" if achieved >= target else "FAIL"
         lines.append(f"{name:22} {target:11.2f} {achieved:13.2f} {result:>7}")
         if not expected:
@@ -254,7 +263,7 @@ def pnr_seed(directory, clocks, bounds, check):
         if achieved < target:
             check.error(f"{directory}: clock {name} reaches {achieved:.2f} MHz against {target:.2f} MHz")
     for pattern, mhz in clocks:
-        if not any(fnmatch.fnmatchcase(name, pattern) for name in fmax):
+        if not any(fnmatch.fnmatchcase(net_name(name), pattern) for name in fmax):
             check.error(f"{directory}: no clock matching {pattern} ({mhz:g} MHz) in the timing report")
 
     # HOLD

@@ -72,6 +72,21 @@ make_seed missing_crossing "
 report['critical_paths'] = [p for p in report['critical_paths'] if p['to'] != 'posedge usb_clk']"
 expect missing_crossing fail "no crossing core_clk -> usb_clk in the report" pnr "$out/missing_crossing"
 
+# nextpnr names a promoted clock after its global buffer net, and an input clock after its pad.
+make_seed global_names "
+renamed = {}
+for name, entry in report['fmax'].items():
+    renamed['\$glbnet\$' + name + ('\$TRELLIS_IO_IN' if name == 'usb_clk' else '')] = entry
+report['fmax'] = renamed
+for path in report['critical_paths']:
+    for end in ('from', 'to'):
+        edge, clock = path[end].split(' ', 1)
+        path[end] = edge + ' \$glbnet\$' + clock"
+expect global_names pass "" pnr "$out/global_names"
+
+make_seed unknown_clock "report['fmax']['\$glbnet\$core_clk2'] = dict(report['fmax']['core_clk'])"
+expect unknown_clock fail "clock \$glbnet\$core_clk2 is not in the clock list" pnr "$out/unknown_clock"
+
 make_seed missing_clock "del report['fmax']['wd_clk']"
 expect missing_clock fail "no clock matching wd_clk" pnr "$out/missing_clock"
 
