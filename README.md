@@ -83,27 +83,28 @@ and all 7 live planted bugs caught. The CI runs and what each failed one led to 
 
 Every missed target, failing check and part not built stands here.
 
-1. Place and route does not finish. The design fits (93.1% of the logic cells, 90.1% of the
-   flip-flops), but in the second `make pnr-full` run all four seeds of the static placer
-   were still in strict legalisation after 145 minutes, and HeAP runs on the same netlist
-   either stopped with a flip-flop that found no legal place or, with a density target of
-   0.97, were still legalising after 123 minutes (`runs/pnr_full`). So no clock has been
-   timed on the device, no hold or cross-domain delay is reported, and no placement picture
-   or bitstream exists. Cause: nextpnr's ECP5 legality check, as read in an older version of
-   its source, lets the flip-flops of one tile share only one clock and one set/reset net,
-   and the netlist has 518 such control sets, 381 of them under 8 flip-flops (mostly
-   synchronous resets in the firewall-balancer and the parsers), which costs 2,334
-   flip-flop places. Mapping every synchronous reset into logic instead costs 6,749 LUTs
-   and overflows the device. Next: fewer flip-flops (the dispatcher's rings hold 3,500 a
-   slice) and the small synchronous-reset groups rewritten in the RTL.
+1. Place and route has not finished. With every synchronous reset in logic (`9236a4b`), all
+   four seeds of `make pnr-full` on `761f71f` now legalise and place the design, which no
+   earlier run did. router2's overuse then fell to 75,000 to 85,000 wires by its fifth
+   iteration and rose on every seed until the runs were stopped after about an hour of
+   routing. So no clock is timed after routing, no hold or cross-domain delay is reported,
+   and no bitstream exists (`runs/pnr_full`, with a placement picture). nextpnr's estimates
+   after placement already miss most clocks by far: `core_clk` 51 to 58 MHz against 100,
+   `tx_clk` 45 to 60 against 125, `sram_clk` 65 to 86 against 133.33, the receive clocks 83
+   to 141 against 125. The cause of the earlier failures is recorded: nextpnr lets the
+   flip-flops of a tile share one clock and one set/reset net, and its strict legaliser
+   stalled on every reset group that found no tile of its own. Mapping all synchronous
+   resets into logic costs about 6,100 logic cells (93.7% of the device), which leaves the
+   router little room.
 2. Units over their estimates (`runs/synth_full`, `runs/ooc_units`): the connection unit
    with the dispatcher about 10,300 LUTs a slice in the whole design (estimate 3,000), the
-   buffer and egress group 4,700 (about 2,500 with the egress share), the firewall-balancer
-   4,900 (3,500), the parser 1,136 (1,100); block RAMs of the classifier 32 a slice (12,
+   buffer and egress group 6,100 (about 2,500 with the egress share), the firewall-balancer
+   4,900 (3,500), the parser 1,367 (1,100); block RAMs of the classifier 32 a slice (12,
    because both banks of every table are kept and the record FIFO is in block RAM) and of
-   the MAC 4 a port (2). The whole design is 70,152 LUTs and 202 block RAMs against about
-   54,000 and 152, so only 6 block RAMs remain for the sixth classifier field, which needs
-   4.
+   the MAC 4.25 a port (2). The parser and buffer figures include the logic that replaced
+   their synchronous resets. The whole design is 71,967 LUTs and 204 block RAMs against
+   about 54,000 and 152, so only 4 block RAMs remain, exactly what the sixth classifier
+   field needs.
 3. The connection unit misses its `sram_clk` target after three attempts and a later area
    pass: 119.1 MHz out of context against 177.8, which also misses the real 133.33 MHz
    (core_clk 132.2 against 133.3). The attempts reached 60.8, 105.2 and 133.6 MHz; the third
@@ -124,8 +125,8 @@ Every missed target, failing check and part not built stands here.
    RGMII hold margin is not established and its DELAYG values are not set from a
    measurement (`doc/pins.rst`). Every ECP5 I/O figure in the budgets is assumed.
 8. Not run: the long Verilator runs at line rate with 64K connections a slice, the `full`
-   testbench sets, line coverage, the netlist smoke test, and timing of the full image with
-   six classifier fields. The four-state run covers power-up only (no reset by command, no
+   testbench sets, line coverage, and timing of the full image with six classifier fields.
+   The netlist smoke test has run only `top_smoke`. The four-state run covers power-up only (no reset by command, no
    clock loss, no traffic), and only its unknown-value rule was seen to fail on a bad input.
 9. 44 registers are written in an asynchronous-reset block without being reset there (41 in
    `nf_conn_engine.sv`), so they hold an unknown value through reset in a four-state

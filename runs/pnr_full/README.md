@@ -137,3 +137,121 @@ placement can legalise in a useful time. The largest flip-flop users are the buf
 small synchronous-reset sets of the firewall-balancer and the parsers can be written as plain
 logic in the RTL where a LUT input is free, one register group at a time. No timing, hold,
 crossing figure, placement picture or bitstream exists yet.
+
+# Third run: the flip-flop control sets
+
+## What nextpnr allows in a tile
+
+Two small runs of nextpnr-ecp5 0.11.1 settle the legality rule that the second run only
+read from older source. A test design of 64 flip-flops with 64 synchronous resets was given
+fixed places through `BEL` attributes. Two flip-flops with different reset nets in slices
+A and C of one tile fail with `ERROR: post-placement validity check failed for Bel
+'X12/Y3/SLICEA.K0'`, and so do one flip-flop with a reset and one without. The same pair in
+two tiles places. So the eight flip-flops of a tile share one clock and one set/reset net,
+and "no set/reset" counts as a net of its own, although the tile has two LSR inputs.
+
+The strict legaliser of either placer places one cell at a time and can rip up only the one
+cell whose place it takes. A flip-flop whose group has no tile of its own nearby needs an
+empty tile, and once most tiles hold some flip-flop it finds none and keeps searching.
+
+## Probes
+
+Each probe ran nextpnr with the committed LPF files, one thread, outside the make target.
+
+| Netlist | Logic cells | Flip-flops | Synchronous-reset groups | Static placer | HeAP |
+| --- | --- | --- | --- | --- | --- |
+| `0bdc04d` sources with the join change, 16-bit carry limit | 87.8% | 86.9% | 474, 380 of them under 8 | 2 seeds in strict legalisation for 50 minutes, stopped | first pass unfinished after 65 minutes |
+| `e62362c`, groups under 16 in logic | 86.4% | 76.4% | 74 | 4 seeds (`make pnr-full`) in strict legalisation for 64 to 79 minutes, stopped | unfinished after 80 minutes; with 10,000 attempts a cell, stopped on a flip-flop of a 268-flip-flop group fed by a block RAM |
+| groups under 128 in logic (trial) | 89.8% | 76.4% | 10, of 268 to 700 | 2 seeds in strict legalisation for 15 minutes, stopped | stopped on a reset-synchronizer flip-flop |
+| every group in logic (`9236a4b` flow) | 93.7% | 76.4% | 0 | legalised, see below | stopped on a watchdog flip-flop |
+
+```
+ERROR: Unable to find legal placement for cell 'slice_a.conn.core_if.resp_words_TRELLIS_FF_Q_229'
+of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+Simulated annealing (`--placer sa`) found a legal initial placement of the `e62362c` netlist
+in 270 seconds, so the device can hold it, but its wirelength was 13.5 million against about
+0.7 million from the static placer, and it was stopped.
+
+With every synchronous reset in logic, the static placer left strict legalisation within
+a few minutes and went on to refinement. router1, the nextpnr default, then routed the trial
+placement slowly: after 1,165 seconds 258,304 of its 375,681 arcs were still unrouted, with
+the batches slowing, so it was stopped and `flow/pnr.sh` now asks for router2.
+
+# Fourth run: placed, not routed
+
+`make pnr-full PNR_JOBS=4` ran on an export of commit `761f71f`: the RTL of `629d865`,
+synthesis with every synchronous reset in logic (`9236a4b`) and `flow/pnr.sh` with the
+static placer and router2. It packs into 78,385 logic cells (93.7%) and 63,876 flip-flops
+(76.4%), with 112 control sets left, all of them clocks without a reset or asynchronous
+resets.
+
+All four seeds finished global placement in about 11 minutes, left strict legalisation of
+101,615 cells within about 3 minutes, and refined the placement for about 15 minutes. This
+is the first placement of the whole design. nextpnr's timing estimate after placement, per
+seed, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `core_clk` | 100 | 57.8 | 55.3 | 56.9 | 51.1 |
+| `sram_clk` | 133.33 | 81.2 | 84.1 | 85.9 | 65.4 |
+| `tx_clk` | 125 | 45.4 | 50.0 | 60.5 | 45.5 |
+| `rgmii_rxc[0..7]`, lowest and highest | 125 | 88.7, 113.0 | 96.7, 138.2 | 82.8, 141.0 | 94.9, 117.1 |
+| `usb_clk` | 60 | 110.9 | 86.5 | 77.3 | 76.3 |
+| `wd_clk` | 2.91 | 119.6 | 185.1 | 141.5 | 148.0 |
+
+router2 then started on 375,681 arcs, with iterations of three to six minutes each while the
+four seeds ran side by side:
+
+| Iteration | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| 1 | 145,822 | 149,028 | 147,890 | 149,722 |
+| 3 | 86,355 | 91,655 | 87,911 | 92,631 |
+| 5 | 74,961 | 84,055 | 75,709 | 85,463 |
+| 8 | 84,396 | 98,739 | 85,076 | 99,503 |
+| 11 | 106,094 | 125,084 | 108,635 | 122,778 |
+| last | 121,577 (13) | 125,084 (11) | 140,268 (15) | 131,526 (12) |
+
+(Overused wires after each iteration, from the `iter=` lines of each log. The overuse fell
+to a minimum near the fifth iteration and then rose steadily.)
+
+The runs were stopped after about an hour of routing, before the session's landing, so
+no routed timing, hold figure, cross-domain delay, JSON report or bitstream exists. The
+target's report step then read the placement estimates from the logs and failed, as it must:
+
+```
+report: ERROR: build/pnr/seed1/report.json missing, nextpnr stopped before writing it (figures below are from the log)
+report: ERROR: build/pnr/seed1: clock $glbnet$core_clk reaches 57.83 MHz against 100.00 MHz
+report: ERROR: build/pnr/seed1: the log holds no timing report
+pnr-full: FAIL: seed 1 did not pack
+```
+
+That step also showed a fault in the checker: it did not recognise nextpnr's global-net clock
+names and reported every clock as missing from the clock list. `flow/report.py` now strips
+them (`51e1e04`), with a test case that the old checker fails. The report lines above are from
+the fixed checker run again on seed 1's log, and the last line is the target's own.
+
+## What limits
+
+- Routing: the design fills 93.7% of the logic cells, and router2's overuse grew from its
+  fifth iteration on. The 6,100 logic cells that replaced the synchronous resets are
+  the largest recent addition, and a placement that keeps the reset groups on the
+  flip-flops would need a legaliser that can clear whole tiles, which nextpnr 0.11 does not
+  have.
+- Timing: even the estimates after placement miss `core_clk` by about 45% and `tx_clk` by
+  more than half. The units met a third above their clocks out of context
+  (runs/ooc_units), so the loss comes from the full device: long paths across a nearly
+  full fabric, and clock domains spread over both halves of the die.
+
+## Placement picture
+
+`placement.png` shows seed 1's placement, written by a fifth run of the same seed with
+`--no-route` (its timing estimate matched seed 1's exactly). Each tile takes the colour of
+the unit with most cells in it, slice B paler (`flow/placement_png.py`). Slice A's
+connection engine sits along the bottom beside its SRAM and slice B's along the top, as the
+pins require, and the MACs hold the left and right edges. The parsers, the buffer groups
+and the firewall-balancers of both slices meet in the middle of the die, so paths from the
+receive side to the SRAM side cross most of it.
+
+![placement](placement.png)
