@@ -52,11 +52,11 @@ commit. The landed RTL is that of commit `629d865`. Commits `e62362c`, `9236a4b`
 `761f71f` change only the synthesis and place-and-route scripts, and later commits only
 documents and run records.
 
-`.ci/run` passed in a clean clone of commit `6b80860` with an empty `HOME`, in 13 minutes
-6 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
+`.ci/run` passed in a clean clone of commit `51e1e04` with an empty `HOME`, in 11 minutes
+25 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
 pin and flow checks, synthesis, packing into 78,385 logic cells (93.7%) with no known miss,
-and all 7 live planted bugs caught. The CI runs and what each failed one led to are in
-`runs/ci`.
+and all 7 live planted bugs caught. It passed at `6b80860` in 13 minutes 6 seconds. The CI
+runs and what each failed one led to are in `runs/ci`.
 
 ### Met
 
@@ -77,7 +77,7 @@ and all 7 live planted bugs caught. The CI runs and what each failed one led to 
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks (runs before this round's changes; the MAC port with its counters moved out and the dispatcher with its copies in distributed RAM were timed again and still meet) | `runs/ooc_units` |
 | Netlist smoke test | the synthesized netlist of `9236a4b` in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke` |
-| CI time | 13 min 6 s at `6b80860`, inside the aim of 20 | `runs/ci` |
+| CI time | 11 min 25 s at `51e1e04` and 13 min 6 s at `6b80860`, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

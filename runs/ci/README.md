@@ -13,6 +13,7 @@ running other jobs.
 | `902d7b6` | pass | 15 min 46 s | none | |
 | `39f2095` | pass | 17 min 57 s | none | |
 | `6b80860` | pass | 13 min 6 s | none | |
+| `51e1e04` | pass | 11 min 25 s | none | |
 
 At `54f5e07` the stages gave: lint clean, the model's eight tests, 10 of 10 unit targets
 in 109 s, 59 of 59 top-level tests in 385 s, pins and flow checks, synthesis, pack with the
@@ -56,3 +57,7 @@ plant_bugs: PASS
 ci: PASS
 ci: finished in 786 s
 ```
+
+`51e1e04` adds the report checker's handling of nextpnr's global clock names and its two flow
+test cases. Its run gave the same stage results, with 59 of 59 top-level tests in 337 s and
+`test_flow: all passed`, in 685 s.
