@@ -48,9 +48,9 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `629d865`. Commits `e62362c`, `9236a4b` and
-`761f71f` change only the synthesis and place-and-route scripts, and later commits only
-documents and run records.
+commit. The landed RTL is that of commit `629d865`. After it, `e62362c`, `9236a4b` and
+`761f71f` change the synthesis and place-and-route scripts, `51e1e04` the report checker and
+its tests, and every other commit only documents and run records.
 
 `.ci/run` passed in a clean clone of commit `51e1e04` with an empty `HOME`, in 11 minutes
 25 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
