@@ -141,3 +141,6 @@ Every missed target, failing check and part not built stands here.
 12. Records that the classifier does not act on pass through several register stages (three
     cycles in the slot since the record FIFO moved to block RAM), not the one that
     `doc/datapath.rst` gives.
+13. The out-of-context flow (`flow/ooc_unit.sh`) keeps its own synthesis settings, without
+    the whole-design flow's carry-chain and reset steps, so the unit figures out of context
+    are not those of the placed design.
