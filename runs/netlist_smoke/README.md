@@ -1,0 +1,21 @@
+# Netlist smoke test
+
+`make -C tb netlist-smoke NETLIST=...` ran on the RTL of `629d865` with the netlist that
+`make pnr-full` synthesized for `761f71f`, which is the flow of `9236a4b`: adders and
+comparators up to 12 bits in gates and every synchronous reset turned into logic by
+`dfflegalize`. The run decided that these two synthesis steps keep the design's behaviour at
+its pins, at least through `top_smoke`.
+
+```
+cell check: PASS  200000 cycles, results changed in 200000
+TEST top_smoke PASS  sent 368  transmitted 137  exceptions 2  errors 0  time 1825.3 us
+[netlist] checking from 20890.831 ns
+[netlist] compared 917381 changes of the RTL's pins, 0 mismatches, 0 notes
+netlist: top_smoke took 643 s
+netlist-smoke: PASS
+```
+
+The test took about 40 minutes in all, most of it the Verilator build, on a machine running
+four place-and-route seeds beside it. Only `top_smoke` was run. The other 58 top-level tests,
+domain resets by command and clock loss were not run on the netlist. An earlier run on the
+netlist of `66270d1`, before these steps, also passed `top_smoke` with no mismatch.
