@@ -76,7 +76,7 @@ runs and what each failed one led to are in `runs/ci`.
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks (runs before this round's changes; the MAC port with its counters moved out and the dispatcher with its copies in distributed RAM were timed again and still meet) | `runs/ooc_units` |
-| Netlist smoke test | the synthesized netlist of `9236a4b` in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke` |
+| Netlist smoke test | the synthesized netlist of `9236a4b` in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
 | CI time | 11 min 25 s at `51e1e04` and 13 min 6 s at `6b80860`, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
