@@ -81,10 +81,11 @@ pins:
 # REPORT CHECKER
 flow-test:
 	tests/test_flow.sh
+	tests/test_ram_address.sh
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha256: FORCE
-	@flow/stamp.sh $@ $(RTL) flow/synth.sh flow/ecp5_io_cells.v
+	@flow/stamp.sh $@ $(RTL) flow/synth.sh flow/ram_address.py flow/ecp5_io_cells.v
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha256
 	flow/synth.sh $(BUILD)/synth $(TOP) $(RTL)

@@ -16,9 +16,10 @@ done
 
 # The static placer handles a design of this size far faster than simulated annealing.
 # router2 replaces the default router1, which after three minutes on this design had
-# routed a seventh of its 375,681 arcs and was ripping up more with each batch.
-# nextpnr runs single-threaded here, so seeds can run side by side.
+# routed a seventh of its 375,681 arcs and was ripping up more with each batch. router2
+# splits its work over threads, so each seed gets three and four seeds fit the machine.
+threads=${PNR_THREADS:-3}
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" "${lpf_options[@]}" \
-  --placer static --router router2 --seed "$seed" --threads 1 \
+  --placer static --router router2 --seed "$seed" --threads "$threads" \
   --report "$out/report.json" --textcfg "$out/canopy_nf.config" --write "$out/routed.json" \
   --log "$out/nextpnr.log" --quiet

@@ -38,4 +38,8 @@ yosys -q -l "$out/yosys.log" -p "
   tee -q -o $out/stat.json stat -json
 "
 
+# Distributed RAMs shallower than 16 words get their constant address bits from used ones,
+# which takes those pins off the constant net that nextpnr routes from its one driver.
+python3 flow/ram_address.py "$out/$top.json"
+
 grep -E '^Warning|: warning:' "$out/yosys.log" > "$out/warnings.txt" || true

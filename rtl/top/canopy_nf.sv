@@ -71,8 +71,10 @@ module canopy_nf (
   logic [12:0] reset_request;               // [7:0] receive domains, asynchronous
   /* verilator lint_on UNUSEDSIGNAL */
   logic        tx_rst;
+  logic        tx_rst_local;
   logic [1:0]  sram_rst;
   logic        core_rst;
+  logic        core_rst_local;
   logic        host_rst;
   logic [7:0]  rx_clock_active;
   logic        core_alive;
@@ -102,10 +104,25 @@ module canopy_nf (
     .host_clk        (host_clk),
     .tx_clk          (tx_clk),
     .sram_clk        (sram_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst_local),
     .host_rst        (host_rst),
-    .tx_rst          (tx_rst),
+    .tx_rst          (tx_rst_local),
     .sram_rst        (sram_rst)
+  );
+
+  // RESET BUFFERS
+  // core_rst reaches about 19,000 flip-flops and tx_rst about 3,300, so both go onto spare
+  // primary clock lines to keep them out of the general routing.
+  DCCA core_rst_buffer (
+    .CLKI (core_rst_local),
+    .CE   (1'b1),
+    .CLKO (core_rst)
+  );
+
+  DCCA tx_rst_buffer (
+    .CLKI (tx_rst_local),
+    .CE   (1'b1),
+    .CLKO (tx_rst)
   );
 
   // HOST BLOCK

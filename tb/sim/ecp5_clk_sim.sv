@@ -238,3 +238,14 @@ endmodule
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on MULTITOP */
 /* verilator lint_on DECLFILENAME */
+
+// DCCA is the primary clock buffer with its enable.
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
