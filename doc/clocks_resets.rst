@@ -273,6 +273,10 @@ host clock heartbeat, and the reset command of the bridge (command 0x04, see
 ``tx_clk``, ``sram_clk`` for slice A, ``sram_clk`` for slice B, ``core_clk`` and
 ``host_clk``. Each reset is asserted asynchronously and released through a reset
 synchronizer in its own clock, so a domain enters reset even when its clock has stopped.
+The synchronized ``core_rst`` and ``tx_rst`` leave the controller through a ``DCCA`` each and
+reach their flip-flops on primary clock lines, because they fan out to about 19,000 and 3,300
+flip-flops. The buffer adds a global network's delay to the release, which the synchronous
+release covers like any other clock-to-flip-flop path of its domain.
 
 .. list-table::
    :header-rows: 1

@@ -68,11 +68,8 @@ Targets
 ``.ci/run`` is what CI calls in a clean clone with an empty home directory. It runs
 ``apt-get update``, installs whichever of ``python3``, ``make`` and ``g++`` is missing, checks
 that Verilator, Yosys, nextpnr-ecp5, ecppack and the prjtrellis database are installed, and
-runs ``make ci``. It does not yet finish within the 20 minutes that CI aims at. In a copy of
-the tree run with an empty home directory, ``lint``, ``model-test``, ``pins`` and
-``flow-test`` took about two minutes together, the testbench was still running its tests
-after 17 minutes (44 passed and 10 failed by then, when we stopped it), and synthesis alone
-takes 12 to 18 minutes on this machine.
+runs ``make ci``. In a clean clone with an empty home directory it takes 11 to 13 minutes,
+inside the 20 that CI aims at (``runs/ci``).
 
 .. code-block:: sh
 
@@ -95,8 +92,9 @@ declaration is an error here even where Verilator accepts it.
 network. On the first, larger version of the design ``&mfs`` ran for more than half an hour,
 so the flow left it out. On the sources that first fitted the device, synthesis took 13
 minutes with and without it, and the netlist with it packed into 513 fewer logic cells
-(77,862 against 78,375), so the whole-design flow now keeps it. The out-of-context runs
-still set ``abc9.nomfs``, so that their figures compare with the earlier records.
+(77,862 against 78,375), so the flow keeps it. The out-of-context runs go through the same script
+(``flow/synth.sh --out-of-context``), so a unit's figures there come from the same steps as in
+the whole design.
 
 Two steps are added between the stages of ``synth_ecp5``, because nextpnr's packer and
 legaliser set the limits here rather than the LUT count:
@@ -112,6 +110,14 @@ legaliser set the limits here rather than the LUT count:
   16 flip-flops and more left as they were, placement did not legalise in over an hour on
   four seeds. Without them it legalises in a few minutes, at a cost of about 6,100 logic
   cells (runs/pnr_full). Only the asynchronous resets remain as control sets.
+
+After synthesis, ``flow/ram_address.py`` rewires the distributed RAMs that are shallower than
+16 words. Their unused address bits are tied to a constant, and nextpnr routes every constant
+pin from one driver, so 3,510 sinks hung on that single net in router2's first runs, most of
+them such address pins. The script ties each constant address bit to a used one, the same bit
+on the write and the read side, and moves the initial contents with the words, so every word
+keeps a location of its own. ``tests/test_ram_address.sh`` compares a netlist before and after
+the change in Icarus and fails on a copy that changes the read side alone.
 
 The Yosys warnings are copied to ``build/synth/warnings.txt``. They do not fail the target,
 because Yosys warns about patterns (an asynchronous load value that the RTL never needs)
@@ -165,8 +171,11 @@ them itself (it derives one for ``wd_clk`` from OSCG), so that a changed divider
 silently change a target. ``wd_clk`` is constrained at the
 top of the oscillator's assumed tolerance, 310 MHz plus 20 % divided by 128, because the
 fastest oscillator is the one that can fail timing. The PLL settings and the VCO frequencies
-are in :doc:`clocks_resets`. No global buffer is instantiated, because nextpnr promotes
-every clock net to a global network itself.
+are in :doc:`clocks_resets`. No global buffer is instantiated for a clock, because nextpnr
+promotes every clock net to a global network itself. It promotes nothing else, so the two
+widest resets, ``core_rst`` (about 19,000 flip-flops) and ``tx_rst`` (about 3,300), go
+through a ``DCCA`` each in the top level. In router2's first runs ``core_rst`` was the second
+most congested net of the design.
 
 nextpnr accepts an LPF statement it does not understand without a word, so a misspelt net
 name would leave a clock at the default target. ``pack`` therefore reads the lines in which
@@ -178,8 +187,8 @@ on a clock that the list does not hold.
 Place and route
 ---------------
 
-``pnr-full`` runs ``nextpnr-ecp5`` with ``--placer static``, ``--threads 1``, both LPF
-files and ``--report``, for the committed seed (``SEED`` in the ``Makefile``) and the three
+``pnr-full`` runs ``nextpnr-ecp5`` with ``--placer static``, ``--router router2``, three
+threads a seed (``PNR_THREADS``), both LPF files and ``--report``, for the committed seed (``SEED`` in the ``Makefile``) and the three
 in ``OTHER_SEEDS``, ``PNR_JOBS`` of them at a time. It never uses ``--timing-allow-fail`` or
 ``--lpf-allow-unconstrained``. A seed that fails timing stops nextpnr with an error before
 the JSON report is written, so the checker then takes the clock and crossing figures from
@@ -205,6 +214,7 @@ Out of context
 
 ``flow/ooc_unit.sh`` synthesizes one unit as its own top and places and routes it with
 ``--out-of-context``, each clock constrained a third above its target by a generated LPF.
+The synthesis steps are those of the whole design.
 Because such a unit has no pins, nextpnr runs with ``--lpf-allow-unconstrained`` here only.
 The I/O primitives (``DELAYG``, ``IDDRX1F``, ``ODDRX1F``, ``BB``, ``OB``) can only be placed
 at a pin, so ``flow/ooc_cells.v`` replaces them with fabric flops and wires before

@@ -15,7 +15,7 @@ done
 shift
 [ ${#clocks[@]} -gt 0 ] || { echo "ooc_unit: no clocks given for $unit" >&2; exit 2; }
 mkdir -p "$out"
-rm -f "$out/$unit.json" "$out/stat.json" "$out/report.json"
+rm -f "$out/report.json"
 
 # CONSTRAINTS
 # Each clock is timed a third above its target.
@@ -28,21 +28,8 @@ for clock in "${clocks[@]}"; do
 done
 
 # SYNTHESIS
-# A tristate pin of the unit cannot be placed out of context either, so tristate drivers
-# become plain logic.
-cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
-
-yosys -q -l "$out/yosys.log" -p "
-  read_slang -v $cells -v flow/ecp5_io_cells.v --empty-blackboxes $* --top $unit
-  hierarchy -top $unit
-  techmap -autoproc -map flow/ooc_cells.v
-  proc
-  tribuf -formal
-  chformal -remove
-  scratchpad -set abc9.nomfs 1
-  synth_ecp5 -top $unit -json $out/$unit.json
-  tee -q -o $out/stat.json stat -json
-"
+# The unit goes through the same synthesis steps as the whole design.
+flow/synth.sh --out-of-context "$out" "$unit" "$@"
 
 # PLACE AND ROUTE
 # A unit out of context has no pins, so the LPF carries only its clocks.

@@ -1,6 +1,12 @@
 #!/usr/bin/env bash
 set -euo pipefail
-[ $# -ge 3 ] || { echo "usage: flow/synth.sh OUTPUT_DIR TOP FILE..." >&2; exit 2; }
+usage="usage: flow/synth.sh [--out-of-context] OUTPUT_DIR TOP FILE..."
+context=design
+if [ "${1:-}" = --out-of-context ]; then
+  context=unit
+  shift
+fi
+[ $# -ge 3 ] || { echo "$usage" >&2; exit 2; }
 
 out=$1
 top=$2
@@ -10,6 +16,13 @@ rm -f "$out/$top.json" "$out/stat.json"
 
 # The ECP5 primitives come from Yosys's own black-box library.
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
+
+# A unit out of context has no pins, and the I/O primitives can only be placed at a pin, so
+# they become fabric flops and wires, and tristate drivers become plain logic.
+prepare=""
+if [ "$context" = unit ]; then
+  prepare="hierarchy -top $top; techmap -autoproc -map flow/ooc_cells.v; proc; tribuf -formal"
+fi
 
 # Assertions are for simulation and formal runs, so synthesis drops them. ABC's &mfs pass,
 # which synth_ecp5 runs after LUT mapping, is kept. On the design that first fitted, two
@@ -29,6 +42,7 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # remain as control sets (runs/pnr_full).
 yosys -q -l "$out/yosys.log" -p "
   read_slang -v $cells -v flow/ecp5_io_cells.v --empty-blackboxes $* --top $top
+  $prepare
   chformal -remove
   synth_ecp5 -nowidelut -top $top -run begin:map_gates
   techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=12 %i
