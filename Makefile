@@ -133,12 +133,22 @@ pnr-full: $(BUILD)/synth/$(TOP).json
 	exit $$status
 
 # OUT-OF-CONTEXT UNITS
+# Each unit runs on its own core, OOC_JOBS at a time, and every summary is shown at the end.
+OOC_UNITS := $(shell awk '!/^ *(\#|$$)/ {print $$1}' flow/ooc_units.txt)
+OOC_JOBS  ?= 4
+
+$(BUILD)/ooc/%/result.txt: FORCE
+	@mkdir -p $(@D)
+	@if flow/ooc_unit.sh $(@D) $* $$(awk '$$1 == "$*" {$$1 = ""; print}' flow/ooc_units.txt) -- $(RTL) \
+	  > $(@D)/run.log 2>&1; then echo PASS > $@; else echo FAIL > $@; fi
+
 ooc:
+	@$(MAKE) --no-print-directory -j$(OOC_JOBS) $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit)/result.txt)
 	@failed=""; \
-	while read -r unit clocks; do \
-	  case "$$unit" in ""|"#"*) continue ;; esac; \
-	  flow/ooc_unit.sh $(BUILD)/ooc/$$unit $$unit $$clocks -- $(RTL) || failed="$$failed $$unit"; \
-	done < flow/ooc_units.txt; \
+	for unit in $(OOC_UNITS); do \
+	  cat $(BUILD)/ooc/$$unit/summary.txt 2>/dev/null || echo "$$unit: no summary"; \
+	  grep -qx PASS $(BUILD)/ooc/$$unit/result.txt || failed="$$failed $$unit"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "ooc: FAIL:$$failed"; exit 1; fi; \
 	echo "ooc: PASS"
 

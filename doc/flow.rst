@@ -52,7 +52,8 @@ Targets
      - any seed misses a clock, has a hold violation or a crossing over its bound, a report
        section is missing or a line cannot be read, or the committed seed does not pack
    * - ``ooc``
-     - ``flow/ooc_unit.sh`` for every unit in ``flow/ooc_units.txt``
+     - ``flow/ooc_unit.sh`` for every unit in ``flow/ooc_units.txt``, ``OOC_JOBS`` (4) at a
+       time
      - a unit misses a third above its clock, or a report is missing
    * - ``model``
      - ``make -C model/murphi all``, outside CI
