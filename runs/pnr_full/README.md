@@ -255,3 +255,35 @@ and the firewall-balancers of both slices meet in the middle of the die, so path
 receive side to the SRAM side cross most of it.
 
 ![placement](placement.png)
+
+# Fifth run: reset buffers and constant address pins
+
+router2's heat map of the fourth run showed the congestion spread evenly over the die. The
+most congested single nets were nextpnr's constant net (3,510 sinks, most of them address
+pins of shallow distributed RAMs) and `core_rst` (9,413 set/reset pins, not on a global
+line). Both were taken off the general routing (`7fc8beb`): `core_rst` and `tx_rst` go
+through a `DCCA` each, and `flow/ram_address.py` ties the constant address bits of 432
+distributed RAMs to used ones. The RTL was otherwise that of the fourth run.
+
+Seeds 1 and 2 ran with three threads each on an export of `7fc8beb`. The netlist packs into
+78,420 logic cells (93.8%), and placement took the same course as before. Estimates after
+placement, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 |
+| --- | --- | --- | --- |
+| `core_clk` | 100 | 52.4 | 60.6 |
+| `sram_clk` | 133.33 | 85.1 | 72.4 |
+| `tx_clk` | 125 | 47.1 | 64.6 |
+| `rgmii_rxc[0..7]`, lowest and highest | 125 | 82.0, 126.0 | 79.9, 139.4 |
+
+router2 took about two and a half minutes an iteration with three threads, against three
+to six minutes single-threaded. Its overuse followed the fourth run's curve:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Seed 1, overused wires | 146,442 | 105,990 | 86,363 | 77,036 | 74,067 | 74,012 | 77,907 | 82,746 |
+| Seed 2, overused wires | 144,880 | 105,182 | 84,794 | 77,258 | 74,184 | 75,071 | 78,194 | |
+
+Both seeds were stopped after the overuse had risen for two iterations. The two nets were
+therefore not what held the router back. The congestion comes from the fill as a whole, so
+the next run follows a cut in logic.
