@@ -93,6 +93,7 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha256
 synth: $(BUILD)/synth/$(TOP).json
 	python3 flow/report.py synth $(BUILD)/synth/stat.json $(BUILD)/synth/warnings.txt \
 	  | tee $(BUILD)/synth/utilization.txt
+	python3 flow/unit_table.py $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/units.txt
 
 # PACKING
 $(BUILD)/pack/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE

@@ -40,7 +40,8 @@ Targets
      - ``tests/test_flow.sh``, the report checker on the cases in ``tests/cases/flow``
      - a good case fails or a bad case passes
    * - ``synth``
-     - ``flow/synth.sh``, writes ``build/synth/canopy_nf.json`` and ``utilization.txt``
+     - ``flow/synth.sh``, writes ``build/synth/canopy_nf.json``, ``utilization.txt`` and
+       ``units.txt``, the LUTs and block RAMs of each unit against the requirements' table
      - Yosys stops, generic cells remain, or the design exceeds the device
    * - ``pack``
      - ``flow/pack.sh``, ``nextpnr-ecp5 --pack-only`` with both LPF files
