@@ -104,6 +104,11 @@ words outside a frame that carry no start, which are tails of frames cut by a fl
 closes a frame in progress with an abort word when the receive domain is in reset, when
 the receive clock is lost, or when a new start arrives before the end.
 
+The receive MAC writes the bytes of an end word beyond its count, and every byte of its
+abort word, as they happen to be. The staging register keeps a byte mask beside the word,
+taken from the word's count and abort bit, and the port zeroes the masked bytes in the
+gate that also zeroes its own abort word. So the slice sees zero bytes as stated above.
+
 Receive FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
@@ -161,11 +166,14 @@ taken from the queue depth alone, so this figure sets how much a port holds beyo
 and it must not grow.
 
 The transmitter sends 7 preamble bytes and the SFD, the frame, zero padding up to 60
-bytes, and the FCS. When the egress marks the end word with abort (``tx_status[0]``, after
-a buffer parity error) the FCS is sent uninverted, which can never match. ODDRX1F samples
-D0 and D1 on a rising edge and drives D0 for the high phase two edges later and D1 for the
-low phase after it. TXC is forwarded by an ODDRX1F with D0 high and D1 low, edge-aligned
-with the data, and the PHY's transmit clock delay centres it. TX_ER is never driven.
+bytes, and the FCS. The FCS is sent from the CRC register itself. During the FCS bytes the
+CRC is stepped over its own low byte, which shifts it right by a byte, so one CRC step
+serves data, padding and FCS. When the egress marks the end word with abort
+(``tx_status[0]``, after a buffer parity error) the FCS is sent uninverted, which can never
+match. ODDRX1F samples D0 and D1 on a rising edge and drives D0 for the high phase two
+edges later and D1 for the low phase after it. TXC is forwarded by an ODDRX1F with D0 high
+and D1 low, edge-aligned with the data, and the PHY's transmit clock delay centres it.
+TX_ER is never driven.
 
 Gap rule
 ~~~~~~~~
@@ -595,3 +603,38 @@ it. Out of context the MAC bank (``nf_mac_counters``) takes 916 LUTs and 552 fli
 reaches 159.3 MHz against the 133.3 MHz target, though its figures there are high because
 the unused bits of its increment inputs are not constant. The ``tx_clk`` path, which the
 change does not touch, moved with the placement as it has before.
+
+Logic cells
+~~~~~~~~~~~
+
+The port was then measured with the synthesis steps of the whole design (``flow/synth.sh``,
+carry chains of up to 12 bits in logic and every synchronous reset in logic) and packed out
+of context by nextpnr-ecp5. Three kinds of waste were found and removed:
+
+* The receive MAC kept a full word in a register of its own until the next byte showed
+  it was not the last, copied it into the output register, and cleared the unused bytes
+  of end words and the abort word in two 64-bit multiplexers. The full word now goes
+  straight to the output register, and the port clears the bytes (see Receive path),
+  where its output gate already spent one LUT a bit.
+* The receive MAC wrote its partial word through an indexed part-select, which Yosys
+  built as a multiplexer on every bit. It now uses one enable a byte.
+* The transmitter kept a copy of the FCS with a byte multiplexer behind it, and two CRC
+  steps, one over data and one over padding. One step now serves all three (see Transmit
+  path). The top byte of the shift register is no longer cleared, because it is always
+  loaded again before it is sent.
+
+``TX_BYTES`` also takes its length from a count of whole words, since the byte count of the
+words before the last is always a multiple of eight.
+
+===================  ===========  ===========
+Logic cells          Before       After
+===================  ===========  ===========
+``nf_mac_rx``        333          162
+``nf_mac_tx``        324          197
+``nf_mac_port``      1,091        780
+Port flip-flops      889          795
+===================  ===========  ===========
+
+The deepest LUT path of each clock domain, counted in the mapped netlist, did not grow.
+Place and route out of context was not run again for this change, so the clock figures
+above are from before it.

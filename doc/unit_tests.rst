@@ -118,7 +118,8 @@ reset alone in mid-traffic with a frame or word offered in the first cycle after
 of 1 to 1,518 bytes are sent in the other direction, then an aborted frame, back-to-back
 frames with ``tx_gap_short`` low and high, and the counters are read after each phase.
 A counter read must be answered within 67 cycles and every other access after one, writes
-to counter offsets included, and such writes must change no counter.
+to counter offsets included, and such writes must change no counter. Every received end
+word, abort words included, must carry zero bytes beyond its byte count.
 
 Parser and dispatcher
 ---------------------

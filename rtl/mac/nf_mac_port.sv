@@ -250,6 +250,8 @@ module nf_mac_port
   logic       head_valid;
   logic       head_take;
   logic [1:0] fifo_class;
+  logic [7:0] fifo_keep;
+  logic [7:0] head_keep;                         // bytes of the head word that are frame data
 
   assign fifo_class          = fifo_word[65:64];
   assign fifo_unpacked.data  = fifo_word[63:0];
@@ -268,15 +270,28 @@ module nf_mac_port
     end
   end
 
+  // The receive MAC leaves the unused bytes of end words and abort words as they are. They
+  // are zeroed at the output, in the gate that also zeroes the port's own abort word.
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      fifo_keep[i] = !fifo_unpacked.eop ||
+                     (!fifo_unpacked.status[RXS_ABORT] &&
+                      (fifo_unpacked.bytes == '0 || 3'(i) < fifo_unpacked.bytes));
+  end
+
   assign fifo_ready = !head_valid || head_take;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       head_valid <= 1'b0;
       head       <= '0;
+      head_keep  <= '0;
     end else if (fifo_ready) begin
       head_valid <= fifo_valid;
-      if (fifo_valid) head <= fifo_unpacked;
+      if (fifo_valid) begin
+        head      <= fifo_unpacked;
+        head_keep <= fifo_keep;
+      end
     end
   end
 
@@ -310,7 +325,7 @@ module nf_mac_port
       head_take = 1'b1;
     end else begin
       rx_valid  = head_valid;
-      rx_data   = head.data;
+      for (int i = 0; i < 8; i++) rx_data[8*i +: 8] = head.data[8*i +: 8] & {8{head_keep[i]}};
       rx_sop    = head.sop;
       rx_eop    = head.eop;
       rx_bytes  = head.bytes;
@@ -404,7 +419,8 @@ module nf_mac_port
   // The counting events are registered, to keep the stream handshakes out of the carry
   // chains of the slice's counter bank. The counters trail the streams by one cycle.
   logic        rx_take;
-  logic [10:0] tx_length;                        // bytes of the frame before this word
+  logic [7:0]  tx_words;                         // whole words of the frame before this one
+  logic [7:0]  tx_words_before;
   logic [10:0] tx_total;
 
   logic        rx_word_event;
@@ -418,8 +434,10 @@ module nf_mac_port
   assign rx_take = rx_valid && rx_ready;
 
   // TX_BYTES counts each frame as sent, padded to 60 bytes.
+  assign tx_words_before = tx_sop ? 8'd0 : tx_words;
+
   always_comb begin
-    tx_total = (tx_sop ? 11'd0 : tx_length) + ((tx_bytes != '0) ? 11'(tx_bytes) : 11'd8);
+    tx_total = {tx_words_before + 8'(tx_bytes == '0), tx_bytes};
     if (tx_total < 11'd60) tx_total = 11'd60;
   end
 
@@ -433,16 +451,16 @@ module nf_mac_port
       tx_end_event  <= 1'b0;
       tx_end_total  <= '0;
       tx_end_abort  <= 1'b0;
-      tx_length     <= '0;
+      tx_words      <= '0;
     end else begin
       rx_word_event <= rx_take;
       rx_word_bytes <= (rx_eop && rx_bytes != '0) ? 4'(rx_bytes) : 4'd8;
       rx_end_event  <= rx_take && rx_eop;
       rx_end_status <= rx_status;
       tx_end_event  <= tx_take && tx_eop;
-      tx_end_total  <= tx_total;
-      tx_end_abort  <= tx_status[0];
-      if (tx_take) tx_length <= (tx_sop ? 11'd0 : tx_length) + 11'd8;
+      tx_end_total  <= (tx_take && tx_eop) ? tx_total : 11'd0;
+      tx_end_abort  <= tx_take && tx_eop && tx_status[0];
+      if (tx_take) tx_words <= tx_words_before + 1'b1;
     end
   end
 
@@ -457,8 +475,8 @@ module nf_mac_port
     count_step[5]  = 11'(rx_end_event && rx_end_status[RXS_ABORT]) + 11'(lost_core);
     count_step[6]  = 11'(rx_no_cell);
     count_step[8]  = 11'(tx_end_event);
-    count_step[9]  = tx_end_event ? tx_end_total : 11'd0;
-    count_step[10] = 11'(tx_end_event && tx_end_abort);
+    count_step[9]  = tx_end_total;
+    count_step[10] = 11'(tx_end_abort);
   end
 
   // REGISTER WINDOW

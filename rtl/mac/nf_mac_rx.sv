@@ -34,23 +34,14 @@ module nf_mac_rx
     return next;
   endfunction
 
-  function automatic logic [63:0] low_bytes(input logic [63:0] data, input logic [2:0] count);
-    logic [63:0] mask;
-    mask = '0;
-    for (int i = 0; i < 8; i++) mask[8*i +: 8] = {8{i < count}};
-    return data & mask;
-  endfunction
-
   typedef enum logic [1:0] {IDLE, PREAMBLE_SEEN, DATA, DISCARD} state_t;
 
   state_t      state;
   logic [31:0] crc;
   logic [31:0] held;              // the last four bytes, which may be the FCS
   logic [2:0]  held_count;
-  logic [63:0] partial;
-  logic [2:0]  partial_count;
-  logic [63:0] pending;           // a full word, written once the next byte shows it is not the last
-  logic        pending_valid;
+  logic [55:0] partial;           // bytes 0 to 6, byte 7 goes straight to emit_data
+  logic        word_held;         // emit_data holds a full word, maybe the last
   logic [10:0] payload_count;
   logic        oversize;
   logic        frame_open;
@@ -68,10 +59,11 @@ module nf_mac_rx
 
   // OUTPUT WORD
   // Frame words are written on the cycle they are offered or lost. Only the abort word waits
-  // for the FIFO, and no frame starts while it waits.
+  // for the FIFO, and no frame starts while it waits. The bytes of an end word beyond its
+  // count and all bytes of the abort word are left as they are, and the port zeroes them.
   assign abort_out   = abort_pending && !emit;
   assign word_valid  = emit || abort_out;
-  assign word_data   = emit ? emit_data : '0;
+  assign word_data   = emit_data;
   assign word_sop    = emit && emit_sop;
   assign word_eop    = emit ? emit_eop : 1'b1;
   assign word_bytes  = emit ? emit_bytes : 3'd1;
@@ -89,9 +81,7 @@ module nf_mac_rx
       held          <= '0;
       held_count    <= '0;
       partial       <= '0;
-      partial_count <= '0;
-      pending       <= '0;
-      pending_valid <= 1'b0;
+      word_held     <= 1'b0;
       payload_count <= '0;
       oversize      <= 1'b0;
       frame_open   <= 1'b0;
@@ -113,8 +103,7 @@ module nf_mac_rx
       if (frame_start) begin
         crc           <= '1;
         held_count    <= '0;
-        partial_count <= '0;
-        pending_valid <= 1'b0;
+        word_held     <= 1'b0;
         payload_count <= '0;
         oversize      <= 1'b0;
         frame_open   <= 1'b0;
@@ -149,22 +138,18 @@ module nf_mac_rx
                 if (payload_count == 11'(MAX_PAYLOAD)) begin
                   oversize <= 1'b1;
                 end else begin
-                  payload_count                  <= payload_count + 1'b1;
-                  partial[8*partial_count +: 8]  <= held[7:0];
-                  partial_count                  <= partial_count + 1'b1;
-                  if (partial_count == 3'd7) begin
-                    pending       <= {held[7:0], partial[55:0]};
-                    pending_valid <= 1'b1;
-                  end
-                  if (pending_valid) begin
+                  payload_count <= payload_count + 1'b1;
+                  word_held     <= payload_count[2:0] == 3'd7;
+                  for (int i = 0; i < 7; i++)
+                    if (payload_count[2:0] == 3'(i)) partial[8*i +: 8] <= held[7:0];
+                  if (payload_count[2:0] == 3'd7) emit_data <= {held[7:0], partial};
+                  if (word_held) begin
                     emit          <= 1'b1;
-                    emit_data     <= pending;
                     emit_sop      <= !frame_open;
                     emit_eop      <= 1'b0;
                     emit_bytes    <= '0;
                     emit_status   <= '0;
                     frame_open   <= 1'b1;
-                    if (partial_count != 3'd7) pending_valid <= 1'b0;
                   end
                 end
               end
@@ -173,10 +158,10 @@ module nf_mac_rx
               state <= IDLE;
               if (payload_count != '0) begin
                 emit                      <= 1'b1;
-                emit_data                 <= pending_valid ? pending : low_bytes(partial, partial_count);
+                if (!word_held) emit_data <= {held[7:0], partial};
                 emit_sop                  <= !frame_open;
                 emit_eop                  <= 1'b1;
-                emit_bytes                <= pending_valid ? 3'd0 : partial_count;
+                emit_bytes                <= word_held ? 3'd0 : payload_count[2:0];
                 emit_status               <= '0;
                 emit_status[RXS_FCS_BAD]  <= crc != CRC_RESIDUE;
                 emit_status[RXS_RUNT]     <= payload_count < 11'(MIN_PAYLOAD);

@@ -43,10 +43,10 @@ module nf_mac_tx (
   logic        bad_fcs;
   logic [5:0]  sent;              // frame bytes so far, saturating at 60
   logic [31:0] crc;
-  logic [31:0] fcs;
   logic        available;
   logic        start;
   logic [7:0]  next_byte;
+  logic [7:0]  crc_byte;
 
   assign available = word_valid;
   assign start     = available && word_sop && enable && frame_ready;
@@ -63,7 +63,10 @@ module nf_mac_tx (
     endcase
   end
 
-  assign next_byte = shift[7:0];
+  // One CRC step serves data, padding and FCS. Stepped over its own low byte, the CRC
+  // shifts right by a byte, which brings the next FCS byte to the bottom.
+  assign next_byte = (state == DATA) ? shift[7:0] : 8'h00;
+  assign crc_byte  = (state == FCS) ? crc[7:0] : next_byte;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -76,7 +79,6 @@ module nf_mac_tx (
       bad_fcs   <= 1'b0;
       sent      <= '0;
       crc       <= '1;
-      fcs       <= '0;
       tx_data   <= '0;
       tx_en     <= 1'b0;
     end else begin
@@ -116,10 +118,12 @@ module nf_mac_tx (
         DATA: begin
           tx_en   <= 1'b1;
           tx_data <= next_byte;
-          crc     <= crc_step(crc, next_byte);
-          shift   <= {8'h00, shift[63:8]};
+          crc     <= crc_step(crc, crc_byte);
           step    <= step + 1'b1;
           if (sent != 6'(MIN_PAYLOAD)) sent <= sent + 1'b1;
+
+          // The top byte is never sent before the next load, so it is not cleared.
+          shift[55:0] <= shift[63:8];
 
           if (step == last_byte) begin
             step <= '0;
@@ -140,20 +144,16 @@ module nf_mac_tx (
         PAD: begin
           tx_en   <= 1'b1;
           tx_data <= 8'h00;
-          crc     <= crc_step(crc, 8'h00);
+          crc     <= crc_step(crc, crc_byte);
           sent    <= sent + 1'b1;
           if (sent + 1'b1 == 6'(MIN_PAYLOAD)) state <= FCS;
         end
 
         FCS: begin
-          tx_en <= 1'b1;
-          if (step == 3'd0) begin
-            tx_data <= bad_fcs ? crc[7:0] : ~crc[7:0];
-            fcs     <= bad_fcs ? crc : ~crc;
-          end else begin
-            tx_data <= fcs[8*step[1:0] +: 8];
-          end
-          step <= step + 1'b1;
+          tx_en   <= 1'b1;
+          tx_data <= bad_fcs ? crc[7:0] : ~crc[7:0];
+          crc     <= crc_step(crc, crc_byte);
+          step    <= step + 1'b1;
           if (step == 3'd3) begin
             state    <= GAP_OUT;
             gap_left <= gap_short ? 4'(GAP_SHORT - 2) : 4'(GAP - 2);

@@ -206,6 +206,8 @@ module tb_mac;
       end
       if (!rx_in_frame) fail("word outside a frame");
       if (!rx_eop && rx_bytes != 0) fail("rx_bytes set in a word that is not the last");
+      if (rx_eop && rx_bytes != 0 && (rx_data >> (8 * rx_bytes)) != '0)
+        fail($sformatf("end word with %0d bytes has data beyond them: %h", rx_bytes, rx_data));
       for (int i = 0; i < ((rx_eop && rx_bytes != 0) ? int'(rx_bytes) : 8); i++) rx_collected.push_back(byte'(rx_data >> (8 * i)));
       if (rx_eop) begin
         rx_in_frame = 1'b0;
