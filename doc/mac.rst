@@ -635,6 +635,8 @@ Logic cells          Before       After
 Port flip-flops      889          795
 ===================  ===========  ===========
 
-The deepest LUT path of each clock domain, counted in the mapped netlist, did not grow.
-Place and route out of context was not run again for this change, so the clock figures
-above are from before it.
+Counted in LUT levels of the mapped netlist, the receive MAC alone went from 5 to 4 levels
+and the transmitter alone stayed at 4. In the port the deepest path stays at 7 levels, in
+the core domain. Below that depth ABC trades levels for area, so some receive paths of the
+port went from 6 to 7 levels there. Place and route out of context was not run again for
+this change, so the clock figures above are from before it.
