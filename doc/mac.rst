@@ -389,14 +389,16 @@ Offset        Counter                           Most a cycle  Low bits
 0x14          ``RX_ABORT``                      2             7
 0x18          ``RX_NO_CELL``                    1             6
 0x20          ``TX_FRAMES``                     1             6
-0x24          ``TX_BYTES``                      2,047         17
+0x24          ``TX_BYTES``                      2,047         13
 0x28          ``TX_ABORT``                      1             6
 ============  ================================  ============  ==========
 
 ``RX_ABORT`` can gain 2 in one cycle, when an abort word and a frame dropped whole by the
 receive domain arrive together. ``TX_BYTES`` adds a frame's whole padded length at its end,
-which the 11-bit length limits to 2,047, and a frame end can come every cycle, so its low
-part is sized for 64 of them.
+which the 11-bit length limits to 2,047. The stream takes at most one word a cycle, and a
+frame of w words adds at most the larger of 60 and 8w bytes, so after the first frame end in
+a round the counter gains at most 60 bytes a cycle. A round of 64 cycles therefore adds at
+most 2,047 + 63 x 60 = 5,827, and 13 low bits (8,192) carry at most once.
 
 A counter read is passed to the bank with its port and offset (``count_read``). The bank
 waits for the scan to reach the slot and answers with the RAM word being written back and
@@ -624,7 +626,10 @@ of context by nextpnr-ecp5. Three kinds of waste were found and removed:
   loaded again before it is sent.
 
 ``TX_BYTES`` also takes its length from a count of whole words, since the byte count of the
-words before the last is always a multiple of eight.
+words before the last is always a multiple of eight. Its low part in the slice's counter
+bank was 17 bits, sized for a frame end of 2,047 bytes on every cycle. A frame takes a
+cycle for each word, so 13 bits are enough (see Counters), which takes four bits of adder
+and of read multiplexer off each port's counter.
 
 ===================  ===========  ===========
 Logic cells          Before       After
@@ -633,7 +638,11 @@ Logic cells          Before       After
 ``nf_mac_tx``        324          197
 ``nf_mac_port``      1,091        780
 Port flip-flops      889          795
+``nf_mac_counters``  886          856
 ===================  ===========  ===========
+
+The ``nf_mac_counters`` figures are a slice's, with the unused bits of its increment inputs
+tied to zero as in the slice.
 
 Counted in LUT levels of the mapped netlist, the receive MAC alone went from 5 to 4 levels
 and the transmitter alone stayed at 4. In the port the deepest path stays at 7 levels, in

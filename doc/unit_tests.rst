@@ -117,6 +117,9 @@ with a bad FCS, RX_ER in mid-frame, a clock stop of 2.5 µs in mid-frame, and ea
 reset alone in mid-traffic with a frame or word offered in the first cycle after it. Frames
 of 1 to 1,518 bytes are sent in the other direction, then an aborted frame, back-to-back
 frames with ``tx_gap_short`` low and high, and the counters are read after each phase.
+With transmit disabled, eight frames of 2,040 bytes, each followed by 64 one-word frames,
+make ``TX_BYTES`` grow at its fastest (5,820 bytes in 64 cycles), which its 13 low bits in
+the counter bank must carry. The phase fails with 12.
 A counter read must be answered within 67 cycles and every other access after one, writes
 to counter offsets included, and such writes must change no counter. Every received end
 word, abort words included, must carry zero bytes beyond its byte count.

@@ -826,6 +826,16 @@ module tb_mac;
     tx_send(frame, 1'b0, 1'b0);
     random_frame(frame, 100);
     tx_send(frame, 1'b0, 1'b0);
+
+    // A long frame and then a one-word frame on every cycle is the fastest that TX_BYTES
+    // can grow, 5,820 bytes in 64 cycles. Its low part in the counter bank must carry at
+    // most once between two visits, whatever the phase of the scan.
+    repeat (8) begin
+      random_frame(frame, 2040);
+      tx_send(frame, 1'b0, 1'b0);
+      repeat (64) begin random_frame(frame, 8); tx_send(frame, 1'b0, 1'b0); end
+    end
+
     repeat (400) @(posedge core_clk);
     if (tx_words.size() != 0) fail("frames offered with transmit disabled were not taken");
     reg_access(1'b1, 8'h30, 32'h7, value);
