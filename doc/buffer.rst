@@ -204,10 +204,16 @@ result arrives while the previous one of its port still waits. A result pair wit
 reports every frame end on one result bus (``done`` per source, with a shared first cell,
 length and ``stored``).
 
-The arbiter registers its round-robin choice before the choice loads the offer registers,
-because the grant fans out to every bit of the record. It grants one record in four cycles
-at best. Its five offer registers load their own source and clear otherwise, so the output
-register takes their OR.
+The arbiter registers its round-robin choice, and registers it once more as a one-hot
+select, because the select fans out to every bit of the record. It grants one record in four
+cycles at best. The output register loads in the cycle after the grant, as an AND-OR over
+the five sources of the parser results and join registers in place. None of them can change
+before then, because a granted port takes its next word in the cycle after the grant at the
+earliest, and its parser result trails that word by four cycles. An assertion fails if a
+parser result arrives while its port is selected. The record still leaves two cycles after
+the grant. Five offer registers that copied their source and cleared otherwise did the same
+job before. Synthesized alone with the whole-design steps and packed, the select takes the
+arbiter from 2,169 to 1,235 logic cells and from 2,231 to 597 flip-flops.
 
 The injection stream has the frame stream format plus ``inj_port``, valid with the first
 word. ``inj_answer`` pulses when the frame became a record (``inj_accepted``) or was refused

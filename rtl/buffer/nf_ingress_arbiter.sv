@@ -63,6 +63,7 @@ module nf_ingress_arbiter
   logic [47:0] inj_mac;
   logic [2:0]  inj_target;
   logic        inj_keep;
+  logic        inj_mac_kept;                      // the injected frame holds six bytes
   logic        inj_discard;
 
   // GRANT
@@ -74,11 +75,9 @@ module nf_ingress_arbiter
   logic [SOURCES-1:0] grant_onehot;               // registered choice, acted on this cycle
 
   // TRANSFER STAGE
-  // Each source loads its own register and the others clear theirs, so the output register
-  // takes the OR of five registers instead of a five-way multiplexer of 416 bits.
-  record_t [SOURCES-1:0] offer;
-  logic                  offered;
-  record_t               merged;
+  logic [SOURCES-1:0] take;                       // grant, one cycle later
+  logic               offered;
+  record_t            merged;
 
   assign wr_busy     = written;
   assign inj_busy    = injected;
@@ -98,7 +97,7 @@ module nf_ingress_arbiter
       if (eligible[i] && i > int'(last)) pick = 3'(i);
   end
 
-  // The choice is registered before it loads the offer registers, because the grant fans
+  // The choice is registered, and registered again as the select, because the select fans
   // out to every bit of the record.
   assign choose = any && !grant && !offered && !rec_valid;
   assign grant  = grant_onehot != '0;
@@ -163,37 +162,39 @@ module nf_ingress_arbiter
         else $error("nf_ingress_arbiter: port %0d parsed again before its result was taken", p);
   end
 
-  // OFFER REGISTERS
+  // RECORD SELECT
+  // The record is taken one cycle after the grant, as an AND-OR of the sources' own
+  // registers. None of them changes before then, because a granted port takes its next word
+  // no earlier than the cycle after the grant, and its parser result trails that word by
+  // four cycles.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (grant_onehot[p]) begin
-        offer[p].meta              <= parse_meta[p];
-        offer[p].tcp               <= parse_tcp[p];
-        offer[p].desc              <= '0;
-        offer[p].desc.first_cell   <= join_cell[p];
-        offer[p].desc.length       <= join_length[p];
-        offer[p].desc.rx_status    <= parse_status[p];
-      end else begin
-        offer[p] <= '0;
-      end
-    end
-    if (grant_onehot[4]) begin
-      offer[4]                      <= '0;
-      offer[4].meta.dst_mac         <= (inj_bytes < 11'd6) ? 48'd0 : inj_mac;
-      offer[4].meta.in_port         <= inj_target;
-      offer[4].meta.out_port        <= {1'b0, inj_target};
-      offer[4].meta.next_stage      <= STAGE_EGRESS;
-      offer[4].meta.frame_class     <= {1'b0, CLS_INJECTED};
-      offer[4].desc.first_cell      <= inj_cell;
-      offer[4].desc.length          <= inj_bytes;
-    end else begin
-      offer[4] <= '0;
-    end
+    take <= grant_onehot;
+    if (inj_done) inj_mac_kept <= wr_length >= 11'd6;
   end
 
   always_comb begin
     merged = '0;
-    for (int i = 0; i < SOURCES; i++) merged = merged | offer[i];
+    for (int p = 0; p < 4; p++) begin
+      merged.meta            = merged.meta | (parse_meta[p] & {$bits(meta_t){take[p]}});
+      merged.tcp             = merged.tcp | (parse_tcp[p] & {$bits(tcp_sb_t){take[p]}});
+      merged.desc.first_cell = merged.desc.first_cell | (join_cell[p] & {9{take[p]}});
+      merged.desc.length     = merged.desc.length | (join_length[p] & {11{take[p]}});
+      merged.desc.rx_status  = merged.desc.rx_status | (parse_status[p] & {4{take[p]}});
+    end
+
+    merged.meta.dst_mac     = merged.meta.dst_mac | (inj_mac & {48{take[4] && inj_mac_kept}});
+    merged.meta.in_port     = merged.meta.in_port | (inj_target & {3{take[4]}});
+    merged.meta.out_port    = merged.meta.out_port | ({1'b0, inj_target} & {4{take[4]}});
+    merged.meta.next_stage  = merged.meta.next_stage | (STAGE_EGRESS & {3{take[4]}});
+    merged.meta.frame_class = merged.meta.frame_class | ({1'b0, CLS_INJECTED} & {6{take[4]}});
+    merged.desc.first_cell  = merged.desc.first_cell | (inj_cell & {9{take[4]}});
+    merged.desc.length      = merged.desc.length | (inj_bytes & {11{take[4]}});
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      assert (!(take[p] && parse_valid[p]))
+        else $error("nf_ingress_arbiter: port %0d parsed again while its record was taken", p);
   end
 
   // RECORD OUTPUT
