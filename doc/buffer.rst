@@ -211,9 +211,27 @@ the five sources of the parser results and join registers in place. None of them
 before then, because a granted port takes its next word in the cycle after the grant at the
 earliest, and its parser result trails that word by four cycles. An assertion fails if a
 parser result arrives while its port is selected. The record still leaves two cycles after
-the grant. Five offer registers that copied their source and cleared otherwise did the same
-job before. Synthesized alone with the whole-design steps and packed, the select takes the
-arbiter from 2,169 to 1,235 logic cells and from 2,231 to 597 flip-flops.
+the grant.
+
+The parser leaves the fields that a class does not use as captured, so each port has one
+select a field group (MAC addresses, VLAN ID, addresses and protocol, source port,
+destination port, TCP sideband). The selects are loaded with the grant from the result's
+``frame_class`` and, for the MAC addresses, from the writer's length, and a group that the
+class does not use reads zero in the record.
+
+Five offer registers that copied their source and cleared otherwise did this job before.
+Synthesized alone with the whole-design steps and packed:
+
+=====================================  ===========  ==========
+Arbiter                                Logic cells  Flip-flops
+=====================================  ===========  ==========
+five offer registers                   2,169        2,231
+AND-OR select in place                 1,235        597
+with the field-group selects           1,267        625
+=====================================  ===========  ==========
+
+Alone, the arbiter selects every field of its four meta inputs. In the whole design the
+fields that the parser leaves at zero fall away.
 
 The injection stream has the frame stream format plus ``inj_port``, valid with the first
 word. ``inj_answer`` pulses when the frame became a record (``inj_accepted``) or was refused
@@ -412,6 +430,9 @@ out of cells.
   cells and did not count as refused.
 - With the records held for 400 cycles, a one-word frame behind a 200-byte frame on every
   port left both records intact.
+- The driven parser results carry random values in every field that the class does not use,
+  MAC addresses of the one-word frames included, and every record had those fields zero
+  and no TCP sideband.
 - After a link-down with 30 cells queued, the queue was empty within 432 cycles of the
   transmitter starting again.
 

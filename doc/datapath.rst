@@ -184,7 +184,8 @@ Ingress arbiter
 
 The arbiter has five inputs per slice, the four parsers and the host injection path. It
 grants them in round robin, one record at a time, stamps ``desc.arrival`` with the time base
-``now`` and counts ``RECORDS``. The order in which it grants records is the slice's record
+``now`` and counts ``RECORDS``. It zeroes the fields of a parser result that the record's
+class does not use. The order in which it grants records is the slice's record
 order. The reference model is fed in that order, and every order-dependent decision below
 follows it.
 

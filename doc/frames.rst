@@ -21,7 +21,7 @@ Parsing
 The parser sees the frame from the destination MAC to the end of the payload, without the
 FCS. It fills ``dst_mac``, ``src_mac``, ``in_port`` and ``frame_class`` for every frame,
 and the 5-tuple, ``vlan_id`` and the TCP sideband where the class has them. Fields that a
-class does not use are zero.
+class does not use are zero in the record, where the ingress arbiter zeroes them.
 
 Receive errors come first. A frame is of class 9 (``CLS_RX_ERROR``) when any ``RXS_*`` bit
 is set:

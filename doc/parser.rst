@@ -26,13 +26,31 @@ has three stages:
 ``parse_valid`` is high in the fourth cycle after the cycle in which the last word was
 taken. Every stage accepts a word each cycle, so frames can follow each other without a
 gap, down to one-word frames. The result registers change only when a frame ends, and
-the ingress join takes them with ``parse_valid``.
+the ingress join reads them in place after ``parse_valid``.
 
-Captured fields are never cleared between frames. A field that a frame does not reach is
-either zeroed in the result by its class or not used. The header tests (total length
-against IHL, transport header against total length, payload length) run one or two cycles
-behind the captures, which is safe because a frame that can pass them is at least eight
-words long and those fields sit well before its end.
+Captured fields are never cleared, and the result carries every field as it was captured,
+also where the frame did not reach it. The ingress join zeroes the fields that the class
+does not use as it selects the record (:doc:`buffer`), so every record holds the zeros of
+:doc:`frames`. The rules are these:
+
+========================================  ===============================================
+Result field                              Used when
+========================================  ===============================================
+``dst_mac``, ``src_mac``                  the frame is 12 bytes or longer
+``vlan_id``                               ``frame_class`` bit 5 is set
+``src_ip``, ``dst_ip``, ``proto``         class 0 to 4
+``src_port``                              class 0 or 1
+``dst_port``                              class 0 to 2
+``parse_tcp``                             class 0
+========================================  ===============================================
+
+The join takes the length from the frame writer, which counts the same bytes as
+``parse_length``. For a frame whose protocol is 1, ``dst_port`` carries the transport
+header's first two bytes, which are the ICMP type and code.
+
+The header tests (total length against IHL, transport header against total length, payload
+length) run one or two cycles behind the captures, which is safe because a frame that can
+pass them is at least eight words long and those fields sit well before its end.
 
 Word lanes
 ----------
@@ -144,6 +162,23 @@ to the stage before (comparing the datagram end with the last word by word and b
 gave 148.9 MHz but 1,350 LUT4 out of context, most likely because ABC then maps the
 other logic for delay. We kept the smaller design. Only one placement seed was run, and
 the figures in the full image were not measured.
+
+Since the whole-design flow maps every synchronous reset into logic, zeroing the unused
+fields at the frame end took about one LUT for every bit of ``parse_meta`` and
+``parse_tcp`` that the parser fills. The result registers now load the captured fields as
+they are, and the ingress join zeroes them in the select that it needs anyway. The latency
+stays at four cycles. Synthesized alone with the whole-design steps and packed:
+
+===========================  ======  ======
+Figure                       Before  After
+===========================  ======  ======
+Logic cells                   1,270     960
+Flip-flops                    1,166   1,165
+===========================  ======  ======
+
+The class code now ends at the six ``frame_class`` flip-flops rather than at the clear of
+every result bit, which takes load off the critical path above. The path was not timed
+again, because place and route was not run.
 
 Dispatcher
 ----------

@@ -143,7 +143,8 @@ phases send random frames through the receive stream:
   of the runts and an aborted frame carries ``RXS_ABORT`` alone, as the MAC sends it.
 
 Every result is compared field by field with ``parse_frame``: the metadata word, the TCP
-sideband, the length and the status. The frames run three times, with valid and ready at
+sideband, the length and the status. The parser leaves the fields that a class does not use
+as captured, so ``tb_parse.sv`` zeroes them by the ingress join's rules before the compare. The frames run three times, with valid and ready at
 0.5 and 0.7, at full rate, and at 0.9 and 0.4, and the latency from the last word to the
 result is reported.
 

@@ -1,6 +1,7 @@
 // Joins parser and writer results per port and grants the slice's records in round robin.
 module nf_ingress_arbiter
   import nf_pkg::meta_t, nf_pkg::tcp_sb_t, nf_pkg::desc_t;
+  import nf_pkg::CLS_TCP, nf_pkg::CLS_UDP, nf_pkg::CLS_ICMP, nf_pkg::CLS_FRAGMENT;
   import nf_pkg::CLS_INJECTED, nf_pkg::STAGE_EGRESS;
 (
   input  logic                  clk,
@@ -54,6 +55,7 @@ module nf_ingress_arbiter
   logic [3:0][8:0]  join_cell;
   logic [3:0][10:0] join_length;
   logic [3:0]       join_stored;
+  logic [3:0]       join_long;                    // 12 bytes or more, both MAC addresses
   logic [3:0]       discard;
 
   // INJECTION
@@ -75,7 +77,9 @@ module nf_ingress_arbiter
   logic [SOURCES-1:0] grant_onehot;               // registered choice, acted on this cycle
 
   // TRANSFER STAGE
+  // One select a field group, so that a field which the class does not use reads zero.
   logic [SOURCES-1:0] take;                       // grant, one cycle later
+  logic [3:0]         take_mac, take_vlan, take_ip, take_src_port, take_dst_port, take_tcp;
   logic               offered;
   record_t            merged;
 
@@ -121,6 +125,7 @@ module nf_ingress_arbiter
         join_cell[p]   <= wr_first_cell;
         join_length[p] <= wr_length;
         join_stored[p] <= wr_stored;
+        join_long[p]   <= wr_length >= 11'd12;
       end
     end
     if (inj_start) begin
@@ -166,17 +171,40 @@ module nf_ingress_arbiter
   // The record is taken one cycle after the grant, as an AND-OR of the sources' own
   // registers. None of them changes before then, because a granted port takes its next word
   // no earlier than the cycle after the grant, and its parser result trails that word by
-  // four cycles.
+  // four cycles. The parser leaves unused fields as captured, and the selects zero them.
   always_ff @(posedge clk) begin
     take <= grant_onehot;
+    for (int p = 0; p < 4; p++) begin
+      logic [4:0] code;
+
+      code = parse_meta[p].frame_class[4:0];
+      take_mac[p]      <= grant_onehot[p] && join_long[p];
+      take_vlan[p]     <= grant_onehot[p] && parse_meta[p].frame_class[5];
+      take_ip[p]       <= grant_onehot[p] && code <= CLS_FRAGMENT;
+      take_src_port[p] <= grant_onehot[p] && (code == CLS_TCP || code == CLS_UDP);
+      take_dst_port[p] <= grant_onehot[p] && code <= CLS_ICMP;
+      take_tcp[p]      <= grant_onehot[p] && code == CLS_TCP;
+    end
     if (inj_done) inj_mac_kept <= wr_length >= 11'd6;
   end
 
   always_comb begin
+    meta_t select;
+
     merged = '0;
     for (int p = 0; p < 4; p++) begin
-      merged.meta            = merged.meta | (parse_meta[p] & {$bits(meta_t){take[p]}});
-      merged.tcp             = merged.tcp | (parse_tcp[p] & {$bits(tcp_sb_t){take[p]}});
+      select          = {$bits(meta_t){take[p]}};
+      select.dst_mac  = {48{take_mac[p]}};
+      select.src_mac  = {48{take_mac[p]}};
+      select.src_ip   = {32{take_ip[p]}};
+      select.dst_ip   = {32{take_ip[p]}};
+      select.proto    = {8{take_ip[p]}};
+      select.src_port = {16{take_src_port[p]}};
+      select.dst_port = {16{take_dst_port[p]}};
+      select.vlan_id  = {12{take_vlan[p]}};
+
+      merged.meta            = merged.meta | (parse_meta[p] & select);
+      merged.tcp             = merged.tcp | (parse_tcp[p] & {$bits(tcp_sb_t){take_tcp[p]}});
       merged.desc.first_cell = merged.desc.first_cell | (join_cell[p] & {9{take[p]}});
       merged.desc.length     = merged.desc.length | (join_length[p] & {11{take[p]}});
       merged.desc.rx_status  = merged.desc.rx_status | (parse_status[p] & {4{take[p]}});

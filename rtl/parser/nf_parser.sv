@@ -497,14 +497,11 @@ module nf_parser
   end
 
   // RESULT
-  logic keep_mac, keep_vlan, keep_ip, keep_ports, keep_dst_port, keep_tcp;
+  // Fields are released as captured. The ingress join zeroes those that the class does not
+  // use, where it selects the record anyway.
+  logic keep_vlan;
 
-  assign keep_mac      = length >= 11'd12;
-  assign keep_vlan     = vlan_tagged && status_all == '0;
-  assign keep_ip       = code <= CLS_FRAGMENT;
-  assign keep_ports    = code == CLS_TCP || code == CLS_UDP;
-  assign keep_dst_port = keep_ports || code == CLS_ICMP;
-  assign keep_tcp      = code == CLS_TCP;
+  assign keep_vlan = vlan_tagged && status_all == '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) parse_valid <= 1'b0;
@@ -514,33 +511,26 @@ module nf_parser
   always_ff @(posedge clk) begin
     if (finish) begin
       parse_meta             <= '0;
+      parse_meta.dst_mac     <= dst_mac;
+      parse_meta.src_mac     <= src_mac;
+      parse_meta.src_ip      <= src_ip;
+      parse_meta.dst_ip      <= dst_ip;
+      parse_meta.src_port    <= src_port;
+      parse_meta.dst_port    <= (proto == 8'd1) ? src_port : dst_port;
+      parse_meta.proto       <= proto;
+      parse_meta.vlan_id     <= vlan_id;
       parse_meta.in_port     <= PORT;
       parse_meta.frame_class <= {keep_vlan, code};
-      if (keep_mac) begin
-        parse_meta.dst_mac <= dst_mac;
-        parse_meta.src_mac <= src_mac;
-      end
-      if (keep_vlan) parse_meta.vlan_id <= vlan_id;
-      if (keep_ip) begin
-        parse_meta.src_ip <= src_ip;
-        parse_meta.dst_ip <= dst_ip;
-        parse_meta.proto  <= proto;
-      end
-      if (keep_ports)         parse_meta.src_port <= src_port;
-      if (code == CLS_ICMP)   parse_meta.dst_port <= src_port;
-      else if (keep_dst_port) parse_meta.dst_port <= dst_port;
 
-      parse_tcp <= '0;
-      if (keep_tcp) begin
-        parse_tcp.seq         <= seq;
-        parse_tcp.ack         <= ack;
-        parse_tcp.window      <= window_size;
-        parse_tcp.payload_len <= payload;
-        parse_tcp.flags       <= flags;
-        parse_tcp.wscale      <= scale_next;
-        parse_tcp.wscale_ok   <= scale_ok_next;
-        parse_tcp.tcp_ok      <= 1'b1;
-      end
+      parse_tcp             <= '0;
+      parse_tcp.seq         <= seq;
+      parse_tcp.ack         <= ack;
+      parse_tcp.window      <= window_size;
+      parse_tcp.payload_len <= payload;
+      parse_tcp.flags       <= flags;
+      parse_tcp.wscale      <= scale_next;
+      parse_tcp.wscale_ok   <= scale_ok_next;
+      parse_tcp.tcp_ok      <= 1'b1;
 
       parse_length <= length;
       parse_status <= status_all;

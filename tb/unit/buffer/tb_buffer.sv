@@ -142,6 +142,26 @@ module tb_buffer;
     return frames.size() - 1;
   endfunction
 
+  // The parser leaves the fields that a class does not use as it captured them, so the
+  // driven result carries noise there, and the join must zero it.
+  function automatic meta_t with_noise(meta_t m, int length);
+    logic [4:0] code;
+    code = m.frame_class[4:0];
+    if (length < 12) begin
+      m.dst_mac = {$urandom, 16'($urandom)};
+      m.src_mac = {$urandom, 16'($urandom)};
+    end
+    if (!m.frame_class[5]) m.vlan_id = 12'($urandom);
+    if (code > CLS_FRAGMENT) begin
+      m.src_ip = $urandom;
+      m.dst_ip = $urandom;
+      m.proto  = 8'($urandom);
+    end
+    if (code != CLS_TCP && code != CLS_UDP) m.src_port = 16'($urandom);
+    if (code > CLS_ICMP) m.dst_port = 16'($urandom);
+    return m;
+  endfunction
+
   function automatic logic [47:0] mac_of_bytes(byte unsigned b[2048]);
     return {b[0], b[1], b[2], b[3], b[4], b[5]};
   endfunction
@@ -179,9 +199,11 @@ module tb_buffer;
           end
           // The parser result follows the last word by a few cycles.
           fork begin
-            automatic meta_t m = frames[id].meta;
+            automatic meta_t m = with_noise(frames[id].meta, frames[id].length);
+            automatic tcp_sb_t t = (m.frame_class[4:0] == CLS_TCP) ? '0 : {$urandom, $urandom, $urandom, 16'($urandom)};
             repeat (3) @(posedge clk);
             parse_meta[p] <= m;
+            parse_tcp[p] <= t;
             parse_valid[p] <= 1;
             @(posedge clk);
             parse_valid[p] <= 0;
@@ -232,6 +254,7 @@ module tb_buffer;
           id = 0;
         end else id = record_ids[rec_meta.in_port[1:0]].pop_front();
         if (rec_meta != frames[id].meta) fail($sformatf("record of frame %0d changed", id));
+        if (rec_tcp != '0) fail($sformatf("record of frame %0d has a TCP sideband", id));
       end
       if (rec_desc.length != 11'(frames[id].length)) fail($sformatf("record length %0d, frame %0d", rec_desc.length, frames[id].length));
       if (frames[id].meta.drop_reason != 0) dropped++;
@@ -455,6 +478,8 @@ module tb_buffer;
       pending_rx[p].push_back(new_frame(p, 0, 0, 5, 200, 0));
       id = new_frame(p, 3, 0, 5, 60, 3);
       frames[id].length = 8;
+      frames[id].meta.dst_mac = '0;
+      frames[id].meta.src_mac = '0;
       pending_rx[p].push_back(id);
       pending_rx[p].push_back(new_frame(p, 1, 0, 5, 70, 0));
     end

@@ -61,8 +61,30 @@ module tb_parse
     .clk, .rst, .rx_valid, .rx_ready, .rx_data, .rx_sop, .rx_eop, .rx_bytes, .rx_status,
     .parse_valid, .parse_meta(pm), .parse_tcp(pt), .parse_length, .parse_status
   );
-  assign parse_meta = pm;
-  assign parse_tcp  = pt;
+  // The parser leaves the fields that a class does not use as it captured them, and the
+  // ingress join zeroes them. They are zeroed here by the same rules, so that the results
+  // compare whole against the model.
+  always_comb begin
+    meta_t      meta;
+    logic [4:0] code;
+
+    meta = pm;
+    code = pm.frame_class[4:0];
+    if (parse_length < 11'd12) begin
+      meta.dst_mac = '0;
+      meta.src_mac = '0;
+    end
+    if (!pm.frame_class[5]) meta.vlan_id = '0;
+    if (code > CLS_FRAGMENT) begin
+      meta.src_ip = '0;
+      meta.dst_ip = '0;
+      meta.proto  = '0;
+    end
+    if (code != CLS_TCP && code != CLS_UDP) meta.src_port = '0;
+    if (code > CLS_ICMP) meta.dst_port = '0;
+    parse_meta = meta;
+    parse_tcp  = (code == CLS_TCP) ? pt : '0;
+  end
 
   nf_dispatcher #(.SLICE(1)) dispatcher (
     .clk, .rst, .rec_in_valid, .rec_in_ready, .rec_in_meta(meta_t'(rec_in_meta)),
