@@ -206,18 +206,22 @@ length and ``stored``).
 
 The arbiter registers its round-robin choice, and registers it once more as a one-hot
 select, because the select fans out to every bit of the record. It grants one record in four
-cycles at best. The output register loads in the cycle after the grant, as an AND-OR over
-the five sources of the parser results and join registers in place. None of them can change
+cycles at best. The output register loads in the cycle after the grant, straight from the
+parser results and join registers of the five sources. None of them can change
 before then, because a granted port takes its next word in the cycle after the grant at the
 earliest, and its parser result trails that word by four cycles. An assertion fails if a
 parser result arrives while its port is selected. The record still leaves two cycles after
 the grant.
 
-The parser leaves the fields that a class does not use as captured, so each port has one
-select a field group (MAC addresses, VLAN ID, addresses and protocol, source port,
-destination port, TCP sideband). The selects are loaded with the grant from the result's
-``frame_class`` and, for the MAC addresses, from the writer's length, and a group that the
-class does not use reads zero in the record.
+The parser leaves the fields that a class does not use as captured, so each field group
+(MAC addresses, VLAN ID, addresses and protocol, source port, destination port, TCP
+sideband) has a select of its own. It is loaded with the grant from the result's
+``frame_class`` and, for the MAC addresses, from the writer's length. A group's select is
+three wires, which pick port 0 (000), 1 (010), 2 (101) or 3 (111), or zero (100), so that a
+bit maps to two LUT4s. The first LUT picks port 0 or 1, or passes the middle wire as a
+constant, and the second picks port 2 or 3 with that constant. A one-hot AND-OR of four
+ports and zero takes three LUT4s a bit. The fields outside the groups and the injected
+record keep the AND-OR.
 
 Five offer registers that copied their source and cleared otherwise did this job before.
 Synthesized alone with the whole-design steps and packed:
@@ -228,6 +232,7 @@ Arbiter                                Logic cells  Flip-flops
 five offer registers                   2,169        2,231
 AND-OR select in place                 1,235        597
 with the field-group selects           1,267        625
+selects as three-wire codes            1,058        619
 =====================================  ===========  ==========
 
 Alone, the arbiter selects every field of its four meta inputs. In the whole design the

@@ -77,11 +77,20 @@ module nf_ingress_arbiter
   logic [SOURCES-1:0] grant_onehot;               // registered choice, acted on this cycle
 
   // TRANSFER STAGE
-  // One select a field group, so that a field which the class does not use reads zero.
-  logic [SOURCES-1:0] take;                       // grant, one cycle later
-  logic [3:0]         take_mac, take_vlan, take_ip, take_src_port, take_dst_port, take_tcp;
+  // A field that the class does not use reads zero, so each group of such fields has a
+  // select of its own. Its three wires pick port 0 (000), 1 (010), 2 (101), 3 (111) or zero
+  // (100), which maps a bit to two LUT4s. The first picks port 0 or 1 or passes the middle
+  // wire as a constant, and the second picks port 2 or 3 with that constant.
+  typedef logic [2:0] pick_t;
+
+  logic [SOURCES-1:0] take;                       // grant, one cycle later, other fields
+  pick_t              pick_mac, pick_vlan, pick_ip, pick_src_port, pick_dst_port, pick_tcp;
   logic               offered;
   record_t            merged;
+
+  function automatic pick_t pick_code(input logic [1:0] port, input logic used);
+    return {!used || port[1], used && port[0], used && port[1]};
+  endfunction
 
   assign wr_busy     = written;
   assign inj_busy    = injected;
@@ -168,48 +177,65 @@ module nf_ingress_arbiter
   end
 
   // RECORD SELECT
-  // The record is taken one cycle after the grant, as an AND-OR of the sources' own
-  // registers. None of them changes before then, because a granted port takes its next word
-  // no earlier than the cycle after the grant, and its parser result trails that word by
-  // four cycles. The parser leaves unused fields as captured, and the selects zero them.
+  // The record is taken one cycle after the grant from the sources' own registers. None of
+  // them changes before then, because a granted port takes its next word no earlier than
+  // the cycle after the grant, and its parser result trails that word by four cycles.
   always_ff @(posedge clk) begin
-    take <= grant_onehot;
+    logic [1:0] port;
+    logic [3:0] ip, src_port, dst_port, tcp, vlan;
+
+    port = {grant_onehot[2] || grant_onehot[3], grant_onehot[1] || grant_onehot[3]};
     for (int p = 0; p < 4; p++) begin
       logic [4:0] code;
 
-      code = parse_meta[p].frame_class[4:0];
-      take_mac[p]      <= grant_onehot[p] && join_long[p];
-      take_vlan[p]     <= grant_onehot[p] && parse_meta[p].frame_class[5];
-      take_ip[p]       <= grant_onehot[p] && code <= CLS_FRAGMENT;
-      take_src_port[p] <= grant_onehot[p] && (code == CLS_TCP || code == CLS_UDP);
-      take_dst_port[p] <= grant_onehot[p] && code <= CLS_ICMP;
-      take_tcp[p]      <= grant_onehot[p] && code == CLS_TCP;
+      code        = parse_meta[p].frame_class[4:0];
+      vlan[p]     = parse_meta[p].frame_class[5];
+      ip[p]       = code <= CLS_FRAGMENT;
+      src_port[p] = code == CLS_TCP || code == CLS_UDP;
+      dst_port[p] = code <= CLS_ICMP;
+      tcp[p]      = code == CLS_TCP;
     end
+
+    take          <= grant_onehot;
+    pick_mac      <= pick_code(port, (grant_onehot[3:0] & join_long) != '0);
+    pick_vlan     <= pick_code(port, (grant_onehot[3:0] & vlan) != '0);
+    pick_ip       <= pick_code(port, (grant_onehot[3:0] & ip) != '0);
+    pick_src_port <= pick_code(port, (grant_onehot[3:0] & src_port) != '0);
+    pick_dst_port <= pick_code(port, (grant_onehot[3:0] & dst_port) != '0);
+    pick_tcp      <= pick_code(port, (grant_onehot[3:0] & tcp) != '0);
     if (inj_done) inj_mac_kept <= wr_length >= 11'd6;
   end
 
   always_comb begin
-    meta_t select;
+    logic [2:0][255:44] wires;                    // meta_t from dst_mac down to vlan_id
+    logic [255:44]      meta_first, meta_picked;
+    tcp_sb_t            tcp_first;
 
+    for (int i = 0; i < 3; i++)
+      wires[i] = {{96{pick_mac[i]}}, {64{pick_ip[i]}}, {16{pick_src_port[i]}},
+                  {16{pick_dst_port[i]}}, {8{pick_ip[i]}}, {12{pick_vlan[i]}}};
+
+    meta_first  = (wires[2] & wires[1]) | (~wires[2] & wires[1] & parse_meta[1][255:44])
+                | (~wires[2] & ~wires[1] & parse_meta[0][255:44]);
+    meta_picked = (wires[0] & meta_first & parse_meta[3][255:44])
+                | (wires[0] & ~meta_first & parse_meta[2][255:44]) | (~wires[0] & meta_first);
+
+    tcp_first = pick_tcp[2] ? {$bits(tcp_sb_t){pick_tcp[1]}} : pick_tcp[1] ? parse_tcp[1] : parse_tcp[0];
+
+    // Fields outside the groups
     merged = '0;
     for (int p = 0; p < 4; p++) begin
-      select          = {$bits(meta_t){take[p]}};
-      select.dst_mac  = {48{take_mac[p]}};
-      select.src_mac  = {48{take_mac[p]}};
-      select.src_ip   = {32{take_ip[p]}};
-      select.dst_ip   = {32{take_ip[p]}};
-      select.proto    = {8{take_ip[p]}};
-      select.src_port = {16{take_src_port[p]}};
-      select.dst_port = {16{take_dst_port[p]}};
-      select.vlan_id  = {12{take_vlan[p]}};
-
-      merged.meta            = merged.meta | (parse_meta[p] & select);
-      merged.tcp             = merged.tcp | (parse_tcp[p] & {$bits(tcp_sb_t){take_tcp[p]}});
+      merged.meta            = merged.meta | (parse_meta[p] & {$bits(meta_t){take[p]}});
       merged.desc.first_cell = merged.desc.first_cell | (join_cell[p] & {9{take[p]}});
       merged.desc.length     = merged.desc.length | (join_length[p] & {11{take[p]}});
       merged.desc.rx_status  = merged.desc.rx_status | (parse_status[p] & {4{take[p]}});
     end
 
+    // Grouped fields
+    merged.meta[255:44] = meta_picked;
+    merged.tcp          = pick_tcp[0] ? (tcp_first & parse_tcp[3]) | (~tcp_first & parse_tcp[2]) : tcp_first;
+
+    // Injected record
     merged.meta.dst_mac     = merged.meta.dst_mac | (inj_mac & {48{take[4] && inj_mac_kept}});
     merged.meta.in_port     = merged.meta.in_port | (inj_target & {3{take[4]}});
     merged.meta.out_port    = merged.meta.out_port | ({1'b0, inj_target} & {4{take[4]}});
