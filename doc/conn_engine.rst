@@ -723,7 +723,10 @@ in 65-bit beats, each through a 128-deep FIFO in block RAM. A lookup crosses wit
 the valid bit, state and expiry of its key and without its tag, which the engine
 counts itself, so the lookup FIFO is 125 bits wide. The beats of a close are read
 straight from the ``close`` port, and a lost response is answered from the second
-cycle of a restart, once the first has cleared the response words.
+cycle of a restart, once the first has cleared the response words. The five response
+word registers load one shared 64-bit input, which is forced to zero for a restart or a
+miss, so the clear costs 64 LUTs rather than one on each of the 320 bits. That took
+``nf_conn_core_if`` from 1,392 to 1,123 logic cells, packed out of context.
 
 The engine is a set of small machines around one bus arbiter:
 

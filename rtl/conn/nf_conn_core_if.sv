@@ -306,12 +306,19 @@ module nf_conn_core_if
     end
   end
 
+  // The five word registers load one shared 64-bit input, which carries zeros to clear
+  // them. A synchronous clear on each register would cost a LUT on every bit.
+  logic        resp_clear;
+  logic [63:0] resp_word_in;
+
+  assign resp_clear   = restarting || (resp_take && resp_rd_beat[64] && !resp_beat_head.hit);
+  assign resp_word_in = resp_rd_beat[63:0] & {64{!resp_clear}};
+
   always_ff @(posedge core_clk) begin
     if (resp_take && resp_rd_beat[64]) resp_head <= resp_beat_head;
-    for (int i = 0; i < 5; i++) begin
-      if (restarting || (resp_take && resp_rd_beat[64] && !resp_beat_head.hit)) resp_words[i] <= '0;
-      else if (resp_take && !resp_rd_beat[64] && resp_rd_count == 3'(i)) resp_words[i] <= resp_rd_beat[63:0];
-    end
+    for (int i = 0; i < 5; i++)
+      if (resp_clear || (resp_take && !resp_rd_beat[64] && resp_rd_count == 3'(i)))
+        resp_words[i] <= resp_word_in;
   end
 
   always_comb begin
