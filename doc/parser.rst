@@ -190,34 +190,38 @@ A record that opens one is compared with every service and server endpoint over 
 cycles and then takes one cycle in the output stage to build its key, so the dispatcher
 accepts a record every 8 cycles at most.
 
-The service and server copies are kept in ten memories of eight 50-bit entries in
-distributed RAM (two for services, eight for servers). A counter ``phase`` advances every
-cycle. Every memory is read at ``phase + 1`` into a head register, so the head holds entry
-``phase``, and the head is written back to entry ``phase`` in the same cycle. The
-comparators sit behind the heads and compare the destination against both tables and the
-source against the server table, so eight cycles cover every entry. A snooped write to
-``SERVICE`` or ``SERVER`` words 0 and 1 is held until its entry is at the head, at most
-eight cycles, and is merged into the entry as it is written back. A second write in that
-time would be lost. That cannot happen, because the bridge issues a register request only
-after the previous one was answered and the answer has crossed to ``host_clk`` and the next
-request back to ``core_clk``, which takes more than 8 core cycles. Pool masks, weights and
-MAC addresses are not copied.
+The service and server copies are kept in distributed RAM as ten copies of eight entries
+(two for services, eight for servers). Each copy has one memory for word 0 (the address)
+and one for word 1 (enable, UDP bit and port), and every word carries a valid bit. A
+counter ``phase`` advances every cycle. Every memory is read at ``phase + 1`` into a head
+register, so the heads hold entry ``phase``. The comparators sit behind the heads and
+compare the destination against both tables and the source against the server table, so
+eight cycles cover every entry. A snooped write to ``SERVICE`` or ``SERVER`` words 0 and 1
+is held until its entry is at the head, at most eight cycles, and is then written into its
+own word with the valid bit set. The other word is left alone, so no entry is read back to
+merge a write. A second write in that time would be lost. That cannot happen, because the
+bridge issues a register request only after the previous one was answered and the answer
+has crossed to ``host_clk`` and the next request back to ``core_clk``, which takes more
+than 8 core cycles. Pool masks, weights and MAC addresses are not copied.
 
 After a core reset the dispatcher writes the 128 class entries to zero before it takes a
 record or answers a register request, which takes 128 cycles.
 
 Distributed RAM keeps its contents through a reset. For the first eight cycles after a
-core reset the heads therefore read as zero and the comparators match nothing, and every
-entry is written back from zero as it comes round. The copies start empty, and a write
-snooped in those cycles still lands.
+core reset every memory therefore writes entry ``phase`` with its valid bit clear, or set
+where a snooped write lands in that cycle, and the comparators match nothing. A word whose
+valid bit is clear reads as zero: a control word disables its entry, and an address word
+matches only the address 0. The copies start empty, and a write snooped in those cycles
+still lands. The valid bits are needed because all memories share one write data bus, so
+a write that lands in those cycles cannot also clear the same entry of the other memories.
 
 The memories replaced ten rings of eight flip-flop places that turned by one place every
 cycle. Both versions behave the same at the ports in every cycle, including after a reset,
 which ``tb/dispatch/run_lockstep.sh`` checks by running them side by side, and
-``tb/dispatch/run_proof.sh`` proves with sby that every ring place equals its memory entry
-in every cycle. Both take the ring version from the repository's history. The head is a
-register because an asynchronous read and the comparators in one cycle reach only
-112.7 MHz out of context. Out of context with ``flow/ooc_unit.sh``:
+``tb/dispatch/run_proof.sh`` proves with sby that every ring place equals its memory entry,
+read with the valid bits, in every cycle. Both take the ring version from the repository's
+history. The head is a register because an asynchronous read and the comparators in one
+cycle reach only 112.7 MHz out of context. Out of context with ``flow/ooc_unit.sh``:
 
 ========================  ======  ==========  ================  =========
 Copies                    LUTs    Flip-flops  Distributed RAMs  ``clk``
@@ -229,6 +233,14 @@ memories, head register   2,454   1,185       130               144.7 MHz
 
 The target is 133.3 MHz. Once packed, every distributed RAM also takes about six logic cells
 beside its LUTs (3,260 logic cells for 2,454 LUTs in the last row).
+
+The memories of the last row were written back in every cycle, so every stored bit had a
+multiplexer in front of it. Writing only the word that a snooped write changes removed
+them, at the cost of ten more distributed RAMs for the address valid bits. The output
+stage also takes its search result from the search's own merge instead of a second one.
+Packed out of context with the synthesis steps of the whole design, ``nf_dispatcher`` went
+from 2,821 to 2,306 logic cells (2,360 with the first change alone). Its Fmax was not
+measured after the changes.
 
 A record that wants a lookup waits in the output stage for a credit. It is dropped with
 ``DROP_LOOKUP`` instead when ``table_reset`` is high or ``table_ready`` is low at any cycle

@@ -48,13 +48,6 @@ module nf_dispatcher
   output logic [31:0]       reg_rdata
 );
 
-  typedef struct packed {
-    logic        enable;
-    logic        udp;
-    logic [15:0] port;
-    logic [31:0] address;
-  } endpoint_t;
-
   // CLASS TABLE
   // One block RAM, port A for the host and the clear after reset, port B for records.
   // Entries hold {lookup, first stage, path}, the bits [8] and [6:0] of CLASS_TABLE.
@@ -143,36 +136,51 @@ module nf_dispatcher
   end
 
   // SERVICE AND SERVER COPIES
-  // The firewall-balancer answers these writes. We keep our own copy in ten memories of eight
-  // entries in distributed RAM. Entry phase of every memory is compared and written back in
-  // each cycle, so eight cycles cover a whole table. A snooped write waits at most eight
-  // cycles for its entry to come round, far less than the host needs between two register
-  // writes.
-  logic [2:0] phase;                      // entry under the comparators in every memory
-  logic       filled;                     // every entry written since reset
-  endpoint_t  server_entry [8];           // entry at phase, as read a cycle before
-  endpoint_t  service_entry [2];
-  endpoint_t  server_head [8];            // entry at phase, zero until filled
-  endpoint_t  service_head [2];
+  // The firewall-balancer answers these writes. We keep our own copy in distributed RAM,
+  // ten copies of eight entries. Entry phase of every copy is at the comparators in each
+  // cycle, so eight cycles cover a whole table. A snooped write waits at most eight cycles
+  // for its entry to come round, far less than the host needs between two register writes.
+  // Words 0 and 1 of an entry sit in separate memories, so a write touches only its own word
+  // and the entry is never read back to merge it.
+  typedef struct packed {
+    logic        valid;                   // written since reset, else the word reads zero
+    logic [31:0] address;
+  } address_word_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        enable;
+    logic        udp;
+    logic [15:0] port;
+  } control_word_t;
+
+  logic [2:0]    phase;                   // entry under the comparators in every memory
+  logic          filled;                  // every entry cleared since reset
+  address_word_t server_address [8];      // entry at phase, as read a cycle before
+  control_word_t server_control [8];
+  address_word_t service_address [2];
+  control_word_t service_control [2];
 
   logic       update;
   logic       update_server;
   logic [5:0] update_index;
   logic       update_control;
   logic [31:0] update_data;
+  logic       update_due;
   logic       snoop_service, snoop_server;
 
   assign snoop_service = reg_req && reg_we && reg_addr[17:14] == SWIN_FWLB &&
                          reg_addr[13:6] == 8'h10 && !reg_addr[1];
   assign snoop_server  = reg_req && reg_we && reg_addr[17:14] == SWIN_FWLB &&
                          reg_addr[13:8] == 6'h08 && !reg_addr[1];
+  assign update_due    = update && phase == update_index[2:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       update <= 1'b0;
     end else if (snoop_service || snoop_server) begin
       update <= 1'b1;
-    end else if (update && phase == update_index[2:0]) begin
+    end else if (update_due) begin
       update <= 1'b0;
     end
   end
@@ -186,18 +194,6 @@ module nf_dispatcher
     end
   end
 
-  function automatic endpoint_t rewrite(input endpoint_t old, input logic hit, input logic server);
-    endpoint_t result;
-    result = old;
-    if (hit && !update_control) result.address = update_data;
-    if (hit && update_control) begin
-      result.enable = update_data[31];
-      result.udp    = server ? update_data[24] : update_data[16];
-      result.port   = update_data[15:0];
-    end
-    return result;
-  endfunction
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase  <= '0;
@@ -210,33 +206,42 @@ module nf_dispatcher
 
   // Each memory is read a cycle ahead, at phase + 1, into a register, because a read and the
   // comparators in one cycle reach only 112.7 MHz out of context. That entry was last
-  // written seven cycles before.
-  // Distributed RAM keeps its contents through a reset, so every head counts as zero for the
-  // first eight cycles after one, and each entry is written back from zero. A write snooped
-  // in those cycles still lands. The comparators gate their result with filled instead of
-  // taking the zeroed head, which saves a LUT level on every compared bit.
+  // written seven cycles before or earlier.
+  // Distributed RAM keeps its contents through a reset. For the first eight cycles after one,
+  // every memory writes entry phase with its valid bit clear, or set where a snooped write
+  // lands in that cycle, and the comparators are held off by filled.
   for (genvar r = 0; r < 8; r++) begin : server_copy
-    (* ram_style = "distributed" *) endpoint_t entries [8];
+    (* ram_style = "distributed" *) address_word_t address_words [8];
+    (* ram_style = "distributed" *) control_word_t control_words [8];
+    logic address_hit, control_hit;
+
+    assign address_hit = update_due && update_server && update_index[5:3] == 3'(r) && !update_control;
+    assign control_hit = update_due && update_server && update_index[5:3] == 3'(r) && update_control;
 
     always_ff @(posedge clk) begin
-      entries[phase]  <= rewrite(server_head[r], update && update_server &&
-                                 update_index == {3'(r), phase}, 1'b1);
-      server_entry[r] <= entries[phase + 3'd1];
+      if (address_hit || !filled) address_words[phase] <= '{address_hit, update_data};
+      if (control_hit || !filled)
+        control_words[phase] <= '{control_hit, update_data[31], update_data[24], update_data[15:0]};
+      server_address[r] <= address_words[phase + 3'd1];
+      server_control[r] <= control_words[phase + 3'd1];
     end
-
-    assign server_head[r] = filled ? server_entry[r] : '0;
   end
 
   for (genvar r = 0; r < 2; r++) begin : service_copy
-    (* ram_style = "distributed" *) endpoint_t entries [8];
+    (* ram_style = "distributed" *) address_word_t address_words [8];
+    (* ram_style = "distributed" *) control_word_t control_words [8];
+    logic address_hit, control_hit;
+
+    assign address_hit = update_due && !update_server && update_index[3] == 1'(r) && !update_control;
+    assign control_hit = update_due && !update_server && update_index[3] == 1'(r) && update_control;
 
     always_ff @(posedge clk) begin
-      entries[phase]   <= rewrite(service_head[r], update && !update_server &&
-                                  update_index == {2'b00, 1'(r), phase}, 1'b0);
-      service_entry[r] <= entries[phase + 3'd1];
+      if (address_hit || !filled) address_words[phase] <= '{address_hit, update_data};
+      if (control_hit || !filled)
+        control_words[phase] <= '{control_hit, update_data[31], update_data[16], update_data[15:0]};
+      service_address[r] <= address_words[phase + 3'd1];
+      service_control[r] <= control_words[phase + 3'd1];
     end
-
-    assign service_head[r] = filled ? service_entry[r] : '0;
   end
 
   // ENDPOINT SEARCH
@@ -253,17 +258,22 @@ module nf_dispatcher
   } search_t;
 
   logic       udp;
+  logic       dst_zero, src_zero;
   logic       searching;
   logic [3:0] step;                       // cycles spent on the record at the input
   logic       accept;
   search_t    compared;                   // comparisons of the previous cycle
   search_t    gathered;                   // comparisons from step 0 up to the previous cycle
-  search_t    so_far;
+  search_t    merged;                     // comparisons from step 0 up to this cycle
 
-  function automatic logic endpoint_hit(input endpoint_t stored, input logic [31:0] address,
+  // An address word that was not written since reset reads zero.
+  function automatic logic endpoint_hit(input address_word_t stored_address,
+                                        input control_word_t stored_control,
+                                        input logic [31:0] address, input logic address_zero,
                                         input logic [15:0] port, input logic is_udp);
-    return stored.enable && stored.address == address && stored.port == port &&
-           stored.udp == is_udp;
+    return stored_control.valid && stored_control.enable && stored_control.port == port &&
+           stored_control.udp == is_udp &&
+           (stored_address.valid ? stored_address.address == address : address_zero);
   endfunction
 
   function automatic search_t merge(input search_t a, input search_t b);
@@ -297,25 +307,30 @@ module nf_dispatcher
                        snoop_service || snoop_server || update;
 
   assign udp       = rec_in_meta.proto == 8'd17;
+  assign dst_zero  = rec_in_meta.dst_ip == '0;
+  assign src_zero  = rec_in_meta.src_ip == '0;
   assign searching = rec_in_valid && !clearing && !table_hold;
-  assign so_far    = merge(step <= 4'd1 ? search_t'('0) : gathered, step == 4'd0 ? search_t'('0) : compared);
+  assign merged    = merge(gathered, compared);
 
   always_ff @(posedge clk) begin
     logic [7:0] direct_hit, reverse_hit;
     logic [1:0] service_hit;
     for (int r = 0; r < 8; r++) begin
-      direct_hit[r]  = filled && endpoint_hit(server_entry[r], rec_in_meta.dst_ip, rec_in_meta.dst_port, udp);
-      reverse_hit[r] = filled && endpoint_hit(server_entry[r], rec_in_meta.src_ip, rec_in_meta.src_port, udp);
+      direct_hit[r]  = filled && endpoint_hit(server_address[r], server_control[r], rec_in_meta.dst_ip,
+                                              dst_zero, rec_in_meta.dst_port, udp);
+      reverse_hit[r] = filled && endpoint_hit(server_address[r], server_control[r], rec_in_meta.src_ip,
+                                              src_zero, rec_in_meta.src_port, udp);
     end
     for (int r = 0; r < 2; r++)
-      service_hit[r] = filled && endpoint_hit(service_entry[r], rec_in_meta.dst_ip, rec_in_meta.dst_port, udp);
+      service_hit[r] = filled && endpoint_hit(service_address[r], service_control[r], rec_in_meta.dst_ip,
+                                              dst_zero, rec_in_meta.dst_port, udp);
     compared.direct        <= direct_hit != '0;
     compared.direct_index  <= {lowest_copy(direct_hit), phase};
     compared.reverse       <= reverse_hit != '0;
     compared.reverse_index <= {lowest_copy(reverse_hit), phase};
     compared.service       <= service_hit != '0;
     compared.index         <= {!service_hit[0], phase};
-    gathered               <= so_far;
+    gathered               <= step <= 4'd1 ? compared : merged;
   end
 
   // Memory r holds servers 8r to 8r + 7, so the lowest memory that hits has the lowest server.
@@ -388,13 +403,14 @@ module nf_dispatcher
   typedef enum logic [1:0] {OUT_IDLE, OUT_KEY, OUT_LOOKUP, OUT_SEND} out_state_t;
 
   out_state_t out_state;
-  search_t    taken;                      // comparisons up to the step before the record left
   search_t    found;
   logic       not_ready;
   ct_key_t    key;
   logic [1:0] mode;
 
-  assign found        = merge(taken, compared);
+  // A record is taken at step 2 or later, so in the cycle after, gathered holds its
+  // comparisons up to the step before it left and merged adds the last one.
+  assign found        = merged;
   assign not_ready    = table_reset || !table_ready;
   assign out_free     = out_state == OUT_IDLE || (out_state == OUT_SEND && rec_out_ready);
   assign lookup_valid = out_state == OUT_LOOKUP && !not_ready;
@@ -461,7 +477,6 @@ module nf_dispatcher
       rec_out_meta   <= meta_next;
       rec_out_tcp    <= rec_in_tcp;
       rec_out_desc   <= rec_in_desc;
-      taken          <= so_far;
       lookup.arrival <= rec_in_desc.arrival;
     end
     if (out_state == OUT_KEY) begin

@@ -35,8 +35,8 @@ grep -q '^module nf_dispatcher_ring$' "$out/nf_dispatcher_ring.sv" \
 dut=rtl/dispatch/nf_dispatcher.sv
 if [ -n "$plant" ]; then
   case "$plant" in
-    stale-head)  edit="s/assign server_head\[r\] = filled ? server_entry\[r\] : '0;/assign server_head[r] = server_entry[r];/" ;;
-    read-now)    edit="s/server_entry\[r\] <= entries\[phase + 3'd1\];/server_entry[r] <= entries[phase];/" ;;
+    stale-head)  edit="s/if (address_hit || !filled) address_words/if (address_hit) address_words/" ;;
+    read-now)    edit="s/server_address\[r\] <= address_words\[phase + 3'd1\];/server_address[r] <= address_words[phase];/" ;;
     early-fill)  edit="s/if (phase == 3'd7) filled <= 1'b1;/if (phase == 3'd6) filled <= 1'b1;/" ;;
     *) echo "lockstep: unknown fault $plant (stale-head, early-fill, read-now)" >&2; exit 2 ;;
   esac

@@ -27,7 +27,7 @@ cp rtl/common/nf_pkg.sv rtl/conn/nf_conn_pkg.sv rtl/dispatch/nf_dispatcher.sv \
 # PLANTED FAULTS
 if [ -n "$plant" ]; then
   case "$plant" in
-    read-now)   edit="s/server_entry\[r\] <= entries\[phase + 3'd1\];/server_entry[r] <= entries[phase];/" ;;
+    read-now)   edit="s/server_address\[r\] <= address_words\[phase + 3'd1\];/server_address[r] <= address_words[phase];/" ;;
     early-fill) edit="s/if (phase == 3'd7) filled <= 1'b1;/if (phase == 3'd6) filled <= 1'b1;/" ;;
     *) echo "proof: unknown fault $plant (read-now, early-fill)" >&2; exit 2 ;;
   esac

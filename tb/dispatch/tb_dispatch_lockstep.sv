@@ -208,6 +208,34 @@ module tb_dispatch_lockstep;
   bit check_heads;
   initial if (!$value$plusargs("heads=%d", check_heads)) check_heads = 1'b1;
 
+  // A head of the memory version is the entry at phase, with each word that was not written
+  // since reset read as zero, and zero as a whole until every entry has been cleared.
+  typedef struct packed {
+    logic        enable;
+    logic        udp;
+    logic [15:0] port;
+    logic [31:0] address;
+  } endpoint_t;
+
+  function automatic endpoint_t head_of(input logic filled, input logic [32:0] address_word,
+                                        input logic [18:0] control_word);
+    endpoint_t head;
+    head = '0;
+    if (filled && control_word[18]) {head.enable, head.udp, head.port} = control_word[17:0];
+    if (filled && address_word[32]) head.address = address_word[31:0];
+    return head;
+  endfunction
+
+  endpoint_t server_head [8];
+  endpoint_t service_head [2];
+
+  always_comb begin
+    for (int r = 0; r < 8; r++)
+      server_head[r] = head_of(dut.filled, dut.server_address[r], dut.server_control[r]);
+    for (int r = 0; r < 2; r++)
+      service_head[r] = head_of(dut.filled, dut.service_address[r], dut.service_control[r]);
+  end
+
   always @(posedge clk) begin
     cycles++;
     if (ring_out !== ram_out) begin
@@ -226,15 +254,15 @@ module tb_dispatch_lockstep;
     end
 
     for (int r = 0; r < 8; r++)
-      if (check_heads && ring.server_ring[r][0] !== dut.server_head[r]) begin
+      if (check_heads && ring.server_ring[r][0] !== server_head[r]) begin
         $display("FAIL: server head %0d differs in cycle %0d: %h %h", r, cycles,
-                 ring.server_ring[r][0], dut.server_head[r]);
+                 ring.server_ring[r][0], server_head[r]);
         $fatal(1, "lockstep mismatch");
       end
     for (int r = 0; r < 2; r++)
-      if (check_heads && ring.service_ring[r][0] !== dut.service_head[r]) begin
+      if (check_heads && ring.service_ring[r][0] !== service_head[r]) begin
         $display("FAIL: service head %0d differs in cycle %0d: %h %h", r, cycles,
-                 ring.service_ring[r][0], dut.service_head[r]);
+                 ring.service_ring[r][0], service_head[r]);
         $fatal(1, "lockstep mismatch");
       end
 

@@ -68,29 +68,56 @@ module dispatch_copy_proof
         assert (ring.update_index == dut.update_index);
         assert (ring.update_control == dut.update_control);
         assert (ring.update_data == dut.update_data);
+        // a service write picks its memory by bit 3 of the index alone
+        if (!dut.update_server) assert (dut.update_index[5:4] == '0);
       end
     end
   end
 
   // RING PLACES AGAINST MEMORY ENTRIES
-  // Place p of a ring is entry phase + p of its memory, or zero while that entry has not
-  // been written since reset.
+  // Place p of a ring is entry phase + p of its memories, with each word that was not
+  // written since reset read as zero, or zero as a whole while that entry has not been
+  // cleared since reset. The head registers hold entry phase.
+  typedef struct packed {
+    logic        enable;
+    logic        udp;
+    logic [15:0] port;
+    logic [31:0] address;
+  } endpoint_t;
+
+  function automatic endpoint_t entry_of(input logic cleared, input logic [32:0] address_word,
+                                         input logic [18:0] control_word);
+    endpoint_t entry;
+    entry = '0;
+    if (cleared && control_word[18]) {entry.enable, entry.udp, entry.port} = control_word[17:0];
+    if (cleared && address_word[32]) entry.address = address_word[31:0];
+    return entry;
+  endfunction
+
   for (genvar r = 0; r < 8; r++) begin : server_check
     always_comb if (started) begin
-      assert (ring.server_ring[r][0] == dut.server_head[r]);
-      if (dut.filled) assert (dut.server_entry[r] == dut.server_copy[r].entries[dut.phase]);
+      assert (ring.server_ring[r][0] == entry_of(dut.filled, dut.server_address[r], dut.server_control[r]));
+      if (dut.filled) begin
+        assert (dut.server_address[r] == dut.server_copy[r].address_words[dut.phase]);
+        assert (dut.server_control[r] == dut.server_copy[r].control_words[dut.phase]);
+      end
       for (int p = 1; p < 8; p++)
-        assert (ring.server_ring[r][p] == ((dut.filled || 4'(dut.phase) + 4'(p) >= 4'd8) ?
-                dut.server_copy[r].entries[3'(dut.phase + 3'(p))] : '0));
+        assert (ring.server_ring[r][p] == entry_of(dut.filled || 4'(dut.phase) + 4'(p) >= 4'd8,
+                dut.server_copy[r].address_words[3'(dut.phase + 3'(p))],
+                dut.server_copy[r].control_words[3'(dut.phase + 3'(p))]));
     end
   end
   for (genvar r = 0; r < 2; r++) begin : service_check
     always_comb if (started) begin
-      assert (ring.service_ring[r][0] == dut.service_head[r]);
-      if (dut.filled) assert (dut.service_entry[r] == dut.service_copy[r].entries[dut.phase]);
+      assert (ring.service_ring[r][0] == entry_of(dut.filled, dut.service_address[r], dut.service_control[r]));
+      if (dut.filled) begin
+        assert (dut.service_address[r] == dut.service_copy[r].address_words[dut.phase]);
+        assert (dut.service_control[r] == dut.service_copy[r].control_words[dut.phase]);
+      end
       for (int p = 1; p < 8; p++)
-        assert (ring.service_ring[r][p] == ((dut.filled || 4'(dut.phase) + 4'(p) >= 4'd8) ?
-                dut.service_copy[r].entries[3'(dut.phase + 3'(p))] : '0));
+        assert (ring.service_ring[r][p] == entry_of(dut.filled || 4'(dut.phase) + 4'(p) >= 4'd8,
+                dut.service_copy[r].address_words[3'(dut.phase + 3'(p))],
+                dut.service_copy[r].control_words[3'(dut.phase + 3'(p))]));
     end
   end
 
