@@ -266,14 +266,17 @@ module nf_dispatcher
   search_t    gathered;                   // comparisons from step 0 up to the previous cycle
   search_t    merged;                     // comparisons from step 0 up to this cycle
 
+  // ABC maps the comparators in fewer LUTs when every address compare is kept apart from
+  // the rest of its hit.
+  (* keep *) logic [7:0] direct_address_equal, reverse_address_equal;
+  (* keep *) logic [1:0] service_address_equal;
+
   // An address word that was not written since reset reads zero.
-  function automatic logic endpoint_hit(input address_word_t stored_address,
-                                        input control_word_t stored_control,
-                                        input logic [31:0] address, input logic address_zero,
+  function automatic logic endpoint_hit(input logic address_valid, input logic address_equal,
+                                        input logic address_zero, input control_word_t stored_control,
                                         input logic [15:0] port, input logic is_udp);
     return stored_control.valid && stored_control.enable && stored_control.port == port &&
-           stored_control.udp == is_udp &&
-           (stored_address.valid ? stored_address.address == address : address_zero);
+           stored_control.udp == is_udp && (address_valid ? address_equal : address_zero);
   endfunction
 
   function automatic search_t merge(input search_t a, input search_t b);
@@ -309,6 +312,16 @@ module nf_dispatcher
   assign udp       = rec_in_meta.proto == 8'd17;
   assign dst_zero  = rec_in_meta.dst_ip == '0;
   assign src_zero  = rec_in_meta.src_ip == '0;
+
+  for (genvar r = 0; r < 8; r++) begin : server_address_compare
+    assign direct_address_equal[r]  = server_address[r].address == rec_in_meta.dst_ip;
+    assign reverse_address_equal[r] = server_address[r].address == rec_in_meta.src_ip;
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : service_address_compare
+    assign service_address_equal[r] = service_address[r].address == rec_in_meta.dst_ip;
+  end
+
   assign searching = rec_in_valid && !clearing && !table_hold;
   assign merged    = merge(gathered, compared);
 
@@ -316,14 +329,14 @@ module nf_dispatcher
     logic [7:0] direct_hit, reverse_hit;
     logic [1:0] service_hit;
     for (int r = 0; r < 8; r++) begin
-      direct_hit[r]  = filled && endpoint_hit(server_address[r], server_control[r], rec_in_meta.dst_ip,
-                                              dst_zero, rec_in_meta.dst_port, udp);
-      reverse_hit[r] = filled && endpoint_hit(server_address[r], server_control[r], rec_in_meta.src_ip,
-                                              src_zero, rec_in_meta.src_port, udp);
+      direct_hit[r]  = filled && endpoint_hit(server_address[r].valid, direct_address_equal[r], dst_zero,
+                                              server_control[r], rec_in_meta.dst_port, udp);
+      reverse_hit[r] = filled && endpoint_hit(server_address[r].valid, reverse_address_equal[r], src_zero,
+                                              server_control[r], rec_in_meta.src_port, udp);
     end
     for (int r = 0; r < 2; r++)
-      service_hit[r] = filled && endpoint_hit(service_address[r], service_control[r], rec_in_meta.dst_ip,
-                                              dst_zero, rec_in_meta.dst_port, udp);
+      service_hit[r] = filled && endpoint_hit(service_address[r].valid, service_address_equal[r], dst_zero,
+                                              service_control[r], rec_in_meta.dst_port, udp);
     compared.direct        <= direct_hit != '0;
     compared.direct_index  <= {lowest_copy(direct_hit), phase};
     compared.reverse       <= reverse_hit != '0;
@@ -398,12 +411,15 @@ module nf_dispatcher
 
   // OUTPUT STAGE
   // A record with a lookup spends one cycle here building its key, then waits for a credit.
+  // The endpoints are ordered as the record is taken, which keeps the 48-bit compare off
+  // the key path.
   // If the table restarts meanwhile, or was not ready, the record is dropped instead and no
   // lookup is issued.
   typedef enum logic [1:0] {OUT_IDLE, OUT_KEY, OUT_LOOKUP, OUT_SEND} out_state_t;
 
   out_state_t out_state;
   search_t    found;
+  logic       source_above;               // canonical order swaps the endpoints
   logic       not_ready;
   ct_key_t    key;
   logic [1:0] mode;
@@ -440,8 +456,7 @@ module nf_dispatcher
     end else begin
       key.proto = rec_out_meta.proto;
       key.kind  = KIND_CANONICAL;
-      swap      = {rec_out_meta.src_ip, rec_out_meta.src_port} >
-                  {rec_out_meta.dst_ip, rec_out_meta.dst_port};
+      swap      = source_above;
     end
 
     key.addr_a = swap ? rec_out_meta.dst_ip : rec_out_meta.src_ip;
@@ -478,6 +493,8 @@ module nf_dispatcher
       rec_out_tcp    <= rec_in_tcp;
       rec_out_desc   <= rec_in_desc;
       lookup.arrival <= rec_in_desc.arrival;
+      source_above   <= {rec_in_meta.src_ip, rec_in_meta.src_port} >
+                        {rec_in_meta.dst_ip, rec_in_meta.dst_port};
     end
     if (out_state == OUT_KEY) begin
       lookup.key    <= key;
