@@ -243,11 +243,12 @@ from 2,821 to 2,306 logic cells (2,360 with the first change alone). Its Fmax wa
 measured after the changes.
 
 The endpoints of a canonical key are ordered as the record is taken, which keeps the 48-bit
-compare off the key path, the deepest in the mapped netlist before. The address compare of
-every comparator is kept apart from the rest of its hit by a ``keep`` attribute, because
-ABC maps the whole hit in more LUTs (911 LUTs in front of the comparison results against
-1,046). The deepest paths of the mapped netlist now take 8 LUT levels, where the key path
-took 8 and a carry chain of 24 cells before, and the count is 2,201 logic cells.
+compare off the key path, the deepest in the mapped netlist before. The address and port
+compares of every comparator are kept apart from the rest of its hit by a ``keep``
+attribute, because ABC maps the whole hit in more LUTs (843 LUTs in front of the comparison
+results against 1,046). The deepest paths of the mapped netlist now take 8 LUT levels,
+where the key path took 8 and a carry chain of 24 cells before, and the count is 2,147
+logic cells.
 
 A record that wants a lookup waits in the output stage for a credit. It is dropped with
 ``DROP_LOOKUP`` instead when ``table_reset`` is high or ``table_ready`` is low at any cycle

@@ -266,17 +266,18 @@ module nf_dispatcher
   search_t    gathered;                   // comparisons from step 0 up to the previous cycle
   search_t    merged;                     // comparisons from step 0 up to this cycle
 
-  // ABC maps the comparators in fewer LUTs when every address compare is kept apart from
-  // the rest of its hit.
+  // ABC maps the comparators in fewer LUTs when every address and port compare is kept
+  // apart from the rest of its hit.
   (* keep *) logic [7:0] direct_address_equal, reverse_address_equal;
   (* keep *) logic [1:0] service_address_equal;
+  (* keep *) logic [7:0] direct_port_equal, reverse_port_equal;
+  (* keep *) logic [1:0] service_port_equal;
 
   // An address word that was not written since reset reads zero.
   function automatic logic endpoint_hit(input logic address_valid, input logic address_equal,
-                                        input logic address_zero, input control_word_t stored_control,
-                                        input logic [15:0] port, input logic is_udp);
-    return stored_control.valid && stored_control.enable && stored_control.port == port &&
-           stored_control.udp == is_udp && (address_valid ? address_equal : address_zero);
+                                        input logic address_zero, input logic control_live,
+                                        input logic port_equal, input logic udp_equal);
+    return control_live && port_equal && udp_equal && (address_valid ? address_equal : address_zero);
   endfunction
 
   function automatic search_t merge(input search_t a, input search_t b);
@@ -313,13 +314,16 @@ module nf_dispatcher
   assign dst_zero  = rec_in_meta.dst_ip == '0;
   assign src_zero  = rec_in_meta.src_ip == '0;
 
-  for (genvar r = 0; r < 8; r++) begin : server_address_compare
+  for (genvar r = 0; r < 8; r++) begin : server_compare
     assign direct_address_equal[r]  = server_address[r].address == rec_in_meta.dst_ip;
     assign reverse_address_equal[r] = server_address[r].address == rec_in_meta.src_ip;
+    assign direct_port_equal[r]     = server_control[r].port == rec_in_meta.dst_port;
+    assign reverse_port_equal[r]    = server_control[r].port == rec_in_meta.src_port;
   end
 
-  for (genvar r = 0; r < 2; r++) begin : service_address_compare
+  for (genvar r = 0; r < 2; r++) begin : service_compare
     assign service_address_equal[r] = service_address[r].address == rec_in_meta.dst_ip;
+    assign service_port_equal[r]    = service_control[r].port == rec_in_meta.dst_port;
   end
 
   assign searching = rec_in_valid && !clearing && !table_hold;
@@ -328,15 +332,21 @@ module nf_dispatcher
   always_ff @(posedge clk) begin
     logic [7:0] direct_hit, reverse_hit;
     logic [1:0] service_hit;
+    logic       live, udp_equal;
     for (int r = 0; r < 8; r++) begin
+      live           = server_control[r].valid && server_control[r].enable;
+      udp_equal      = server_control[r].udp == udp;
       direct_hit[r]  = filled && endpoint_hit(server_address[r].valid, direct_address_equal[r], dst_zero,
-                                              server_control[r], rec_in_meta.dst_port, udp);
+                                              live, direct_port_equal[r], udp_equal);
       reverse_hit[r] = filled && endpoint_hit(server_address[r].valid, reverse_address_equal[r], src_zero,
-                                              server_control[r], rec_in_meta.src_port, udp);
+                                              live, reverse_port_equal[r], udp_equal);
     end
-    for (int r = 0; r < 2; r++)
+    for (int r = 0; r < 2; r++) begin
+      live           = service_control[r].valid && service_control[r].enable;
+      udp_equal      = service_control[r].udp == udp;
       service_hit[r] = filled && endpoint_hit(service_address[r].valid, service_address_equal[r], dst_zero,
-                                              service_control[r], rec_in_meta.dst_port, udp);
+                                              live, service_port_equal[r], udp_equal);
+    end
     compared.direct        <= direct_hit != '0;
     compared.direct_index  <= {lowest_copy(direct_hit), phase};
     compared.reverse       <= reverse_hit != '0;
