@@ -48,8 +48,8 @@ RAM and its ports
 
 The RAM is 8,192 words of 72 bits in 32 DP16KD blocks, each in its 2,048 x 9 mode. A block
 holds one byte lane of a quarter of the address space, so lane i is data byte i with its
-even parity bit, and a write can carry a byte strobe at no cost. Reads pass a 4:1 lane
-multiplexer. The RAM is used as one write port and one read port.
+even parity bit, and a write can carry a byte strobe at no cost. The RAM is used as one
+write port and one read port.
 
 The write port has three writers in fixed priority: the egress slot, the free list and the
 frame writer. The slot and the free list request straight from their state registers, so
@@ -65,14 +65,16 @@ its own return before it reads again, so the sequencer loses at most two cycles 
 returns four cycles after its grant, tagged with the requester, the queue and a kind (link,
 frame word 0 or 1, data, peek).
 
-Each quarter of the address space (eight blocks) is read into a register of its own, and
-the quarter is selected after that register, ahead of the parity check. The block RAM's
-clock-to-output delay is 4.3 ns, which leaves no room for the quarter multiplexer in the
-same cycle at 133 MHz.
+Each quarter of the address space (eight blocks) is read into a register of its own. The
+blocks of a quarter that the read does not address clear their output latch with their own
+synchronous reset, so the four registers are simply ORed ahead of the parity check, and no
+quarter multiplexer is needed. The block RAM's clock-to-output delay is 4.3 ns, which
+leaves no room for logic in the same cycle at 133 MHz.
 
 A write granted in cycle t is in the RAM for a read granted in cycle t + 1 or later. A read
 granted in the same cycle as a write to the same word sees undefined data, and no unit
-depends on it.
+depends on it. The RAM is marked ``no_rw_check`` for that reason, so Yosys adds no bypass
+logic for the collision.
 
 Bandwidth
 ~~~~~~~~~
@@ -593,3 +595,33 @@ known.
 The budget counts the requirements' 1,500 LUTs of the buffer and queues, plus the part of
 the 1,800 LUTs of the L2 switch and egress unit that the switch leaves, which we take as
 1,000.
+
+Logic cells
+~~~~~~~~~~~
+
+We count logic cells for the area work the way the whole design is built: each module is
+synthesized alone with the steps of ``flow/synth.sh`` (adders of up to 12 bits in logic,
+every synchronous reset in logic) and packed by nextpnr out of context. The figure is
+``TRELLIS_COMB``. ``nf_buffer`` alone keeps its default of seven writers and seven readers,
+so its count is above its share of the unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 14 14
+
+   * - Change
+     - Module
+     - Before
+     - After
+   * - buffer RAM without collision logic, quarters ORed after the block RAM reset
+     - ``nf_buffer``
+     - 1,213
+     - 732
+   * -
+     - ``nf_buffer_unit``
+     - 7,514
+     - 7,068
+
+Yosys kept the RAM's read port in read-first order against the write port and emulated it
+with a bypass register and compare, which no unit needs. The quarter multiplexer gave way to
+a four-input OR, since the blocks of an unaddressed quarter output zero.

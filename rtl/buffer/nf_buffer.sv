@@ -76,15 +76,16 @@ module nf_buffer #(
       mem_wlanes[9*lane +: 9] = {^mem_wdata[8*lane +: 8], mem_wdata[8*lane +: 8]};
 
   // RAM
-  // Each quarter of the address space is read into its own register, and the quarter is
-  // chosen after it, because the block RAM's clock-to-output delay leaves no time for the
-  // multiplexer in the same cycle.
+  // Each quarter of the address space is read into its own register, and the quarters are
+  // ORed after it, because the block RAM's clock-to-output delay leaves no time for logic in
+  // the same cycle. A quarter that is not addressed clears its output latch with the block
+  // RAM's own synchronous reset, so the OR needs no select. A read in the cycle of a write
+  // to the same word is undefined, and no unit depends on it.
   logic [12:0]      mem_raddr;
-  logic [1:0]       quarter_read, quarter_held;
   logic [3:0][71:0] quarter_word;
 
   for (genvar quarter = 0; quarter < 4; quarter++) begin : bank
-    logic [71:0] words [WORDS / 4];
+    (* no_rw_check *) logic [71:0] words [WORDS / 4];
     logic [71:0] read_data;
 
     always_ff @(posedge clk) begin
@@ -94,14 +95,10 @@ module nf_buffer #(
     end
 
     always_ff @(posedge clk) begin
-      read_data              <= words[mem_raddr[10:0]];
-      quarter_word[quarter]  <= read_data;
+      if (mem_raddr[12:11] != 2'(quarter)) read_data <= '0;
+      else                                 read_data <= words[mem_raddr[10:0]];
+      quarter_word[quarter] <= read_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    quarter_read <= mem_raddr[12:11];
-    quarter_held <= quarter_read;
   end
 
   // READ ARBITER
@@ -135,7 +132,7 @@ module nf_buffer #(
   logic [TAG_W-1:0]      stage1_tag, stage2_tag, stage3_tag;
   logic [71:0]           read_word;
 
-  assign read_word = quarter_word[quarter_held];
+  assign read_word = quarter_word[0] | quarter_word[1] | quarter_word[2] | quarter_word[3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
