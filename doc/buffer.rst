@@ -102,7 +102,8 @@ Cells and frame words
 ---------------------
 
 Cell c holds words 16c to 16c + 15. Word 0 is the link word, [8:0] the next cell of the
-frame or of the free list. The frame's data starts at word 3 of its first cell and word 1
+frame or of the free list. Its other bits are never read, and the frame writer leaves the
+staged data word in them. The frame's data starts at word 3 of its first cell and word 1
 of later cells. The egress slot writes words 1 and 2 of the first cell, and the
 destination MAC address into bytes 0 to 5 of word 3, when it queues the frame.
 
@@ -135,8 +136,8 @@ destination MAC address into bytes 0 to 5 of word 3, when it queues the frame.
 
 Frame word 1 holds ``meta.dst_ip`` in [63:32], ``meta.src_port`` in [31:16] and
 ``meta.dst_port`` in [15:0]. Linking a frame behind the queue's tail writes bytes 0 and 1 of
-the tail's frame word 0 with a strobe, so the slot keeps each tail's cell count to write
-it back.
+the tail's frame word 0 with a strobe, so the slot keeps each tail's first cell and cell
+count, in LUT RAM, to write them back.
 
 We store both rewritten sides because the metadata does not say which side the balancer
 changed. Egress writes all four address halves and both ports, as the reference model does,
@@ -296,6 +297,10 @@ copy only add work or room, and a step writes back only the fields that it owns,
 frame word 0 or link is never overwritten. A step in a cycle in which the read port yields
 does nothing, and the queue is picked again later.
 
+The host queue's frame and cell counts are six bits wide, because the slot admits at most
+``HOST_CAP`` (32) cells to it. Each count takes one adder, fed with the signed change of the
+cycle.
+
 A queue's frame starts with a read of frame word 0, then frame word 1, a wait for frame
 word 0 to return, and the data words in order. It reads a cell's link word before that
 cell's data, so the next cell is known when the cell ends. Data reads are issued only
@@ -326,8 +331,9 @@ room for logic at 133 MHz. It is valid there from the second cycle after the tur
 moves at most one word in four cycles, 1.6 times its line rate. A queue is served once in
 three cycles, so a busy port's FIFO fills and its credits then pace the queue.
 
-A word that has left the output register returns its credit, so the RAM words and the
-output register together never exceed 16 words. The reader writes a place in the RAM only
+Each port has a five-bit fill and drain pointer, and the port holds a word in the RAM while
+the two differ. A word that has left the output register returns its credit, so the RAM
+words and the output register together never exceed 16 words. The reader writes a place in the RAM only
 after the word it held has been read, and reads a place only from the cycle after its
 write, so a read and a write of the same word never meet. The RAM is marked ``no_rw_check``
 for that reason, and Yosys adds no bypass logic.
@@ -353,12 +359,20 @@ enter the sum without producing output. The TCP or UDP checksum always follows t
 The IPv4 header length is taken from data word 1 or 2. The returns are registered once
 more at the unit's input, because they come from the far side of the buffer and fan out to
 every queue's context. The pipeline has eight stages, and
-the per-queue rewrite values and sums sit in distributed RAM. The first fold of the sum is
+the per-queue rewrite values, halfword indexes and sums sit in distributed RAM. The first fold of the sum is
 registered, and the last stage decides the special values from it: the first fold is at
 most 0x1001E, so the second fold is 0xFFFF only for a first fold of 0xFFFF and zero only
 for a first fold of zero. Each lane's role (old value,
 address half or port) is decoded and registered one stage ahead of the new value and its
 term, so the halfword compares and the term adders are timed apart.
+
+Every lane chooses its new value from three, because the header layout fixes what a lane
+can hold. The source port starts at an odd halfword, so it lies in lane 1 or 3 and the
+destination port in lane 0 or 2. With the address halves numbered 0 to 3 from the high half
+of ``src_ip`` to the low half of ``dst_ip``, lane k holds half (k + 3) mod 4 in an untagged
+frame and half (k + 1) mod 4 in a tagged one. Both candidates of a lane sit at the same
+place in frame words 0 and 1, so each lane keeps its own address half in a LUT RAM a queue,
+written from whichever frame word the tag selects.
 
 Interfaces
 ----------
@@ -621,7 +635,32 @@ so its count is above its share of the unit.
      - ``nf_buffer_unit``
      - 7,514
      - 7,068
+   * - rewrite lanes choosing from three values, halfword indexes in LUT RAM, second fold
+       on five bits
+     - ``nf_rewrite``
+     - 1,476
+     - 1,150
+   * - one adder a queue count, host counts on six bits, port FIFO levels from pointers
+     - ``nf_egress_reader``
+     - 1,457
+     - 1,352
+   * - link words keep the staged data bits
+     - ``nf_write_engine``
+     - 841
+     - 785
+   * - queue tails in LUT RAM
+     - ``nf_egress_slot``
+     - 686
+     - 678
+   * -
+     - ``nf_buffer_unit``
+     - 7,068
+     - 6,668
 
 Yosys kept the RAM's read port in read-first order against the write port and emulated it
 with a bypass register and compare, which no unit needs. The quarter multiplexer gave way to
 a four-input OR, since the blocks of an unaddressed quarter output zero.
+
+The rewrite's lane multiplexers had seven inputs, one for each address half and port, where
+the layout leaves three. Its halfword indexes were registers a queue with three adders each,
+and the second checksum fold was a 16-bit carry chain for a carry that stops at bit 4.

@@ -230,9 +230,11 @@ module nf_write_engine #(
         next.length  = frame.length + word_bytes;
         ends         = e_word.eop;
       end else begin
+        // Only bits [8:0] of a link word are ever read, so the rest carries the staged
+        // word and needs no clearing.
         want_write   = 1'b1;
         wr_addr      = {frame.current, 4'd0};
-        wr_data      = 64'(cached_cell);
+        wr_data[8:0] = cached_cell;
         next.index   = 4'd1;
       end
     end else if (need_cell && none_free) begin

@@ -359,13 +359,23 @@ module nf_egress_reader
       credit      <= '{default: 5'd16};
     end else begin
       for (int i = 0; i < QUEUES; i++) begin
-        logic here;
-        here = step && q == 3'(i);
+        logic       here, leave;
+        logic [4:0] change;
 
-        pending[i] <= pending[i] + 10'(push[i]) - 10'(here && pop);
-        depth[i]   <= depth[i] + (push[i] ? 10'(push_cells) : 10'd0)
-                               - ((released && free_queue == 3'(i)) ? 10'(free_cells) : 10'd0);
+        here   = step && q == 3'(i);
+        leave  = here && pop;
+        change = (push[i] ? 5'(push_cells) : 5'd0) -
+                 ((released && free_queue == 3'(i)) ? 5'(free_cells) : 5'd0);
+
+        pending[i] <= pending[i] + {{9{leave && !push[i]}}, leave ^ push[i]};
+        depth[i]   <= depth[i] + {{5{change[4]}}, change};
         credit[i]  <= credit[i] - 5'(here && data_read) + 5'(taken[i]);
+
+        // The slot admits no more than HOST_CAP cells to the host queue.
+        if (i == HOST) begin
+          pending[i][9:6] <= '0;
+          depth[i][9:6]   <= '0;
+        end
 
         if (here) begin
           state[i] <= n_state;
@@ -437,9 +447,9 @@ module nf_egress_reader
   // output with no logic in between. The credits count the output register with the RAM.
   (* ram_style = "block", no_rw_check *) logic [69:0] port_words [64];
 
-  logic [3:0][3:0]  fill_index;
-  logic [3:0][3:0]  drain_index;
-  logic [3:0][4:0]  stored;                   // words in the RAM, not yet read
+  logic [3:0][4:0]  fill_index;               // the top bit tells a full RAM from an empty one
+  logic [3:0][4:0]  drain_index;
+  logic [3:0]       stored;                   // words in the RAM, not yet read
   logic             fill;
   logic [1:0]       fill_port;
   logic [1:0]       turn;
@@ -454,21 +464,24 @@ module nf_egress_reader
   // after its credit came back from the output register.
   assign fill      = word_write[3:0] != '0;
   assign fill_port = {word_write[3] || word_write[2], word_write[3] || word_write[1]};
-  assign drain     = stored[turn] != '0 && !out_valid[turn];
+  assign drain     = stored[turn] && !out_valid[turn];
 
-  always_ff @(posedge clk) begin
-    if (fill) port_words[{fill_port, fill_index[fill_port]}] <= {word_abort, word_bytes, word_eop, word_sop, word_data};
+  for (genvar p = 0; p < 4; p++) begin : level
+    assign stored[p] = fill_index[p] != drain_index[p];
   end
 
   always_ff @(posedge clk) begin
-    if (drain) ram_word <= port_words[{turn, drain_index[turn]}];
+    if (fill) port_words[{fill_port, fill_index[fill_port][3:0]}] <= {word_abort, word_bytes, word_eop, word_sop, word_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain) ram_word <= port_words[{turn, drain_index[turn][3:0]}];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill_index   <= '0;
       drain_index  <= '0;
-      stored       <= '0;
       turn         <= '0;
       landing      <= 1'b0;
       landing_port <= '0;
@@ -480,7 +493,6 @@ module nf_egress_reader
       for (int p = 0; p < 4; p++) begin
         if (fill && fill_port == 2'(p))   fill_index[p]  <= fill_index[p] + 1'b1;
         if (drain && turn == 2'(p))       drain_index[p] <= drain_index[p] + 1'b1;
-        stored[p] <= stored[p] + 5'(fill && fill_port == 2'(p)) - 5'(drain && turn == 2'(p));
         if (landing && landing_port == 2'(p)) out_valid[p] <= 1'b1;
         else if (tx_ready[p])                 out_valid[p] <= 1'b0;
       end

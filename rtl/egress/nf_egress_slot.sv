@@ -68,8 +68,8 @@ module nf_egress_slot
   logic [2:0]  queue;                         // 0 to 3 ports, 4 host
   logic [3:0]  reason;
   logic        forward, to_host;
-  logic [8:0]  tail [5];
-  logic [3:0]  tail_cells [5];                // the link write rewrites this field too
+  logic [12:0] tails [8];                     // {cells, first cell} of each queue's last frame
+  logic [12:0] tail;                          // the link write rewrites the cell count too
   logic        tail_empty;
 
   // QUEUE CHECK
@@ -181,8 +181,8 @@ module nf_egress_slot
       end
       LINK: begin
         wr_req    = !tail_empty;
-        wr_addr   = {tail[queue], 4'd1};
-        wr_data   = 64'({tail_cells[queue], 1'b1, first});
+        wr_addr   = {tail[8:0], 4'd1};
+        wr_data   = 64'({tail[12:9], 1'b1, first});
         wr_strobe = 8'h03;
       end
       default: wr_req = 1'b0;
@@ -200,6 +200,13 @@ module nf_egress_slot
   always_comb begin
     push = '0;
     if (state == LINK && (tail_empty || wr_grant)) push[queue] = 1'b1;
+  end
+
+  // A queue's tail is read only while the queue holds a frame, and every push writes it.
+  assign tail = tails[queue];
+
+  always_ff @(posedge clk) begin
+    if (state == LINK && (tail_empty || wr_grant)) tails[queue] <= {cells, first};
   end
 
   // The queue's empty flag is registered for the link write. Under hold it settles two
@@ -238,10 +245,6 @@ module nf_egress_slot
       count_to_host   <= 1'b0;
       count_drop      <= 1'b0;
       drop_reason     <= '0;
-      for (int q = 0; q < 5; q++) begin
-        tail[q]       <= '0;
-        tail_cells[q] <= '0;
-      end
     end else begin
       count_forwarded <= 1'b0;
       count_to_host   <= 1'b0;
@@ -322,8 +325,6 @@ module nf_egress_slot
         end
 
         LINK: if (tail_empty || wr_grant) begin
-          tail[queue]       <= first;
-          tail_cells[queue] <= cells;
           hold[queue]       <= 1'b0;
           count_forwarded   <= !to_host;
           count_to_host     <= to_host;

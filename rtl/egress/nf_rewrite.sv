@@ -49,8 +49,6 @@ module nf_rewrite
 
   // CONTEXT PER QUEUE
   // The rewrite values sit in distributed RAM read by queue, the rest in flops.
-  logic [31:0]              ram_src_ip   [8];
-  logic [31:0]              ram_dst_ip   [8];
   logic [31:0]              ram_ports    [8];
   logic [SIDE_W+2:0]        ram_side     [8];     // {bytes of the last word, side}
   logic [QUEUES-1:0]        ctx_rewrite;
@@ -58,9 +56,7 @@ module nf_rewrite
   logic [QUEUES-1:0]        ctx_udp;
   logic [QUEUES-1:0]        ctx_abort;
   logic [QUEUES-1:0][3:0]   ctx_word;
-  logic [QUEUES-1:0][5:0]   ctx_port_half;        // halfword index of the source port
-  logic [QUEUES-1:0][5:0]   ctx_dport_half;
-  logic [QUEUES-1:0][5:0]   ctx_check_half;       // TCP or UDP checksum
+  logic [17:0]              ram_halves   [8];     // {source port, destination port, checksum}
   logic [QUEUES-1:0]        ctx_ports_known;
   logic [19:0]              ram_sum      [8];
 
@@ -69,6 +65,10 @@ module nf_rewrite
 
   assign ret_id = ret_tag.queue_index;
   logic ihl_here;
+  logic [5:0] port_half;                          // always odd
+
+  assign port_half = (ctx_tagged[ret_id] ? 6'd9 : 6'd7) +
+                     {1'b0, ctx_tagged[ret_id] ? ret_data[19:16] : ret_data[51:48], 1'b0};
 
   assign is_fw0   = ret_valid && ret_tag.kind == KIND_FW0;
   assign is_fw1   = ret_valid && ret_tag.kind == KIND_FW1;
@@ -78,14 +78,40 @@ module nf_rewrite
 
   always_ff @(posedge clk) begin
     if (is_fw0) begin
-      ram_src_ip[ret_id] <= ret_data[FW0_SRC_IP +: 32];
       ram_side[ret_id]   <= {ret_data[FW0_LENGTH +: 3], SIDE_W'({ret_data[FW0_CODE],
                              ret_data[FW0_IN_PORT +: 3], ret_data[FW0_LENGTH +: 11]})};
     end
     if (is_fw1) begin
-      ram_dst_ip[ret_id] <= ret_data[63:32];
       ram_ports[ret_id]  <= ret_data[31:0];
     end
+    if (ihl_here && ctx_rewrite[ret_id])
+      ram_halves[ret_id] <= {port_half, port_half + 6'd1, port_half + (ctx_udp[ret_id] ? 6'd3 : 6'd8)};
+  end
+
+  // ADDRESS LANES
+  // Each lane keeps the one address half that it can hold, which is half (lane + 3) mod 4
+  // of {source, destination} untagged and half (lane + 1) mod 4 tagged. Both candidates
+  // of a lane sit at the same place in frame words 0 and 1, so only the write enable
+  // depends on the tag.
+  logic [3:0][15:0] lane_address;
+  logic             fw_tagged;
+
+  assign fw_tagged = is_fw0 ? ret_data[FW0_TAGGED] : ctx_tagged[ret_id];
+
+  for (genvar k = 0; k < 4; k++) begin : address_lane
+    localparam int PLAIN  = (k + 3) % 4;
+    localparam int TAGGED = (k + 1) % 4;
+
+    logic [15:0] words [8];
+    logic        source;                      // the lane holds a source address half
+
+    assign source = fw_tagged ? TAGGED < 2 : PLAIN < 2;
+
+    always_ff @(posedge clk) begin
+      if (source ? is_fw0 : is_fw1) words[ret_id] <= ret_data[((k % 2 == 1) ? 48 : 32) +: 16];
+    end
+
+    assign lane_address[k] = words[ret_id];
   end
 
   // STAGE W
@@ -97,7 +123,8 @@ module nf_rewrite
   logic [3:0]        w_word;
   logic              w_tagged, w_udp, w_known;
   logic [5:0]        w_port_half, w_dport_half, w_check_half;
-  logic [31:0]       w_src_ip, w_dst_ip, w_ports;
+  logic [3:0][15:0]  w_address;
+  logic [31:0]       w_ports;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -106,9 +133,6 @@ module nf_rewrite
       ctx_udp         <= '0;
       ctx_abort       <= '0;
       ctx_word        <= '0;
-      ctx_port_half   <= '0;
-      ctx_dport_half  <= '0;
-      ctx_check_half  <= '0;
       ctx_ports_known <= '0;
       w_valid         <= 1'b0;
       w_active        <= 1'b0;
@@ -127,16 +151,7 @@ module nf_rewrite
         ctx_ports_known[ret_id] <= 1'b0;
       end
       if (is_data && ctx_word[ret_id] != 4'd15) ctx_word[ret_id] <= ctx_word[ret_id] + 1'b1;
-      if (ihl_here && ctx_rewrite[ret_id]) begin
-        ctx_port_half[ret_id]   <= (ctx_tagged[ret_id] ? 6'd9 : 6'd7) +
-                                   {1'b0, ctx_tagged[ret_id] ? ret_data[19:16] : ret_data[51:48], 1'b0};
-        ctx_dport_half[ret_id]  <= (ctx_tagged[ret_id] ? 6'd9 : 6'd7) +
-                                   {1'b0, ctx_tagged[ret_id] ? ret_data[19:16] : ret_data[51:48], 1'b0} + 6'd1;
-        ctx_check_half[ret_id]  <= (ctx_tagged[ret_id] ? 6'd9 : 6'd7) +
-                                   {1'b0, ctx_tagged[ret_id] ? ret_data[19:16] : ret_data[51:48], 1'b0} +
-                                   (ctx_udp[ret_id] ? 6'd3 : 6'd8);
-        ctx_ports_known[ret_id] <= 1'b1;
-      end
+      if (ihl_here && ctx_rewrite[ret_id]) ctx_ports_known[ret_id] <= 1'b1;
     end
   end
 
@@ -152,26 +167,24 @@ module nf_rewrite
     w_tagged    <= ctx_tagged[ret_id];
     w_udp       <= ctx_udp[ret_id];
     w_known     <= ctx_ports_known[ret_id];
-    w_port_half <= ctx_port_half[ret_id];
-    w_dport_half <= ctx_dport_half[ret_id];
-    w_check_half <= ctx_check_half[ret_id];
-    w_src_ip    <= ram_src_ip[ret_id];
-    w_dst_ip    <= ram_dst_ip[ret_id];
+    {w_port_half, w_dport_half, w_check_half} <= ram_halves[ret_id];
+    w_address   <= lane_address;
     w_ports     <= ram_ports[ret_id];
   end
 
   // LANE DECODE
   // Each lane's role is found from the halfword index and registered, and the next stage
-  // selects the new halfword and forms its term.
-  localparam logic [2:0] LANE_OLD   = 3'd0;
-  localparam logic [2:0] LANE_SPORT = 3'd1;
-  localparam logic [2:0] LANE_DPORT = 3'd2;
-  localparam logic [2:0] LANE_ADDR  = 3'd4;        // + address half 0 to 3
+  // selects the new halfword and forms its term. The source port starts at an odd halfword,
+  // so it lies in lane 1 or 3 and the destination port in lane 0 or 2, and the VLAN tag
+  // fixes which address half a lane can hold. Every lane therefore chooses from three values.
+  localparam logic [1:0] LANE_OLD     = 2'd0;
+  localparam logic [1:0] LANE_PORT    = 2'd1;
+  localparam logic [1:0] LANE_ADDRESS = 2'd2;
 
   logic [4:0]       l3_half;                      // halfword index of the IPv4 header
   logic [5:0]       l4_check;
   logic             ports_known;
-  logic [3:0][2:0]  lane_role;
+  logic [3:0][1:0]  lane_role;
   logic [3:0]       lane_summed;
   logic             check_here;
   logic [1:0]       check_lane;
@@ -190,19 +203,17 @@ module nf_rewrite
     for (int k = 0; k < 4; k++) begin
       logic [5:0] half;
       logic [5:0] address;
-      logic       is_address, is_sport, is_dport;
+      logic       is_address, is_port;
 
       half        = {w_word, 2'(k)};
       address     = half - 6'(l3_half + 5'd6);
       is_address  = w_active && address < 6'd4 && (w_word == 4'd3 || w_word == 4'd4);
-      is_sport    = ports_known && half == w_port_half;
-      is_dport    = ports_known && half == w_dport_half;
+      is_port     = ports_known && half == (k % 2 == 1 ? w_port_half : w_dport_half);
 
-      lane_summed[k] = (is_address && (w_peek || w_word == 4'd3)) || is_sport || is_dport;
-      if (is_address)    lane_role[k] = LANE_ADDR | {1'b0, address[1:0]};
-      else if (is_sport) lane_role[k] = LANE_SPORT;
-      else if (is_dport) lane_role[k] = LANE_DPORT;
-      else               lane_role[k] = LANE_OLD;
+      lane_summed[k] = (is_address && (w_peek || w_word == 4'd3)) || is_port;
+      if (is_address)   lane_role[k] = LANE_ADDRESS;
+      else if (is_port) lane_role[k] = LANE_PORT;
+      else              lane_role[k] = LANE_OLD;
 
       if (w_active && !w_peek && (half == 6'(l3_half + 5'd5) || (ports_known && half == l4_check))) begin
         check_here = 1'b1;
@@ -219,9 +230,10 @@ module nf_rewrite
   logic [63:0]       d_data;
   logic              d_sop, d_eop, d_abort;
   logic [SIDE_W+2:0] d_side;
-  logic [3:0][2:0]   d_role;
+  logic [3:0][1:0]   d_role;
   logic [3:0]        d_summed;
-  logic [31:0]       d_src_ip, d_dst_ip, d_ports;
+  logic [3:0][15:0]  d_address;
+  logic [31:0]       d_ports;
   logic              d_check, d_check_udp;
   logic [1:0]        d_check_lane;
   logic [15:0]       d_check_old;
@@ -247,8 +259,7 @@ module nf_rewrite
     d_side       <= w_side;
     d_role       <= lane_role;
     d_summed     <= lane_summed;
-    d_src_ip     <= w_src_ip;
-    d_dst_ip     <= w_dst_ip;
+    d_address    <= w_address;
     d_ports      <= w_ports;
     d_check      <= check_here;
     d_check_lane <= check_lane;
@@ -264,13 +275,9 @@ module nf_rewrite
     for (int k = 0; k < 4; k++) begin
       old_half[k] = {d_data[16*k +: 8], d_data[16*k + 8 +: 8]};
       case (d_role[k])
-        LANE_ADDR:      new_half[k] = d_src_ip[31:16];
-        LANE_ADDR + 1:  new_half[k] = d_src_ip[15:0];
-        LANE_ADDR + 2:  new_half[k] = d_dst_ip[31:16];
-        LANE_ADDR + 3:  new_half[k] = d_dst_ip[15:0];
-        LANE_SPORT:     new_half[k] = d_ports[31:16];
-        LANE_DPORT:     new_half[k] = d_ports[15:0];
-        default:        new_half[k] = old_half[k];
+        LANE_PORT:    new_half[k] = (k % 2 == 1) ? d_ports[31:16] : d_ports[15:0];
+        LANE_ADDRESS: new_half[k] = d_address[k];
+        default:      new_half[k] = old_half[k];
       endcase
       new_inverse[k] = ~new_half[k];
       term[k]        = d_summed[k] ? 17'(old_half[k]) + 17'(new_inverse[k]) : '0;
@@ -420,12 +427,12 @@ module nf_rewrite
 
   // OUTPUT
   // The first fold is at most 0x1001E, so the second fold is 0xFFFF only for a first fold of
-  // 0xFFFF, and zero only for a first fold of zero.
+  // 0xFFFF, and zero only for a first fold of zero. Its carry never passes bit 4.
   logic [15:0] fold_twice;
   logic [15:0] check_new;
   logic        fold_ones, fold_zero;
 
-  assign fold_twice = z_fold[15:0] + 16'(z_fold[16]);
+  assign fold_twice = {z_fold[15:5], z_fold[4:0] + 5'(z_fold[16])};
   assign fold_ones  = z_fold == 17'h0FFFF;
   assign fold_zero  = z_fold == 17'h00000;
 
