@@ -23,8 +23,8 @@ Structure
      - free list, cell cache, free-list build after reset, and the walker that finds the
        last cell of a dropped frame
    * - ``nf_write_engine``
-     - one writer for the five frame streams (four ports and injection), with a two-word
-       staging FIFO for each and their frame contexts in distributed RAM
+     - one writer for the five frame streams (four ports and injection), with a one-word
+       stage for each and their frame contexts in distributed RAM
    * - ``nf_ingress_arbiter``
      - joins parser and writer results per port, round robin over five sources, stamps
        ``desc.arrival``
@@ -55,7 +55,7 @@ The write port has three writers in fixed priority: the egress slot, the free li
 frame writer. The slot and the free list request straight from their state registers, so
 the frame writer's grant is a short decode of flip-flops. The slot is granted in the cycle
 it asks, and a record never waits for its writes. The frame writer absorbs the wait in its
-staging FIFOs and the MACs' receive FIFOs.
+stages and the MACs' receive FIFOs.
 
 The read port has three requesters: the free list, the walker and the egress read
 sequencer. The sequencer is served first, so its step never depends on a grant. After a
@@ -163,8 +163,9 @@ cell. The read sequencer and the frame writer know the last cell and free direct
 Receive side
 ------------
 
-One frame writer serves the four receive streams and injection. Each source has a staging
-FIFO of two words, and the writer runs a three-stage pipeline:
+One frame writer serves the four receive streams and injection. Each source has a stage of
+one word, which takes a word from the stream only while it is empty, and the writer runs a
+three-stage pipeline:
 
 - pick: a source with a staged word is chosen round robin, skipping the sources in the two
   later stages;
@@ -179,9 +180,10 @@ cell it writes the link of the previous cell and leaves the word staged for the 
 next step. A step that is refused the write port, needs a cell while the cache refills, or
 must free a chain while the last free request waits, leaves the context and the word as
 they were, and the source is picked again. Because a source is skipped while it is in the
-pipeline, every step reads the state that the source's last step left. One source is served
-at most once in three cycles, 2.1 Gb/s, and the writer takes up to one word a cycle over all
-sources.
+pipeline, every step reads the state that the source's last step left. A stage empties with
+the step that stores its word, and ``in_ready`` comes from the registered stage alone, so
+one source is served at most once in four cycles, 1.6 Gb/s against its 1 Gb/s. The writer
+takes up to one word a cycle over all sources.
 
 When no cell is cached and the list is empty, the frame is dropped whole: the cells taken so
 far are freed, the rest of the frame is discarded, and ``rx_no_cell`` and ``count_no_cell``
@@ -285,9 +287,13 @@ its head and the tail link are never read half written.
 Egress queues
 -------------
 
-One read sequencer serves the four port queues and the host queue. Each queue's state
-(sequence step, head, first and current cell, word and cell counts, link and frame word
-results, output credits) sits in its own registers. The sequencer runs three stages. In the
+One read sequencer serves the four port queues and the host queue. Each queue's state is
+the sequence step, head, first and current cell, word index, words and cells left, the
+frame's size and link results, and the output credits. The fields that only the step writes
+(first and current cell, word index, words and cells left, flags) sit in a LUT RAM that the
+step writes back whole. Frame word 0's size and rewrite flag and the last link sit in LUT
+RAMs written by the returns. The head, the counts and the flags that pushes and returns set
+stay in registers. The sequencer runs three stages. In the
 first it picks one queue that has work, round robin, skipping the queues in the two later
 stages. In the second it copies that queue's state into the service registers, and in the
 third it serves it with one step, which is at most one read. Every copy therefore holds the
@@ -359,7 +365,9 @@ enter the sum without producing output. The TCP or UDP checksum always follows t
 The IPv4 header length is taken from data word 1 or 2. The returns are registered once
 more at the unit's input, because they come from the far side of the buffer and fan out to
 every queue's context. The pipeline has eight stages, and
-the per-queue rewrite values, halfword indexes and sums sit in distributed RAM. The first fold of the sum is
+the whole per-queue context (flags, word count, rewrite values, halfword indexes and sums)
+sits in distributed RAM. A queue's returns start with frame word 0, which sets its context,
+so the RAM needs no reset. The first fold of the sum is
 registered, and the last stage decides the special values from it: the first fold is at
 most 0x1001E, so the second fold is 0xFFFF only for a first fold of 0xFFFF and zero only
 for a first fold of zero. Each lane's role (old value,
@@ -438,13 +446,15 @@ out of cells.
 - 100 rewritten TCP and UDP frames, tagged and untagged, with IPv4 options up to 16 bytes,
   some with a wrong header checksum and some with a UDP checksum of 0, matched the model
   byte for byte.
-- 240 frames of 60 bytes on four ports, offered faster than line rate, passed in 13.1 cycles
+- 240 frames of 60 bytes on four ports, offered faster than line rate, passed in 13.6 cycles
   a frame against the 16.8 of line rate (14.1 before the changes below, 13.0 before the
-  port FIFOs moved to block RAM). No record waited
+  port FIFOs moved to block RAM, 13.1 before the one-word stages). No record waited
   more than 3 cycles at the egress slot.
-- From the last word into the unit to the first word out took at most 68 cycles (0.68 µs)
+- From the last word into the unit to the first word out took at most 70 cycles (0.70 µs)
   for a frame whose port was idle, in every phase in which the testbench does not hold the
-  records itself. The limit checked is 300 cycles.
+  records itself. The limit checked is 300 cycles. It was 68 cycles with the two-word
+  staging FIFOs, because the testbench offers words faster than a port delivers them and a
+  source now takes one word in four cycles instead of three.
 - Host frames carried exception code 1 exactly when ``meta.acl_host`` was set, including a
   host action from ``ACL_DEFAULT`` with ``acl_result`` zero.
 - Eight frames cut by the MAC, of one cell and of four, made no record, returned their
@@ -540,10 +550,10 @@ The unit does not meet the out-of-context target. The last run reaches 133.30 MH
 1, against the 133.33 MHz that the flow constrains, so nextpnr reports it as failing by
 2 ps. Its worst path is the read sequencer's serve step: from the copied word index through
 the next-state logic and the queue select into the registers of the served queue (7.50 ns,
-about half of it routing). The fix is the one not yet made, which keeps the fields that
-only the step writes (first and current cell, word index, word and cell counts, flags) in
-distributed RAM written once a step, so the step no longer fans out to five sets of
-registers. The same netlist reaches only 124.5 and 126.2 MHz on seeds 2 and 3,
+about half of it routing). The fix keeps the fields that only the step writes (first and
+current cell, word index, word and cell counts, flags) in distributed RAM written once a
+step, so the step no longer fans out to five sets of registers. It was later made for area
+(see Logic cells), and its timing has not been measured. The same netlist reaches only 124.5 and 126.2 MHz on seeds 2 and 3,
 so the seed 1 figure is a favourable placement and the design is about 7% short of the
 target on a typical seed.
 
@@ -656,6 +666,22 @@ so its count is above its share of the unit.
      - ``nf_buffer_unit``
      - 7,068
      - 6,668
+   * - one-word stages in the frame writer
+     - ``nf_write_engine``
+     - 785
+     - 466
+   * - read sequencer fields with a single writer in LUT RAM
+     - ``nf_egress_reader``
+     - 1,352
+     - 1,238
+   * - rewrite context in LUT RAM
+     - ``nf_rewrite``
+     - 1,150
+     - 1,094
+   * -
+     - ``nf_buffer_unit``
+     - 6,668
+     - 6,183
 
 Yosys kept the RAM's read port in read-first order against the write port and emulated it
 with a bypass register and compare, which no unit needs. The quarter multiplexer gave way to
@@ -664,3 +690,16 @@ a four-input OR, since the blocks of an unaddressed quarter output zero.
 The rewrite's lane multiplexers had seven inputs, one for each address half and port, where
 the layout leaves three. Its halfword indexes were registers a queue with three adders each,
 and the second checksum fold was a 16-bit carry chain for a carry that stops at bit 4.
+
+The frame writer's two-word staging FIFOs put a ten-input multiplexer on each of the 69 bits
+of the staged word, about 480 logic cells. With one word a source it has five inputs. The
+cost is the source rate, which falls from one word in three cycles to one in four, still
+1.6 times a port's line rate. In the unit testbench, which offers words faster than a port
+delivers them, the line-rate phase went from 13.1 to 13.6 cycles a frame and the longest
+wait at an idle port from 68 to 70 cycles. At line rate the words of a port come 6.4 cycles
+apart, so a word normally finds its stage empty.
+
+The read sequencer and the rewrite kept each queue's fields in registers behind five-way
+multiplexers. Fields with a single writer now sit in LUT RAM, read by the copy stage or by
+the returned queue, and none of them needs a reset because each frame writes them before
+they are read.

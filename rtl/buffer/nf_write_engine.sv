@@ -61,47 +61,33 @@ module nf_write_engine #(
   } context_t;
 
   // STAGING
-  // Two words a source in a small FIFO. A source stops taking words from the end of a frame
-  // until the join has given away its result, because the parser keeps one result a port and
-  // a short frame behind would overwrite it.
-  word_t [SOURCES-1:0][1:0] staged;
-  logic [SOURCES-1:0]       write_side, read_side;
-  logic [SOURCES-1:0]       stage_count0, stage_count1;   // one word, two words
-  logic [SOURCES-1:0]       closing;
-  logic [SOURCES-1:0]       pop;
-  logic [SOURCES-1:0]       take;
+  // One word a source, taken only into an empty stage, so the ready never waits on a step.
+  // A source stops taking words from the end of a frame until the join has given away its
+  // result, because the parser keeps one result a port and a short frame behind would
+  // overwrite it.
+  word_t [SOURCES-1:0] staged;
+  logic [SOURCES-1:0]  full;
+  logic [SOURCES-1:0]  closing;
+  logic [SOURCES-1:0]  pop;
+  logic [SOURCES-1:0]  take;
 
   for (genvar s = 0; s < SOURCES; s++) begin : staging
-    assign in_ready[s] = enable && !stage_count1[s] && !closing[s] && !result_busy[s] && !done[s];
+    assign in_ready[s] = enable && !full[s] && !closing[s] && !result_busy[s] && !done[s];
     assign take[s]     = in_valid[s] && in_ready[s];
 
     always_ff @(posedge clk) begin
       if (take[s])
-        staged[s][write_side[s]] <= '{cut: in_cut[s] && in_eop[s], bytes: in_bytes[s],
-                                      eop: in_eop[s], sop: in_sop[s], data: in_data[s]};
+        staged[s] <= '{cut: in_cut[s] && in_eop[s], bytes: in_bytes[s],
+                       eop: in_eop[s], sop: in_sop[s], data: in_data[s]};
     end
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        write_side[s]   <= 1'b0;
-        read_side[s]    <= 1'b0;
-        stage_count0[s] <= 1'b0;
-        stage_count1[s] <= 1'b0;
-        closing[s]      <= 1'b0;
+        full[s]    <= 1'b0;
+        closing[s] <= 1'b0;
       end else begin
-        if (take[s]) write_side[s] <= !write_side[s];
-        if (pop[s])  read_side[s]  <= !read_side[s];
-        case ({take[s], pop[s]})
-          2'b10: begin
-            stage_count0[s] <= 1'b1;
-            stage_count1[s] <= stage_count0[s];
-          end
-          2'b01: begin
-            stage_count0[s] <= stage_count1[s];
-            stage_count1[s] <= 1'b0;
-          end
-          default: ;
-        endcase
+        if (take[s])     full[s] <= 1'b1;
+        else if (pop[s]) full[s] <= 1'b0;
         if (take[s] && in_eop[s]) closing[s] <= 1'b1;
         else if (done[s])         closing[s] <= 1'b0;
       end
@@ -118,7 +104,7 @@ module nf_write_engine #(
   logic [SW-1:0]      c_source, e_source;
 
   always_comb begin
-    candidate = stage_count0;
+    candidate = full;
     if (c_valid) candidate[c_source] = 1'b0;
     if (e_valid) candidate[e_source] = 1'b0;
     pick_any = candidate != '0;
@@ -170,7 +156,7 @@ module nf_write_engine #(
   word_t    c_word;
 
   always_comb begin
-    c_word    = staged[c_source][read_side[c_source]];
+    c_word    = staged[c_source];
     c_context = contexts[c_source];
     if (c_word.sop) begin
       c_context.cells    = '0;

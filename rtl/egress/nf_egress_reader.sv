@@ -81,19 +81,12 @@ module nf_egress_reader
   state_t [QUEUES-1:0]      state;
   logic [QUEUES-1:0][9:0]   pending;          // frames queued and not started
   logic [QUEUES-1:0][8:0]   head;
-  logic [QUEUES-1:0][8:0]   first;
-  logic [QUEUES-1:0][8:0]   current;
-  logic [QUEUES-1:0][3:0]   word_index;
-  logic [QUEUES-1:0][7:0]   words_left;
-  logic [QUEUES-1:0][3:0]   cells_left;
-  logic [QUEUES-1:0][3:0]   cells_total;
-  logic [QUEUES-1:0]        flushing;
-  logic [QUEUES-1:0]        starting;         // the next data read is the frame's first
-  logic [QUEUES-1:0]        rewrite;
   logic [QUEUES-1:0]        fw0_have;
   logic [QUEUES-1:0]        link_have;
-  logic [QUEUES-1:0][8:0]   link_next;
   logic [QUEUES-1:0][4:0]   credit;           // free places in the output FIFO
+  logic [35:0]              position   [8];   // fields that only the step writes
+  logic [12:0]              frame_size [8];   // {words, cells, rewrite} from frame word 0
+  logic [8:0]               next_cell  [8];   // the link word last read
   logic [QUEUES-1:0]        taken;            // a word left the output FIFO
 
   // PICK
@@ -142,7 +135,7 @@ module nf_egress_reader
   state_t      s_state;
   logic [8:0]  s_head, s_first, s_current, s_link_next;
   logic [3:0]  s_word_index, s_cells_left, s_cells_total;
-  logic [7:0]  s_words_left;
+  logic [7:0]  s_words_left, s_frame_words;
   logic        s_flushing, s_starting, s_rewrite, s_fw0_have, s_link_have;
   logic        s_pending, s_credit;
   logic        s_open;
@@ -166,16 +159,10 @@ module nf_egress_reader
   always_ff @(posedge clk) begin
     s_state       <= state[copy_queue];
     s_head        <= head[copy_queue];
-    s_first       <= first[copy_queue];
-    s_current     <= current[copy_queue];
-    s_link_next   <= link_next[copy_queue];
-    s_word_index  <= word_index[copy_queue];
-    s_cells_left  <= cells_left[copy_queue];
-    s_cells_total <= cells_total[copy_queue];
-    s_words_left  <= words_left[copy_queue];
-    s_flushing    <= flushing[copy_queue];
-    s_starting    <= starting[copy_queue];
-    s_rewrite     <= rewrite[copy_queue];
+    s_link_next   <= next_cell[copy_queue];
+    {s_first, s_current, s_word_index, s_starting, s_flushing, s_words_left, s_cells_left}
+      <= position[copy_queue];
+    {s_frame_words, s_cells_total, s_rewrite} <= frame_size[copy_queue];
     s_fw0_have    <= fw0_have[copy_queue];
     s_link_have   <= link_have[copy_queue];
     s_pending     <= pending[copy_queue] != '0;
@@ -191,7 +178,6 @@ module nf_egress_reader
   logic [3:0]  n_word_index, n_cells_left;
   logic [7:0]  n_words_left;
   logic        n_flushing, n_starting;
-  logic        set_first, set_current, set_index, set_words, set_cells;
   logic        act;                           // the step completes this cycle
   logic        pop;                           // a frame leaves the queue
   logic        data_read;
@@ -215,11 +201,6 @@ module nf_egress_reader
     pop          = 1'b0;
     data_read    = 1'b0;
     to_free      = 1'b0;
-    set_first    = 1'b0;
-    set_current  = 1'b0;
-    set_index    = 1'b0;
-    set_words    = 1'b0;
-    set_cells    = 1'b0;
 
     case (s_state)
       // The pop reads frame word 0 at once.
@@ -228,8 +209,6 @@ module nf_egress_reader
         rd_addr    = {s_head, 4'd1};
         rd_tag     = '{queue_index: q, kind: KIND_FW0, sop: 1'b0, eop: 1'b0};
         pop        = 1'b1;
-        set_first  = 1'b1;
-        set_current = 1'b1;
         n_first    = s_head;
         n_current  = s_head;
         n_flushing = !s_open;
@@ -244,9 +223,10 @@ module nf_egress_reader
       end
 
       WAIT: if (s_fw0_have) begin
-        set_index    = 1'b1;
         n_word_index = 4'd3;
         n_starting   = 1'b1;
+        n_words_left = s_frame_words;
+        n_cells_left = s_cells_total;
         if (s_flushing)                n_state = (s_cells_total == 4'd1) ? FREE : WALK_READ;
         else if (s_rewrite)            n_state = PEEK;
         else if (s_cells_total != 4'd1) n_state = LINK;
@@ -269,8 +249,6 @@ module nf_egress_reader
 
       DATA: if (s_credit) begin
         rd_req       = 1'b1;
-        set_index    = 1'b1;
-        set_words    = 1'b1;
         data_read    = 1'b1;
         n_starting   = 1'b0;
         n_word_index = s_word_index + 1'b1;
@@ -285,9 +263,6 @@ module nf_egress_reader
 
       // The link read was issued at the start of the cell, so it has normally returned.
       NEXT: if (s_link_have) begin
-        set_current  = 1'b1;
-        set_index    = 1'b1;
-        set_cells    = 1'b1;
         n_current    = s_link_next;
         n_word_index = 4'd1;
         n_cells_left = s_cells_left - 1'b1;
@@ -295,8 +270,6 @@ module nf_egress_reader
       end
 
       WALK_WAIT: if (s_link_have) begin
-        set_current  = 1'b1;
-        set_cells    = 1'b1;
         n_current    = s_link_next;
         n_cells_left = s_cells_left - 1'b1;
         n_state      = (s_cells_left == 4'd2) ? FREE : WALK_READ;
@@ -337,6 +310,20 @@ module nf_egress_reader
   assign fw0_return  = ret_valid && ret_tag.kind == KIND_FW0;
   assign link_return = ret_valid && ret_tag.kind == KIND_LINK;
 
+  // QUEUE STATE IN LUT RAM
+  // Fields with a single writer sit in distributed RAM read by the copy stage. The step
+  // writes its fields back whole, changed or not, because no other step of the queue can
+  // come between its copy and its step. None of them is read after a reset before the
+  // frame that uses it has written it.
+  always_ff @(posedge clk) begin
+    if (step)        position[q] <= {n_first, n_current, n_word_index, n_starting, n_flushing,
+                                     n_words_left, n_cells_left};
+    if (fw0_return)  frame_size[ret_queue] <= {words_of(ret_data[FW0_LENGTH +: 11]),
+                                               ret_data[FW0_CELLS +: 4],
+                                               ret_queue != 3'(HOST) && ret_data[FW0_REWRITE]};
+    if (link_return) next_cell[ret_queue] <= ret_data[8:0];
+  end
+
   // QUEUE UPDATE
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -344,18 +331,8 @@ module nf_egress_reader
       pending     <= '0;
       head        <= '0;
       depth       <= '0;
-      first       <= '0;
-      current     <= '0;
-      word_index  <= '0;
-      words_left  <= '0;
-      cells_left  <= '0;
-      cells_total <= '0;
-      flushing    <= '0;
-      starting    <= '0;
-      rewrite     <= '0;
       fw0_have    <= '0;
       link_have   <= '0;
-      link_next   <= '0;
       credit      <= '{default: 5'd16};
     end else begin
       for (int i = 0; i < QUEUES; i++) begin
@@ -379,13 +356,6 @@ module nf_egress_reader
 
         if (here) begin
           state[i] <= n_state;
-          if (set_first)   first[i]      <= n_first;
-          if (set_current) current[i]    <= n_current;
-          if (set_index)   word_index[i] <= n_word_index;
-          if (set_index)   starting[i]   <= n_starting;
-          if (set_words)   words_left[i] <= n_words_left;
-          if (set_cells)   cells_left[i] <= n_cells_left;
-          if (pop)         flushing[i]   <= n_flushing;
           if (s_state == WAIT) fw0_have[i] <= 1'b0;
           if (s_state == NEXT || s_state == WALK_WAIT || pop) link_have[i] <= 1'b0;
         end
@@ -394,20 +364,8 @@ module nf_egress_reader
         else if (fw0_return && ret_queue == 3'(i) && ret_data[FW0_LINKED])
           head[i] <= ret_data[FW0_NEXT +: 9];
 
-        // Frame word 0 is read while the queue waits in FW1 or WAIT, when no step
-        // touches these fields.
-        if (fw0_return && ret_queue == 3'(i)) begin
-          fw0_have[i]    <= 1'b1;
-          words_left[i]  <= words_of(ret_data[FW0_LENGTH +: 11]);
-          cells_left[i]  <= ret_data[FW0_CELLS +: 4];
-          cells_total[i] <= ret_data[FW0_CELLS +: 4];
-          rewrite[i]     <= i != HOST && ret_data[FW0_REWRITE];
-        end
-
-        if (link_return && ret_queue == 3'(i)) begin
-          link_have[i] <= 1'b1;
-          link_next[i] <= ret_data[8:0];
-        end
+        if (fw0_return && ret_queue == 3'(i))  fw0_have[i]  <= 1'b1;
+        if (link_return && ret_queue == 3'(i)) link_have[i] <= 1'b1;
       end
     end
   end

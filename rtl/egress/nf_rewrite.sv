@@ -48,33 +48,41 @@ module nf_rewrite
   end
 
   // CONTEXT PER QUEUE
-  // The rewrite values sit in distributed RAM read by queue, the rest in flops.
+  // Everything sits in distributed RAM read by queue. A queue's returns start with frame
+  // word 0, which sets its whole context, so nothing is read after a reset before it has
+  // been written.
+  typedef struct packed {
+    logic       rewrite;
+    logic       vlan;
+    logic       udp;
+    logic       error;                      // a parity error hit the frame
+    logic       ports_known;
+    logic [3:0] word;
+  } context_t;
+
+  context_t                 contexts     [8];
+  context_t                 queue_context, next_context;
   logic [31:0]              ram_ports    [8];
   logic [SIDE_W+2:0]        ram_side     [8];     // {bytes of the last word, side}
-  logic [QUEUES-1:0]        ctx_rewrite;
-  logic [QUEUES-1:0]        ctx_tagged;
-  logic [QUEUES-1:0]        ctx_udp;
-  logic [QUEUES-1:0]        ctx_abort;
-  logic [QUEUES-1:0][3:0]   ctx_word;
   logic [17:0]              ram_halves   [8];     // {source port, destination port, checksum}
-  logic [QUEUES-1:0]        ctx_ports_known;
   logic [19:0]              ram_sum      [8];
 
   logic [2:0] ret_id;
   logic is_fw0, is_fw1, is_data, is_peek;
 
-  assign ret_id = ret_tag.queue_index;
+  assign ret_id        = ret_tag.queue_index;
+  assign queue_context = contexts[ret_id];
   logic ihl_here;
   logic [5:0] port_half;                          // always odd
 
-  assign port_half = (ctx_tagged[ret_id] ? 6'd9 : 6'd7) +
-                     {1'b0, ctx_tagged[ret_id] ? ret_data[19:16] : ret_data[51:48], 1'b0};
+  assign port_half = (queue_context.vlan ? 6'd9 : 6'd7) +
+                     {1'b0, queue_context.vlan ? ret_data[19:16] : ret_data[51:48], 1'b0};
 
   assign is_fw0   = ret_valid && ret_tag.kind == KIND_FW0;
   assign is_fw1   = ret_valid && ret_tag.kind == KIND_FW1;
   assign is_data  = ret_valid && ret_tag.kind == KIND_DATA;
   assign is_peek  = ret_valid && ret_tag.kind == KIND_PEEK;
-  assign ihl_here = is_data && ctx_word[ret_id] == (ctx_tagged[ret_id] ? 4'd2 : 4'd1);
+  assign ihl_here = is_data && queue_context.word == (queue_context.vlan ? 4'd2 : 4'd1);
 
   always_ff @(posedge clk) begin
     if (is_fw0) begin
@@ -84,8 +92,28 @@ module nf_rewrite
     if (is_fw1) begin
       ram_ports[ret_id]  <= ret_data[31:0];
     end
-    if (ihl_here && ctx_rewrite[ret_id])
-      ram_halves[ret_id] <= {port_half, port_half + 6'd1, port_half + (ctx_udp[ret_id] ? 6'd3 : 6'd8)};
+    if (ihl_here && queue_context.rewrite)
+      ram_halves[ret_id] <= {port_half, port_half + 6'd1,
+                             port_half + (queue_context.udp ? 6'd3 : 6'd8)};
+  end
+
+  always_comb begin
+    next_context       = queue_context;
+    next_context.error = queue_context.error || ret_parity_error;
+    if (is_data && queue_context.word != 4'd15) next_context.word = queue_context.word + 1'b1;
+    if (ihl_here && queue_context.rewrite)      next_context.ports_known = 1'b1;
+    if (is_fw0) begin
+      next_context.rewrite     = ret_id < 3'(QUEUES - 1) && ret_data[FW0_REWRITE];
+      next_context.vlan        = ret_data[FW0_TAGGED];
+      next_context.udp         = ret_data[FW0_UDP];
+      next_context.error       = ret_parity_error;
+      next_context.word        = '0;
+      next_context.ports_known = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ret_valid) contexts[ret_id] <= next_context;
   end
 
   // ADDRESS LANES
@@ -96,7 +124,7 @@ module nf_rewrite
   logic [3:0][15:0] lane_address;
   logic             fw_tagged;
 
-  assign fw_tagged = is_fw0 ? ret_data[FW0_TAGGED] : ctx_tagged[ret_id];
+  assign fw_tagged = is_fw0 ? ret_data[FW0_TAGGED] : queue_context.vlan;
 
   for (genvar k = 0; k < 4; k++) begin : address_lane
     localparam int PLAIN  = (k + 3) % 4;
@@ -128,30 +156,13 @@ module nf_rewrite
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ctx_rewrite     <= '0;
-      ctx_tagged      <= '0;
-      ctx_udp         <= '0;
-      ctx_abort       <= '0;
-      ctx_word        <= '0;
-      ctx_ports_known <= '0;
       w_valid         <= 1'b0;
       w_active        <= 1'b0;
       w_reset         <= 1'b0;
     end else begin
       w_valid  <= is_data;
       w_reset  <= is_fw0;
-      w_active <= (is_data || is_peek) && ctx_rewrite[ret_id];
-      if (ret_valid) ctx_abort[ret_id] <= ctx_abort[ret_id] || ret_parity_error;
-      if (is_fw0) begin
-        ctx_rewrite[ret_id]     <= ret_id < 3'(QUEUES - 1) && ret_data[FW0_REWRITE];
-        ctx_tagged[ret_id]      <= ret_data[FW0_TAGGED];
-        ctx_udp[ret_id]         <= ret_data[FW0_UDP];
-        ctx_abort[ret_id]       <= ret_parity_error;
-        ctx_word[ret_id]        <= '0;
-        ctx_ports_known[ret_id] <= 1'b0;
-      end
-      if (is_data && ctx_word[ret_id] != 4'd15) ctx_word[ret_id] <= ctx_word[ret_id] + 1'b1;
-      if (ihl_here && ctx_rewrite[ret_id]) ctx_ports_known[ret_id] <= 1'b1;
+      w_active <= (is_data || is_peek) && queue_context.rewrite;
     end
   end
 
@@ -161,12 +172,12 @@ module nf_rewrite
     w_peek      <= is_peek;
     w_sop       <= ret_tag.sop;
     w_eop       <= ret_tag.eop;
-    w_abort     <= ctx_abort[ret_id] || ret_parity_error;
+    w_abort     <= queue_context.error || ret_parity_error;
     w_side      <= ram_side[ret_id];
-    w_word      <= is_peek ? 4'd4 : ctx_word[ret_id];
-    w_tagged    <= ctx_tagged[ret_id];
-    w_udp       <= ctx_udp[ret_id];
-    w_known     <= ctx_ports_known[ret_id];
+    w_word      <= is_peek ? 4'd4 : queue_context.word;
+    w_tagged    <= queue_context.vlan;
+    w_udp       <= queue_context.udp;
+    w_known     <= queue_context.ports_known;
     {w_port_half, w_dport_half, w_check_half} <= ram_halves[ret_id];
     w_address   <= lane_address;
     w_ports     <= ram_ports[ret_id];
