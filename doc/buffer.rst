@@ -303,9 +303,9 @@ copy only add work or room, and a step writes back only the fields that it owns,
 frame word 0 or link is never overwritten. A step in a cycle in which the read port yields
 does nothing, and the queue is picked again later.
 
-The host queue's frame and cell counts are six bits wide, because the slot admits at most
-``HOST_CAP`` (32) cells to it. Each count takes one adder, fed with the signed change of the
-cycle.
+Every frame, cell and credit count of a queue takes one adder, fed with the signed change of
+the cycle, and so does the host output FIFO's word count. The host queue's frame and cell
+counts are six bits wide, because the slot admits at most ``HOST_CAP`` (32) cells to it.
 
 A queue's frame starts with a read of frame word 0, then frame word 1, a wait for frame
 word 0 to return, and the data words in order. It reads a cell's link word before that
@@ -682,6 +682,14 @@ so its count is above its share of the unit.
      - ``nf_buffer_unit``
      - 6,668
      - 6,183
+   * - credits and the host FIFO count with one adder each
+     - ``nf_egress_reader``
+     - 1,238
+     - 1,199
+   * -
+     - ``nf_buffer_unit``
+     - 6,183
+     - 6,131
 
 Yosys kept the RAM's read port in read-first order against the write port and emulated it
 with a bypass register and compare, which no unit needs. The quarter multiplexer gave way to
@@ -703,3 +711,12 @@ The read sequencer and the rewrite kept each queue's fields in registers behind 
 multiplexers. Fields with a single writer now sit in LUT RAM, read by the copy stage or by
 the returned queue, and none of them needs a reset because each frame writes them before
 they are read.
+
+Only the logic cells above were measured. None of these changes has been placed or timed,
+in or out of context, so the frequency figures earlier in this section predate them. We
+expect no path to get longer: the writer's staged word passes a five-way multiplexer instead
+of a ten-way one, the buffer's read data an OR instead of a multiplexer, and each LUT RAM
+read replaces a multiplexer of registers. The one new path is the block RAM reset, a
+two-bit compare of the registered read address. The top-level testbench passed all 59 CI
+tests after each change, the unit testbench passed, and the four-state run passed on the
+last sources (286 pins, no unknown output after the last reset release).

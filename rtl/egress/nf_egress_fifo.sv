@@ -36,7 +36,7 @@ module nf_egress_fifo #(
     end else begin
       if (write) write_index <= write_index + 1'b1;
       if (take)  read_index  <= read_index + 1'b1;
-      count <= count + 5'(write) - 5'(take);
+      count <= count + {{4{take && !write}}, take ^ write};
     end
   end
 

@@ -346,7 +346,7 @@ module nf_egress_reader
 
         pending[i] <= pending[i] + {{9{leave && !push[i]}}, leave ^ push[i]};
         depth[i]   <= depth[i] + {{5{change[4]}}, change};
-        credit[i]  <= credit[i] - 5'(here && data_read) + 5'(taken[i]);
+        credit[i]  <= credit[i] + {{4{here && data_read && !taken[i]}}, (here && data_read) ^ taken[i]};
 
         // The slot admits no more than HOST_CAP cells to the host queue.
         if (i == HOST) begin
