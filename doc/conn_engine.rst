@@ -749,15 +749,21 @@ The engine is a set of small machines around one bus arbiter:
   the same search with its key.
 - The response sender streams a response into the crossing FIFO: the key words of an
   SRAM hit at once, the state words as their reads return, then the header. No
-  register holds a whole entry.
+  register holds a whole entry. The snapshot keeps the key words of both candidates
+  in a four-word LUT RAM and only their valid bits and expiries in registers. A header
+  beat carries the header in its low bits, and the core side reads nothing else of it.
 - The sequencer executes closes, walk units and host deletes in record order. A
   close is read from its tracking entry while the sequencer is idle and judged in
   the next cycle. A walk reads the next step of the other chain while the previous
   step's hash runs, and leaves a step's hash to finish after the close when no
   further unit fits the budget and the step cannot end the search.
 - The sweep keeps up to eight reads in flight and queues its reclaims.
-- The arbiter grants one access a cycle. The grant is registered with its data
-  source, and the data is read in the next cycle.
+- The arbiter grants one access a cycle. The grant is registered with a one-hot
+  select of its data source, and in the next cycle every source is ANDed with its
+  select and the results are ORed. A sequencer read's words go to a LUT RAM for its
+  writes and its key words straight to the hash inputs. A sweep reclaim of a double
+  error keeps its flag in bit 20 of the queued word, which a reclaim clears anyway,
+  so the zero word needs no source of its own.
 
 .. list-table:: Engine storage
    :header-rows: 1
@@ -783,6 +789,12 @@ The engine is a set of small machines around one bus arbiter:
    * - Visited buckets of both chains, with their ways
      - 18 buckets
      - registers
+   * - Snapshot key words
+     - 4 x 64 bits
+     - LUT RAM
+   * - Sequencer read words
+     - 5 x 64 bits
+     - LUT RAM
    * - Sweep reclaims
      - 16 x 82 bits
      - LUT RAM
@@ -971,6 +983,25 @@ reference model makes. These timings changed:
   placement reads from the slot RAM.
 - CT_STATUS bit 1 also counts a lookup that waits in the crossing FIFO's output
   register.
+
+Second area pass
+----------------
+
+A second pass cut logic without changing any decision, size or port timing. The
+figures are the packed logic cells (``TRELLIS_COMB``) of ``nf_conn_engine`` alone,
+synthesized with the whole-design flow's settings and packed out of context. The
+timing figures above predate the pass and have not been taken again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells
+   * - Before the pass
+     - 7,582
+   * - One-hot data select, sequencer and snapshot words in LUT RAM, header beat
+       without its zero bits
+     - 7,405
 
 Known properties
 ----------------

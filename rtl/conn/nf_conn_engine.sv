@@ -113,14 +113,14 @@ module nf_conn_engine
   logic                   bus_valid, bus_write, bus_way;
   logic [CT_BUCKET_W-1:0] bus_bucket;
   logic [2:0]             bus_word;
-  logic [2:0]             bus_source;
+  logic [4:0]             bus_take;
   read_tag_t              bus_tag;
 
   // grant stage, one cycle after the grant
   logic                   grant_valid, grant_write, grant_way, grant_snoop;
   logic [CT_BUCKET_W-1:0] grant_bucket;
-  logic [2:0]             grant_word, grant_source;
-  logic                   grant_clear_key;
+  logic [2:0]             grant_word;
+  logic [4:0]             grant_take;         // data source, one hot, none for zero
   logic [1:0]             grant_slot;
   logic [3:0]             grant_queue;
   logic [63:0]            stage_data;
@@ -142,12 +142,11 @@ module nf_conn_engine
   assign command_ready = !command_full[fill_buffer];
   assign command_word  = command_ram[{exec_buffer, command_index}];
 
-  localparam logic [2:0] BUS_ZERO    = 3'd0;
-  localparam logic [2:0] BUS_COMMAND = 3'd1;
-  localparam logic [2:0] BUS_READ    = 3'd2;
-  localparam logic [2:0] BUS_SLOT    = 3'd3;
-  localparam logic [2:0] BUS_SCRUB   = 3'd4;
-  localparam logic [2:0] BUS_SWEEP   = 3'd5;
+  localparam int TAKE_COMMAND = 0;
+  localparam int TAKE_READ    = 1;
+  localparam int TAKE_SLOT    = 2;
+  localparam int TAKE_SCRUB   = 3;
+  localparam int TAKE_SWEEP   = 4;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -284,7 +283,7 @@ module nf_conn_engine
   logic [4:0]             slot_search_address;
   logic                   slot_responding;
 
-  assign slot_placing = grant_valid && grant_source == BUS_SLOT;
+  assign slot_placing = grant_take[TAKE_SLOT];
   assign slot_word    = slot_ram[slot_placing ? slot_place_address :
                                  slot_responding ? slot_resp_address : slot_search_address];
 
@@ -309,7 +308,8 @@ module nf_conn_engine
   logic                   held_hit;
   logic [1:0]             held_slot, resp_slot;
   logic                   held_busy;          // a held hit is between its decide and its response
-  logic [3:0][63:0]       snap_words;
+  logic [63:0]            snap_ram [4];       // key words of both candidates
+  logic [1:0][16:0]       snap_state;         // valid bit and expiry of each candidate
   logic [3:0]             snap_single, snap_double;
 
   logic [1:0]             state_count;
@@ -331,9 +331,6 @@ module nf_conn_engine
   end
 
   // snapshot evaluation, one cycle after the last key word returns
-  /* verilator lint_off UNUSEDSIGNAL */  // only the valid bit and expiry are read here
-  ct_key_t     stored0, stored1;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  entry_valid, entry_live, entry_hit, count_kw0;
   logic [1:0]  snap_same;
   logic [2:0]  eval_single, eval_double;
@@ -342,21 +339,18 @@ module nf_conn_engine
   logic [1:0]  eval_hit_q, eval_live_q, eval_valid_q;
   logic [2:0]  eval_single_q, eval_double_q;
 
-  assign stored0 = {snap_words[0], snap_words[1]};
-  assign stored1 = {snap_words[2], snap_words[3]};
-
   always_comb begin
-    entry_valid[0] = stored0.valid && !snap_double[1] && !snap_double[0];
-    entry_valid[1] = stored1.valid && !snap_double[3] && !snap_double[2];
-    entry_live[0]  = entry_valid[0] && !ct_expired(stored0.expiry, lookup_now.arrival);
-    entry_live[1]  = entry_valid[1] && !ct_expired(stored1.expiry, lookup_now.arrival);
+    entry_valid[0] = snap_state[0][16] && !snap_double[1] && !snap_double[0];
+    entry_valid[1] = snap_state[1][16] && !snap_double[3] && !snap_double[2];
+    entry_live[0]  = entry_valid[0] && !ct_expired(snap_state[0][15:0], lookup_now.arrival);
+    entry_live[1]  = entry_valid[1] && !ct_expired(snap_state[1][15:0], lookup_now.arrival);
     entry_hit[0]   = entry_live[0] && snap_same[0] &&
                      !(stale_valid && stale_way == 1'b0 && stale_bucket == lookup_bucket0);
     entry_hit[1]   = entry_live[1] && snap_same[1] &&
                      !(stale_valid && stale_way == 1'b1 && stale_bucket == lookup_bucket1);
     // errors in key word 0 of an invalid entry are not counted
-    count_kw0[0]   = stored0.valid && !snap_double[1];
-    count_kw0[1]   = stored1.valid && !snap_double[3];
+    count_kw0[0]   = snap_state[0][16] && !snap_double[1];
+    count_kw0[1]   = snap_state[1][16] && !snap_double[3];
     eval_single    = 3'(snap_single[1]) + 3'(snap_single[3]) +
                      3'(snap_single[0] && count_kw0[0]) + 3'(snap_single[2] && count_kw0[1]);
     eval_double    = 3'(snap_double[1]) + 3'(snap_double[3]) +
@@ -377,6 +371,8 @@ module nf_conn_engine
   logic [2:0]    resp_phase;
   logic [2:0]    resp_count;
   ct_resp_head_t resp_head;
+
+  localparam int HEAD_W = $bits(ct_resp_head_t);
 
   logic search_active, search_busy;
 
@@ -635,7 +631,8 @@ module nf_conn_engine
     end
 
     if (snap_return) begin
-      snap_words[read_tag.index[1:0]]  <= read_data;
+      snap_ram[read_tag.index[1:0]]    <= read_data;
+      if (read_tag.index[0]) snap_state[read_tag.index[1]] <= {read_data[20], read_data[15:0]};
       snap_single[read_tag.index[1:0]] <= read_single;
       snap_double[read_tag.index[1:0]] <= read_double;
     end
@@ -657,11 +654,12 @@ module nf_conn_engine
       resp_head.ecc_double <= 1'b1;
     end
 
+    // A header beat carries the header in its low bits, and the core side ignores the rest.
     unique case (resp_phase)
-      RESP_HELD:   resp_beat <= {1'b0, slot_word};
-      RESP_KEYS:   resp_beat <= {1'b0, snap_words[{state_way, resp_count[0]}]};
-      RESP_STATE:  resp_beat <= {1'b0, read_data};
-      default:     resp_beat <= {1'b1, 64'(resp_head)};
+      RESP_HELD: resp_beat <= {1'b0, slot_word};
+      RESP_KEYS: resp_beat <= {1'b0, snap_ram[{state_way, resp_count[0]}]};
+      default:   resp_beat <= {resp_phase != RESP_STATE, read_data[63:HEAD_W],
+                               resp_phase == RESP_STATE ? read_data[HEAD_W-1:0] : resp_head};
     endcase
   end
 
@@ -716,7 +714,7 @@ module nf_conn_engine
     read_state_write0 = decide;
     read_state_write1 = decide;
     read_state_valid  = eval_valid_q;
-    read_state_expiry = {stored1.expiry, stored0.expiry};
+    read_state_expiry = {snap_state[1][15:0], snap_state[0][15:0]};
     if (state_drop) begin
       read_state_tag    = state_tag;
       read_state_write0 = !state_way;
@@ -810,7 +808,7 @@ module nf_conn_engine
   logic                   burst_clear_key;    // a move of a damaged entry clears key word 1
   logic [2:0]             burst_next;
   logic [2:0]             seq_reads_pending;
-  logic [4:0][63:0]       seq_words;
+  logic [63:0]            seq_ram [8];
   logic                   seq_kw0_single;
   logic [4:0]             seq_double;
   logic                   seq_idle_bus, seq_settled;
@@ -1089,7 +1087,7 @@ module nf_conn_engine
   // The data stage has the read port whenever it moves a command word. Copies and host
   // keys never overlap a command burst.
   always_comb begin
-    if (grant_valid && grant_source == BUS_COMMAND) command_index = grant_word;
+    if (grant_take[TAKE_COMMAND])                 command_index = grant_word;
     else if (seq_state == SEQ_COPY)                command_index = copy_next;
     else if (seq_state == SEQ_DEL_KEY1)            command_index = 3'd1;
     else                                            command_index = 3'd0;
@@ -1141,6 +1139,11 @@ module nf_conn_engine
       end
       seq_reads_pending <= seq_reads_pending + 3'(grant_seq && !burst_write) - 3'(seq_return);
       if (seq_hash_request && hash_ready) seq_hash_request <= 1'b0;
+
+      // Key words of every sequencer read go straight to the hash inputs. The hash starts
+      // within four cycles of its request, long before a later read can return.
+      if (seq_return && read_tag.index == 3'd0) seq_hash_word0 <= read_data;
+      if (seq_return && read_tag.index == 3'd1) seq_hash_word1 <= read_data;
 
       unique case (seq_state)
         SEQ_INIT: begin
@@ -1340,8 +1343,6 @@ module nf_conn_engine
               seq_state <= SEQ_WALK;
             end else begin
               seq_hash_request <= 1'b1;
-              seq_hash_word0   <= seq_words[0];
-              seq_hash_word1   <= seq_words[1];
               seq_state        <= SEQ_STEP_HASH;
             end
           end
@@ -1398,8 +1399,6 @@ module nf_conn_engine
               seq_state       <= SEQ_MOVE_WRITE;
             end else begin
               seq_hash_request <= 1'b1;
-              seq_hash_word0   <= seq_words[0];
-              seq_hash_word1   <= seq_words[1];
               seq_state        <= SEQ_MOVE_HASH;
             end
           end
@@ -1646,7 +1645,7 @@ module nf_conn_engine
 
   always_ff @(posedge clk) begin
     if (seq_return) begin
-      seq_words[read_tag.index]  <= read_data;
+      seq_ram[read_tag.index]    <= read_data;
       if (read_tag.index == 3'd0) seq_kw0_single <= read_single;
       seq_double[read_tag.index] <= read_double;
     end
@@ -1887,7 +1886,7 @@ module nf_conn_engine
     sweep_block_above <= sweep_bucket[CT_BUCKET_W-1:5] + 1'b1;
   end
 
-  assign sweep_conflict = grant_valid && grant_write && grant_source != BUS_SWEEP && grant_word == 3'd1 &&
+  assign sweep_conflict = grant_valid && grant_write && !grant_take[TAKE_SWEEP] && grant_word == 3'd1 &&
                           (grant_bucket[CT_BUCKET_W-1:5] == sweep_block ||
                            grant_bucket[CT_BUCKET_W-1:5] == sweep_block_below ||
                            grant_bucket[CT_BUCKET_W-1:5] == sweep_block_above ||
@@ -1910,7 +1909,7 @@ module nf_conn_engine
   always_ff @(posedge clk) begin
     if (sweep_push) begin
       sweep_queue[sweep_tail[3:0]]      <= {sweep_way, sweep_bucket};
-      sweep_queue_data[sweep_tail[3:0]] <= read_double ? 64'd0 : {read_data[63:21], 1'b0, read_data[19:0]};
+      sweep_queue_data[sweep_tail[3:0]] <= {read_data[63:21], read_double, read_data[19:0]};
     end
   end
 
@@ -1995,7 +1994,7 @@ module nf_conn_engine
     bus_way    = 1'b0;
     bus_bucket = '0;
     bus_word   = '0;
-    bus_source = BUS_ZERO;
+    bus_take   = '0;
     bus_tag    = '0;
     if (grant_init) begin
       bus_write  = 1'b1;
@@ -2017,22 +2016,22 @@ module nf_conn_engine
       bus_way    = burst_way;
       bus_bucket = burst_bucket;
       bus_word   = burst_next;
-      bus_source = burst_source == SOURCE_COMMAND ? BUS_COMMAND :
-                   burst_source == SOURCE_READ ? BUS_READ :
-                   burst_source == SOURCE_SLOT ? BUS_SLOT : BUS_ZERO;
+      bus_take[TAKE_COMMAND] = burst_source == SOURCE_COMMAND;
+      bus_take[TAKE_READ]    = burst_source == SOURCE_READ && !(burst_clear_key && burst_next == 3'd1);
+      bus_take[TAKE_SLOT]    = burst_source == SOURCE_SLOT;
       bus_tag    = '{valid: !burst_write, purpose: READ_SEQ, index: burst_next};
     end else if (grant_scrub) begin
       bus_write  = 1'b1;
       bus_way    = scrub_way;
       bus_bucket = scrub_bucket;
       bus_word   = scrub_word;
-      bus_source = BUS_SCRUB;
+      bus_take[TAKE_SCRUB] = 1'b1;
     end else if (grant_sweep) begin
       bus_write  = sweep_queued;
       bus_way    = sweep_queued ? sweep_write_way : sweep_issue_way;
       bus_bucket = sweep_queued ? sweep_write_bucket : sweep_issue_bucket;
       bus_word   = 3'd1;
-      bus_source = BUS_SWEEP;
+      bus_take[TAKE_SWEEP] = 1'b1;
       bus_tag    = '{valid: !sweep_queued, purpose: READ_SWEEP, index: 3'd1};
     end else begin
       bus_valid = 1'b0;
@@ -2048,12 +2047,14 @@ module nf_conn_engine
       grant_valid  <= 1'b0;
       grant_write  <= 1'b0;
       grant_snoop  <= 1'b0;
+      grant_take   <= '0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
     end else begin
       grant_valid  <= bus_valid;
       grant_write  <= bus_valid && bus_write;
       grant_snoop  <= grant_seq && burst_write && burst_next == 3'd1;
+      grant_take   <= bus_take;
       access_valid <= grant_valid;
       access_write <= grant_write;
     end
@@ -2063,21 +2064,20 @@ module nf_conn_engine
     grant_way       <= bus_way;
     grant_bucket    <= bus_bucket;
     grant_word      <= bus_word;
-    grant_source    <= bus_source;
-    grant_clear_key <= burst_clear_key;
     grant_slot      <= walk_slot;
     grant_queue     <= sweep_head[3:0];
   end
 
+  // The sources are ANDed with their one-hot selects and ORed, so no source is decoded here.
+  // A sweep reclaim of a double error carries its flag in bit 20 and writes zero.
+  logic sweep_take;
+
+  assign sweep_take = grant_take[TAKE_SWEEP] && !sweep_data[20];
+
   always_comb begin
-    unique case (grant_source)
-      BUS_COMMAND: stage_data = command_word;
-      BUS_READ:    stage_data = (grant_clear_key && grant_word == 3'd1) ? 64'd0 : seq_words[grant_word];
-      BUS_SLOT:    stage_data = slot_word;
-      BUS_SCRUB:   stage_data = scrub_data;
-      BUS_SWEEP:   stage_data = sweep_data;
-      default:     stage_data = '0;
-    endcase
+    stage_data = (command_word & {64{grant_take[TAKE_COMMAND]}}) | (seq_ram[grant_word] & {64{grant_take[TAKE_READ]}}) |
+                 (slot_word & {64{grant_take[TAKE_SLOT]}}) | (scrub_data & {64{grant_take[TAKE_SCRUB]}}) |
+                 (sweep_data & {{43{sweep_take}}, 1'b0, {20{sweep_take}}});
   end
 
   always_ff @(posedge clk) begin
