@@ -740,7 +740,9 @@ The engine is a set of small machines around one bus arbiter:
 - The snapshot stage issues the four key-word reads, compares each candidate's key
   words with the lookup's key as they return, evaluates the candidates in the cycle
   after the last one returns, and decides in the next. The same compare serves a host
-  delete, whose key then takes the lookup's place. The pending-insert search reads the
+  delete. Its key enters the front's lookup register when its hash starts, as a
+  lookup's key does, and takes the lookup's place when the hash is done, which is also
+  when its pending-insert search starts. The pending-insert search reads the
   slots one key word a cycle from the slot RAM while the snapshot is out, and the
   decision waits for it. A slot must be findable at both of its reads, so a slot
   filled between them is never matched on an old key word 0. No slot is placed or
@@ -756,7 +758,9 @@ The engine is a set of small machines around one bus arbiter:
   close is read from its tracking entry while the sequencer is idle and judged in
   the next cycle. A walk reads the next step of the other chain while the previous
   step's hash runs, and leaves a step's hash to finish after the close when no
-  further unit fits the budget and the step cannot end the search.
+  further unit fits the budget and the step cannot end the search. A step's way,
+  bucket and chain position are read in place from its chain, which changes only when
+  the step is decided.
 - The sweep keeps up to eight reads in flight and queues its reclaims.
 - The arbiter grants one access a cycle. The grant is registered with a one-hot
   select of its data source, and in the next cycle every source is ANDed with its
@@ -810,6 +814,12 @@ decided. A placement's data stage has the slot RAM's read port first, a held res
 waits a cycle for each word that the placement reads, and the search waits for both.
 The ECC decoder turns each half of the syndrome into 16 lines once, so the correction
 of a data bit is one AND of two lines.
+
+A close reads its record's snooped valid bits and expiries by AND and OR with the
+decoded tag, two records to a term. The data stage and this read keep their two-source
+terms as named nets (``keep``), because each term then maps to one LUT a bit. Every
+grant enters the write history with its address, so a scrub takes the address of the
+word coming back from the history's oldest entry.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -990,7 +1000,10 @@ Second area pass
 A second pass cut logic without changing any decision, size or port timing. The
 figures are the packed logic cells (``TRELLIS_COMB``) of ``nf_conn_engine`` alone,
 synthesized with the whole-design flow's settings and packed out of context. The
-timing figures above predate the pass and have not been taken again.
+timing figures above predate the pass and have not been taken again. Inside the unit, a
+header beat's bits above the header are no longer zero, and a host delete's
+pending-insert search starts when its hash is done, which still ends before the
+delete's reads return.
 
 .. list-table::
    :header-rows: 1
@@ -1002,6 +1015,9 @@ timing figures above predate the pass and have not been taken again.
    * - One-hot data select, sequencer and snapshot words in LUT RAM, header beat
        without its zero bits
      - 7,405
+   * - Walk step read in place, delete key through the front register, kept AND-OR terms
+       for the data stage and the snooped states, scrub address from the grant history
+     - 7,020
 
 Known properties
 ----------------

@@ -198,6 +198,7 @@ module nf_conn_engine
   logic                   front_hash_start;
   ct_key_t                front_key;
   logic                   delete_key_load;    // the host key takes the lookup's place
+  logic                   delete_hashing;
 
   assign front_key        = ct_key_t'({lookup_req.key, 21'd0});
   assign lookup_ready     = hash_done && !hash_id_out;
@@ -238,9 +239,15 @@ module nf_conn_engine
     end
   end
 
+  // The key is taken from the hash inputs when its hash starts. A host delete's key is taken
+  // the same way, because no lookup is open or waiting while a delete runs.
   always_ff @(posedge clk) begin
+    if (hash_start && (!seq_hash_request || delete_hashing)) begin
+      hashed.key     <= {hash_word0, hash_word1};
+      hashed.mode    <= seq_hash_request ? MATCH_EXACT : lookup_req.mode;
+      hashed.arrival <= lookup_req.arrival;
+    end
     if (hash_done && !hash_id_out) begin
-      hashed         <= '{key: front_key, mode: lookup_req.mode, arrival: lookup_req.arrival};
       hashed_bucket0 <= hash_bucket0;
       hashed_bucket1 <= hash_bucket1;
     end
@@ -615,19 +622,14 @@ module nf_conn_engine
   end
 
   always_ff @(posedge clk) begin
+    if (snap_start || delete_key_load) lookup_now <= hashed;
     if (snap_start) begin
-      lookup_now     <= hashed;
       lookup_tag     <= lookup_record[3:0];
       lookup_bucket0 <= hashed_bucket0;
       lookup_bucket1 <= hashed_bucket1;
       stale_valid    <= target_reserved && moved_any;
       stale_way      <= target_way;
       stale_bucket   <= target_bucket;
-    end else if (delete_key_load) begin
-      // A delete runs only while no lookup is open, so its key borrows the lookup's place
-      // for the pending-insert search.
-      lookup_now.key  <= {seq_hash_word0, command_word};
-      lookup_now.mode <= MATCH_EXACT;
     end
 
     if (snap_return) begin
@@ -854,7 +856,7 @@ module nf_conn_engine
   logic [CT_BUCKET_W-1:0] path_ram1 [16];
   logic [CT_BUCKET_W-1:0] chain_tail [2];
   logic [CT_BUCKET_W-1:0] move_bucket;
-  logic [CT_BUCKET_W-1:0] step_bucket, prefetch_bucket;
+  logic [CT_BUCKET_W-1:0] step_bucket;
   logic [4:0]             path_length [2];
   logic [1:0]             chain_live;
   logic [4:0]             steps;
@@ -871,8 +873,6 @@ module nf_conn_engine
   logic                   prefetched;
   logic                   prefetch_ok;
   logic                   prefetch_chain;
-  logic [4:0]             prefetch_index;
-  logic                   prefetch_way;
 
   // A step whose hash is still running may be left to finish after the close ends, when no
   // further unit fits the budget and its outcome cannot end the search. Its chain update is
@@ -889,21 +889,28 @@ module nf_conn_engine
     return chain ^ path_length[chain][0] ^ 1'b1;
   endfunction
 
+  // next chain to step: alternate between live chains, chain 0 first
+  logic                   next_chain, read_chain;
+  assign next_chain = (steps == '0) ? !chain_live[0] :
+                      (chain_live == 2'b11) ? !last_chain : chain_live[1];
+
+  // A step's way, bucket and position are read in place from its chain, which only changes
+  // when the step is decided. A prefetch reads the other chain.
+  assign step_way    = tail_way(step_chain);
+  assign step_bucket = chain_tail[step_chain];
+  assign step_index  = path_length[step_chain] - 1'b1;
+  assign read_chain  = seq_state == SEQ_STEP_HASH ? prefetch_chain : next_chain;
+
   // A search step reads both key words of a chain's tail for 2 beats of the budget.
-  task automatic read_chain_tail(input logic chain);
+  task automatic read_chain_tail();
     budget         <= budget - 5'd2;
     burst_active   <= 1'b1;
     burst_write    <= 1'b0;
     burst_locating <= 1'b0;
-    burst_way      <= tail_way(chain);
-    burst_bucket   <= chain_tail[chain];
+    burst_way      <= tail_way(read_chain);
+    burst_bucket   <= chain_tail[read_chain];
     burst_mask     <= 5'b00011;
   endtask
-
-  // next chain to step: alternate between live chains, chain 0 first
-  logic                   next_chain;
-  assign next_chain = (steps == '0) ? !chain_live[0] :
-                      (chain_live == 2'b11) ? !last_chain : chain_live[1];
 
   // visited check for the bucket the current step computed
   logic                   other_way;
@@ -953,14 +960,38 @@ module nf_conn_engine
   logic [1:0]             free_slot;
   logic                   writeback_slot_live;
 
+  // The snooped states of the record are selected by AND and OR with its decoded tag, two
+  // records to a kept term so that each term maps to one LUT a bit.
+  logic [CT_CREDITS-1:0]                       close_select;
+  logic [1:0][CT_CREDITS-1:0]                  snoop_select;
+  logic [1:0]                                  snoop_taken;
+  (* keep *) logic [1:0][CT_CREDITS/2-1:0][16:0] snoop_pair;
+  logic [1:0][16:0]                            snooped;
+
+  always_comb begin
+    snooped = '0;
+    for (int t = 0; t < CT_CREDITS; t++) begin
+      close_select[t]    = waiting_head.tag == 4'(t);
+      snoop_select[0][t] = close_select[t] && written[t][0];
+      snoop_select[1][t] = close_select[t] && written[t][1];
+    end
+    for (int w = 0; w < 2; w++) snoop_taken[w] = snoop_select[w] != '0;
+    for (int p = 0; p < CT_CREDITS / 2; p++) begin
+      snoop_pair[0][p] = (snoop_state0[2*p] & {17{snoop_select[0][2*p]}}) |
+                         (snoop_state0[2*p+1] & {17{snoop_select[0][2*p+1]}});
+      snoop_pair[1][p] = (snoop_state1[2*p] & {17{snoop_select[1][2*p]}}) |
+                         (snoop_state1[2*p+1] & {17{snoop_select[1][2*p+1]}});
+      snooped[0]       = snooped[0] | snoop_pair[0][p];
+      snooped[1]       = snooped[1] | snoop_pair[1][p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (seq_state == SEQ_IDLE) begin
       {record_bucket1, record_bucket0} <= track_bucket_ram[waiting_head.tag];
       record_arrival <= track_arrival_ram[waiting_head.tag];
-      record_state0  <= written[waiting_head.tag][0] ? snoop_state0[waiting_head.tag]
-                                                     : read_state0_ram[waiting_head.tag];
-      record_state1  <= written[waiting_head.tag][1] ? snoop_state1[waiting_head.tag]
-                                                     : read_state1_ram[waiting_head.tag];
+      record_state0  <= snooped[0] | (read_state0_ram[waiting_head.tag] & {17{!snoop_taken[0]}});
+      record_state1  <= snooped[1] | (read_state1_ram[waiting_head.tag] & {17{!snoop_taken[1]}});
       record_hit     <= hit_location[waiting_head.tag];
       record_written <= written_location[waiting_head.source_tag];
     end
@@ -1079,7 +1110,8 @@ module nf_conn_engine
   end
 
   assign command_release  = seq_state == SEQ_FINISH || seq_state == SEQ_DEL_DONE;
-  assign delete_key_load  = seq_state == SEQ_DEL_KEY1;
+  assign delete_hashing   = seq_state == SEQ_DEL_HASH;
+  assign delete_key_load  = delete_hashing && seq_hash_done;
   assign slot_ram_write   = seq_state == SEQ_COPY && copy_mask != '0;
   assign slot_ram_address = {copy_slot, copy_next};
   assign slot_ram_data    = command_word;
@@ -1140,11 +1172,6 @@ module nf_conn_engine
       seq_reads_pending <= seq_reads_pending + 3'(grant_seq && !burst_write) - 3'(seq_return);
       if (seq_hash_request && hash_ready) seq_hash_request <= 1'b0;
 
-      // Key words of every sequencer read go straight to the hash inputs. The hash starts
-      // within four cycles of its request, long before a later read can return.
-      if (seq_return && read_tag.index == 3'd0) seq_hash_word0 <= read_data;
-      if (seq_return && read_tag.index == 3'd1) seq_hash_word1 <= read_data;
-
       unique case (seq_state)
         SEQ_INIT: begin
           if (init_bucket == CT_BUCKET_W'(CT_BUCKETS - 1)) begin
@@ -1163,8 +1190,7 @@ module nf_conn_engine
           if (command_full[exec_buffer] && !(waiting_head.host_delete && decide_pending)) begin
             current <= command_head[exec_buffer];
             if (command_head[exec_buffer].host_delete) begin
-              seq_hash_word0 <= command_word;
-              seq_state      <= SEQ_DEL_KEY1;
+              seq_state <= SEQ_DEL_KEY1;
             end else begin
               seq_state <= SEQ_CLOSE_JUDGE;
             end
@@ -1174,7 +1200,6 @@ module nf_conn_engine
         SEQ_CLOSE_JUDGE: seq_state <= SEQ_CLOSE;
 
         SEQ_DEL_KEY1: begin
-          seq_hash_word1   <= command_word;
           seq_hash_request <= 1'b1;
           seq_state        <= SEQ_DEL_HASH;
         end
@@ -1286,11 +1311,8 @@ module nf_conn_engine
             if (steps == 5'(CT_WALK_STEPS) || chain_live == '0) begin
               seq_state <= SEQ_FAIL;
             end else if (budget >= 5'd2) begin
-              read_chain_tail(next_chain);
+              read_chain_tail();
               step_chain     <= next_chain;
-              step_index     <= path_length[next_chain] - 1'b1;
-              step_way       <= tail_way(next_chain);
-              step_bucket    <= chain_tail[next_chain];
               if (!walk_started) seq_events.walks <= 3'd1;
               walk_started   <= 1'b1;
               seq_state      <= SEQ_STEP_READ;
@@ -1350,11 +1372,8 @@ module nf_conn_engine
 
         SEQ_STEP_HASH: begin
           if (prefetch_ok) begin
-            read_chain_tail(prefetch_chain);
-            prefetched      <= 1'b1;
-            prefetch_index  <= path_length[prefetch_chain] - 1'b1;
-            prefetch_way    <= tail_way(prefetch_chain);
-            prefetch_bucket <= chain_tail[prefetch_chain];
+            read_chain_tail();
+            prefetched <= 1'b1;
           end
           if (seq_hash_done) begin
             seq_state <= SEQ_STEP_DECIDE;
@@ -1376,10 +1395,7 @@ module nf_conn_engine
           if (prefetched) begin
             prefetched <= 1'b0;
             step_chain <= prefetch_chain;
-            step_index <= prefetch_index;
-            step_way    <= prefetch_way;
-            step_bucket <= prefetch_bucket;
-            seq_state   <= SEQ_STEP_READ;
+            seq_state  <= SEQ_STEP_READ;
           end else begin
             seq_state <= SEQ_WALK;
           end
@@ -1643,6 +1659,18 @@ module nf_conn_engine
     end
   end
 
+  // HASH WORDS
+  // Key words of every sequencer read go straight to the hash inputs. The hash starts within
+  // four cycles of its request, long before a later read can return. A host delete's key
+  // comes from the command buffer, and word 0 is taken in every idle cycle that no hash
+  // request waits for.
+  always_ff @(posedge clk) begin
+    if (seq_return && read_tag.index == 3'd0)    seq_hash_word0 <= read_data;
+    if (seq_return && read_tag.index == 3'd1)    seq_hash_word1 <= read_data;
+    if (seq_state == SEQ_IDLE && !seq_hash_request) seq_hash_word0 <= command_word;
+    if (seq_state == SEQ_DEL_KEY1)               seq_hash_word1 <= command_word;
+  end
+
   always_ff @(posedge clk) begin
     if (seq_return) begin
       seq_ram[read_tag.index]    <= read_data;
@@ -1725,47 +1753,8 @@ module nf_conn_engine
   logic [2:0]             scrub_word;
   logic [63:0]            scrub_data;
   logic                   scrub_load;
-  logic                   return_way;
-  logic [CT_BUCKET_W-1:0] return_bucket;
-  logic [2:0]             return_word;
-  logic                   seq_read_way;
-  logic [CT_BUCKET_W-1:0] seq_read_bucket;
   logic                   sweep_way;          // entry of the next sweep return
   logic [CT_BUCKET_W-1:0] sweep_bucket;
-
-  // location of the word coming back, for the scrub
-  always_comb begin
-    return_way    = 1'b0;
-    return_bucket = '0;
-    return_word   = read_tag.index;
-    unique case (read_tag.purpose)
-      READ_SNAP: begin
-        return_way    = read_tag.index[1];
-        return_bucket = read_tag.index[1] ? lookup_bucket1 : lookup_bucket0;
-        return_word   = {2'b00, read_tag.index[0]};
-      end
-      READ_STATE: begin
-        return_way    = state_way;
-        return_bucket = state_bucket;
-      end
-      READ_SEQ: begin
-        return_way    = seq_read_way;
-        return_bucket = seq_read_bucket;
-      end
-      default: begin
-        return_way    = sweep_way;
-        return_bucket = sweep_bucket;
-        return_word   = 3'd1;
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant_seq && !burst_write) begin
-      seq_read_way    <= burst_way;
-      seq_read_bucket <= burst_bucket;
-    end
-  end
 
   // A scrub would write back the word as its read found it. It is therefore not taken when
   // any write to that word was granted since the read, and it is dropped when one is
@@ -1781,6 +1770,8 @@ module nf_conn_engine
     else     history_valid <= {history_valid[HISTORY-2:0], grant_valid && grant_write};
   end
 
+  // Every grant's address enters the history, so the oldest entry is the address of the
+  // word coming back.
   always_ff @(posedge clk) history_address <= {history_address[HISTORY-2:0], {grant_way, grant_bucket, grant_word}};
 
   // The returning word is registered and compared with the write history in the next
@@ -1800,7 +1791,7 @@ module nf_conn_engine
   end
 
   always_ff @(posedge clk) begin
-    corrected_address <= {return_way, return_bucket, return_word};
+    corrected_address <= history_address[HISTORY-1];
     corrected_data    <= read_data;
     checked_address   <= corrected_address;
     checked_data      <= corrected_data;
@@ -2074,11 +2065,11 @@ module nf_conn_engine
 
   assign sweep_take = grant_take[TAKE_SWEEP] && !sweep_data[20];
 
-  always_comb begin
-    stage_data = (command_word & {64{grant_take[TAKE_COMMAND]}}) | (seq_ram[grant_word] & {64{grant_take[TAKE_READ]}}) |
-                 (slot_word & {64{grant_take[TAKE_SLOT]}}) | (scrub_data & {64{grant_take[TAKE_SCRUB]}}) |
-                 (sweep_data & {{43{sweep_take}}, 1'b0, {20{sweep_take}}});
-  end
+  (* keep *) logic [63:0] stage_pair0, stage_pair1;
+
+  assign stage_pair0 = (command_word & {64{grant_take[TAKE_COMMAND]}}) | (slot_word & {64{grant_take[TAKE_SLOT]}});
+  assign stage_pair1 = (seq_ram[grant_word] & {64{grant_take[TAKE_READ]}}) | (scrub_data & {64{grant_take[TAKE_SCRUB]}});
+  assign stage_data  = stage_pair0 | stage_pair1 | (sweep_data & {{43{sweep_take}}, 1'b0, {20{sweep_take}}});
 
   always_ff @(posedge clk) begin
     access_way    <= grant_way;

@@ -128,9 +128,11 @@ Every missed target, failing check and part not built stands here.
    testbench sets, line coverage, and timing of the full image with six classifier fields.
    The netlist smoke test has run only `top_smoke`. The four-state run covers power-up only (no reset by command, no
    clock loss, no traffic), and only its unknown-value rule was seen to fail on a bad input.
-9. 44 registers are written in an asynchronous-reset block without being reset there (41 in
+9. 36 registers are written in an asynchronous-reset block without being reset there (33 in
    `nf_conn_engine.sv`), so they hold an unknown value through reset in a four-state
-   simulation. None reaches a pin in the four-state run.
+   simulation. None reaches a pin in the four-state run. The engine's second area pass took
+   eight of them out of that block, and giving the rest a reset cost about 100 logic cells
+   in a trial, so they were left as they are.
 10. The Murphi models are cut down to finish in five minutes (three credits, two recent
     writes, one pending insert; no ECC, match modes, failed walks or move aborts; no host
     delete in the pipeline model, no reset in the message model), as `doc/conn_models.rst`
