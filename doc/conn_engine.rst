@@ -739,16 +739,18 @@ The engine is a set of small machines around one bus arbiter:
   inputs.
 - The snapshot stage issues the four key-word reads, compares each candidate's key
   words with the lookup's key as they return, evaluates the candidates in the cycle
-  after the last one returns, and decides in the next. The same compare serves a host
-  delete. Its key enters the front's lookup register when its hash starts, as a
-  lookup's key does, and takes the lookup's place when the hash is done, which is also
-  when its pending-insert search starts. The pending-insert search reads the
-  slots one key word a cycle from the slot RAM while the snapshot is out, and the
-  decision waits for it. A slot must be findable at both of its reads, so a slot
-  filled between them is never matched on an old key word 0. No slot is placed or
-  retired while a snapshot is open, and any other change to a slot in that time comes
-  from one of the last 15 records, which the exactness rule covers. A host delete runs
-  the same search with its key.
+  after the last one returns, and decides in the next. A candidate's expiry is judged
+  against the lookup's arrival as its key word 1 returns, and its four reads take their
+  buckets from the front's hash registers, which the next lookup's hash cannot reach
+  before they are out. The same compare serves a host delete. Its key enters the
+  front's lookup register when its hash starts, as a lookup's key does, and takes the
+  lookup's place when the hash is done, which is also when its pending-insert search
+  starts. The pending-insert search reads the slots one key word a cycle from the slot
+  RAM while the snapshot is out, and the decision waits for it. A slot must be findable
+  at both of its reads, so a slot filled between them is never matched on an old key
+  word 0. No slot is placed or retired while a snapshot is open, and any other change to
+  a slot in that time comes from one of the last 15 records, which the exactness rule
+  covers. A host delete runs the same search with its key.
 - The response sender streams a response into the crossing FIFO: the key words of an
   SRAM hit at once, the state words as their reads return, then the header. No
   register holds a whole entry. The snapshot keeps the key words of both candidates
@@ -816,10 +818,10 @@ The ECC decoder turns each half of the syndrome into 16 lines once, so the corre
 of a data bit is one AND of two lines.
 
 A close reads its record's snooped valid bits and expiries by AND and OR with the
-decoded tag, two records to a term. The data stage and this read keep their two-source
-terms as named nets (``keep``), because each term then maps to one LUT a bit. Every
-grant enters the write history with its address, so a scrub takes the address of the
-word coming back from the history's oldest entry.
+decoded tag, two records to a term. The data stage, the response beat and this read keep
+their two-source terms as named nets (``keep``), because each term then maps to one LUT a
+bit. Every grant enters the write history with its address, so a scrub takes the address
+of the word coming back from the history's oldest entry.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -1018,6 +1020,9 @@ delete's reads return.
    * - Walk step read in place, delete key through the front register, kept AND-OR terms
        for the data stage and the snooped states, scrub address from the grant history
      - 7,020
+   * - Expiry judged on return, snapshot buckets from the front, one bucket select for a
+       close, one tag decode for hit locations, kept AND-OR terms for the response beat
+     - 6,875
 
 Known properties
 ----------------

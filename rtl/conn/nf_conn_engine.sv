@@ -317,6 +317,7 @@ module nf_conn_engine
   logic                   held_busy;          // a held hit is between its decide and its response
   logic [63:0]            snap_ram [4];       // key words of both candidates
   logic [1:0][16:0]       snap_state;         // valid bit and expiry of each candidate
+  logic [1:0]             snap_expired;
   logic [3:0]             snap_single, snap_double;
 
   logic [1:0]             state_count;
@@ -349,8 +350,8 @@ module nf_conn_engine
   always_comb begin
     entry_valid[0] = snap_state[0][16] && !snap_double[1] && !snap_double[0];
     entry_valid[1] = snap_state[1][16] && !snap_double[3] && !snap_double[2];
-    entry_live[0]  = entry_valid[0] && !ct_expired(snap_state[0][15:0], lookup_now.arrival);
-    entry_live[1]  = entry_valid[1] && !ct_expired(snap_state[1][15:0], lookup_now.arrival);
+    entry_live[0]  = entry_valid[0] && !snap_expired[0];
+    entry_live[1]  = entry_valid[1] && !snap_expired[1];
     entry_hit[0]   = entry_live[0] && snap_same[0] &&
                      !(stale_valid && stale_way == 1'b0 && stale_bucket == lookup_bucket0);
     entry_hit[1]   = entry_live[1] && snap_same[1] &&
@@ -380,6 +381,20 @@ module nf_conn_engine
   ct_resp_head_t resp_head;
 
   localparam int HEAD_W = $bits(ct_resp_head_t);
+
+  // RESPONSE BEAT
+  // The sources are selected by AND and OR, the held and key words kept as one term so it
+  // maps to one LUT a bit. A header beat carries the header in its low bits, and the core
+  // side ignores the rest, which come from the read data.
+  logic                 resp_held, resp_keys, resp_state, resp_header, resp_read;
+  (* keep *) logic [63:0] resp_pair;
+
+  assign resp_held   = resp_phase == RESP_HELD;
+  assign resp_keys   = resp_phase == RESP_KEYS;
+  assign resp_state  = resp_phase == RESP_STATE;
+  assign resp_header = !resp_held && !resp_keys && !resp_state;
+  assign resp_read   = !resp_held && !resp_keys;
+  assign resp_pair   = (slot_word & {64{resp_held}}) | (snap_ram[{state_way, resp_count[0]}] & {64{resp_keys}});
 
   logic search_active, search_busy;
 
@@ -634,7 +649,10 @@ module nf_conn_engine
 
     if (snap_return) begin
       snap_ram[read_tag.index[1:0]]    <= read_data;
-      if (read_tag.index[0]) snap_state[read_tag.index[1]] <= {read_data[20], read_data[15:0]};
+      if (read_tag.index[0]) begin
+        snap_state[read_tag.index[1]]   <= {read_data[20], read_data[15:0]};
+        snap_expired[read_tag.index[1]] <= ct_expired(read_data[15:0], lookup_now.arrival);
+      end
       snap_single[read_tag.index[1:0]] <= read_single;
       snap_double[read_tag.index[1:0]] <= read_double;
     end
@@ -656,13 +674,9 @@ module nf_conn_engine
       resp_head.ecc_double <= 1'b1;
     end
 
-    // A header beat carries the header in its low bits, and the core side ignores the rest.
-    unique case (resp_phase)
-      RESP_HELD: resp_beat <= {1'b0, slot_word};
-      RESP_KEYS: resp_beat <= {1'b0, snap_ram[{state_way, resp_count[0]}]};
-      default:   resp_beat <= {resp_phase != RESP_STATE, read_data[63:HEAD_W],
-                               resp_phase == RESP_STATE ? read_data[HEAD_W-1:0] : resp_head};
-    endcase
+    resp_beat <= {resp_header, resp_pair | {read_data[63:HEAD_W] & {(64-HEAD_W){resp_read}},
+                                            (read_data[HEAD_W-1:0] & {HEAD_W{resp_state}}) |
+                                            (resp_head & {HEAD_W{resp_header}})}};
   end
 
   // TRACKING
@@ -1016,8 +1030,12 @@ module nf_conn_engine
                                slot_state[writeback_location.index] == SLOT_WALKING;
 
   // location that the close leaves for later write-backs naming this record
-  location_t close_written;
-  logic      close_stall;
+  location_t              close_written;
+  logic                   close_stall;
+  logic [CT_BUCKET_W-1:0] close_bucket;       // bucket of the close's SRAM write
+
+  assign close_bucket = (current.op == CLOSE_WRITEBACK ? writeback_location.index[0] : !insert_free0) ?
+                        record_bucket1 : record_bucket0;
 
   assign close_stall = current.op == CLOSE_INSERT && !insert_free0 && !insert_free1 && slot_available &&
                        held_busy;
@@ -1214,7 +1232,7 @@ module nf_conn_engine
                   burst_write    <= 1'b1;
                   burst_locating <= 1'b0;
                   burst_way      <= writeback_location.index[0];
-                  burst_bucket   <= writeback_location.index[0] ? record_bucket1 : record_bucket0;
+                  burst_bucket   <= close_bucket;
                   burst_mask     <= current.mask & 5'b11110;
                   burst_source   <= SOURCE_COMMAND;
                   seq_state      <= SEQ_CLOSE_WRITE;
@@ -1234,7 +1252,7 @@ module nf_conn_engine
                 burst_write        <= 1'b1;
                 burst_locating     <= 1'b0;
                 burst_way          <= !insert_free0;
-                burst_bucket       <= insert_free0 ? record_bucket0 : record_bucket1;
+                burst_bucket       <= close_bucket;
                 burst_mask         <= 5'b11111;
                 burst_source       <= SOURCE_COMMAND;
                 seq_events.inserts <= 3'd1;
@@ -1705,9 +1723,9 @@ module nf_conn_engine
     else if (state_drop) hit_data = NOWHERE;
     else                 hit_data = reloc_to;
     written_data        = close_write ? close_written : reloc_to;
-    written_bucket_data = !close_write ? reloc_to_bucket : close_written.index[0] ? record_bucket1 : record_bucket0;
+    written_bucket_data = close_write ? close_bucket : reloc_to_bucket;
     for (int t = 0; t < CT_CREDITS; t++) begin
-      hit_enable[t]     = (decide && lookup_tag == 4'(t)) || (state_drop && state_tag == 4'(t)) ||
+      hit_enable[t]     = ((decide || state_drop) && read_state_tag == 4'(t)) ||
                           (reloc_apply && (reloc_from_slot ? hit_location[t] == slot_location(reloc_slot)
                                                            : hit_location[t] == sram_location(reloc_way) &&
                                                              bucket_match[t]));
@@ -1946,7 +1964,9 @@ module nf_conn_engine
   // moves entries waits until no snapshot is between its issue and its state reads, and a
   // pending sequencer burst holds off the next snapshot. The hold is registered to keep
   // the sequencer's decode off the grant path. It rises a cycle late, which the burst
-  // request covers, and falls a cycle late, which covers the location update.
+  // request covers, and falls a cycle late, which covers the location update. The snapshot
+  // reads its buckets from the front's registers, which the next lookup's hash cannot
+  // reach before the four reads are out.
   logic snap_request;
   logic seq_hold_snap;
 
@@ -1993,10 +2013,10 @@ module nf_conn_engine
       bus_bucket = init_bucket;
       bus_word   = 3'd1;
     end else if (grant_snap) begin
-      bus_way    = snap_start ? 1'b0 : snap_count[1];
-      bus_bucket = snap_start ? hashed_bucket0 : (snap_count[1] ? lookup_bucket1 : lookup_bucket0);
-      bus_word   = snap_start ? 3'd0 : {2'b00, snap_count[0]};
-      bus_tag    = '{valid: 1'b1, purpose: READ_SNAP, index: snap_start ? 3'd0 : {1'b0, snap_count}};
+      bus_way    = snap_count[1];
+      bus_bucket = snap_count[1] ? hashed_bucket1 : hashed_bucket0;
+      bus_word   = {2'b00, snap_count[0]};
+      bus_tag    = '{valid: 1'b1, purpose: READ_SNAP, index: {1'b0, snap_count}};
     end else if (grant_state) begin
       bus_way    = state_way;
       bus_bucket = state_bucket;
