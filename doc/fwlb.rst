@@ -83,7 +83,9 @@ The search takes three cycles:
 
 - Step A compares every place with the key and registers eight field equalities a place
   (``addr_a``, ``addr_b``, ``port_a``, ``port_b``, the two protocol nibbles, kind, and the
-  segment together with the written bit).
+  segment together with the written bit). The difference of each pair of bits is a wire
+  with the ``keep`` attribute, so it maps onto exactly one LUT. Without that cut abc9
+  spreads the 15 compares over about 230 more LUTs at the same depth.
 - Step B combines them in the record's match mode and registers whether any place matches
   and the tag of the lowest matching position. The unit keeps its own register of the mode
   beside the places, because the shared one in ``key`` lies too far away.
@@ -378,6 +380,34 @@ record arrives, so the place that the previous record writes must be compared on
 acceptance. We estimate the net saving at 200 to 300 slices, against a new dependence of the
 record rate on how early the dispatcher opens the next lookup, so we left the compare
 parallel.
+
+Area pass
+---------
+
+We measured ``nf_fwlb`` in packed logic cells (``TRELLIS_COMB``, which counts LUT4 cells, two
+per carry cell and the cells that LUT RAM occupies) with the synthesis steps of the whole
+design and a pack out of context. Each step passed lint, the unit testbench and the top-level
+testbench. The module figures above and the Fmax figures of `Resources and timing`_ are from
+before these steps, and place and route was not run after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Logic cells
+     - Flip-flops
+     - LUT RAM blocks
+   * - before
+     - 5,482
+     - 5,274
+     - 79
+   * - recent-write compare from kept two-bit differences
+     - 5,227
+     - 5,274
+     - 79
+
+- abc9 spreads every wide equality over about a third more LUTs than its tree of two-bit
+  differences needs. Wires with the ``keep`` attribute restore the tree at the same depth.
 
 Verification
 ------------

@@ -69,17 +69,32 @@ module nf_fwlb_recent
   logic [PLACES-1:0] match;
   logic [1:0]        mode;           // own copy, so that the select stays beside the places
 
+  // Each two-bit difference is kept as one LUT. Without the cut, abc9 maps the 15 compares
+  // onto about 230 more LUTs at the same depth.
+  (* keep *) logic [31:0] differ_word0 [PLACES];
+  (* keep *) logic [21:0] differ_identity [PLACES];   // pairs from bit 1 up, then the segment
+
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      for (int i = 0; i < 32; i++)
+        differ_word0[p][i] = word0[p][2*i +: 2] != key_word0[2*i +: 2];
+      for (int i = 0; i < 21; i++)
+        differ_identity[p][i] = identity[p][2*i+1 +: 2] != key_identity[2*i+1 +: 2];
+      differ_identity[p][21] = identity[p][0] != key_identity[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     mode <= key_mode;
     for (int p = 0; p < PLACES; p++) begin
-      addr_a[p]     <= word0[p][63:32] == key_word0[63:32];
-      addr_b[p]     <= word0[p][31:0] == key_word0[31:0];
-      port_a[p]     <= identity[p][42:27] == key_identity[42:27];
-      port_b[p]     <= identity[p][26:11] == key_identity[26:11];
-      proto_high[p] <= identity[p][10:7] == key_identity[10:7];
-      proto_low[p]  <= identity[p][6:3] == key_identity[6:3];
-      kind[p]       <= identity[p][2:1] == key_identity[2:1];
-      segment[p]    <= identity[p][0] == key_identity[0] && written[p];
+      addr_a[p]     <= differ_word0[p][31:16] == '0;
+      addr_b[p]     <= differ_word0[p][15:0] == '0;
+      port_a[p]     <= differ_identity[p][20:13] == '0;
+      port_b[p]     <= differ_identity[p][12:5] == '0;
+      proto_high[p] <= differ_identity[p][4:3] == '0;
+      proto_low[p]  <= differ_identity[p][2:1] == '0;
+      kind[p]       <= !differ_identity[p][0];
+      segment[p]    <= !differ_identity[p][21] && written[p];
     end
   end
 

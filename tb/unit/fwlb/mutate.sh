@@ -74,7 +74,7 @@ run_fwlb fourteen_places 's/localparam int PLACES = 15;/localparam int PLACES = 
 run_fwlb expiry_ignored 's/now_hit    = place.word1_low\[20\] \&\& !tick_expired(place.word1_low\[15:0\], in_desc.arrival);/now_hit    = place.word1_low[20];/' nf_fwlb.sv || status=1
 run_fwlb wrr_cursor_first 's/if (upper_any != .0) begin/if (1'"'"'b0) begin/' nf_fwlb_tables.sv || status=1
 run_fwlb cursor_group_included 's/groups_above = 8.(8.hFE << position\[5:3\]);/groups_above = 8'"'"'(8'"'"'hFF << position[5:3]);/' nf_fwlb_tables.sv || status=1
-run_fwlb written_ignored 's/identity\[p\]\[0\] == key_identity\[0\] \&\& written\[p\];/identity[p][0] == key_identity[0];/' nf_fwlb_recent.sv || status=1
+run_fwlb written_ignored 's/segment\[p\]    <= !differ_identity\[p\]\[21\] \&\& written\[p\];/segment[p]    <= !differ_identity[p][21];/' nf_fwlb_recent.sv || status=1
 run_fwlb pure_syn_loose 's/pure_syn  <= (in_tcp.flags \& 8.h17) == 8.h02;/pure_syn  <= in_tcp.flags[1];/' nf_fwlb.sv || status=1
 run_fwlb seq_after_equal 's/return x != y \&\& 32.(x - y) < 32.h8000_0000;/return 32'"'"'(x - y) < 32'"'"'h8000_0000;/' nf_fwlb_pkg.sv || status=1
 run_fwlb initiator_swapped 's/assign ack_is_initiator_end = s_initiator ? ack_is_end_b : ack_is_end_a;/assign ack_is_initiator_end = s_initiator ? ack_is_end_a : ack_is_end_b;/' nf_fwlb_tcp.sv || status=1
