@@ -29,10 +29,11 @@ response and the record can never drift apart.
    * - D
      - first TCP stage, read of the server or service address and control word
    * - E
-     - second TCP stage, read of the server MAC address, balancer outcome for each of the
-       three cases that the TCP verdict can still select
+     - second TCP stage, which also gives the final state words of a record that the
+       firewall does not check, read of the server MAC address, balancer outcome for each of
+       the three cases that the TCP verdict can still select
    * - F
-     - firewall and balancer decision registered
+     - drop reason, close operation and rewrite flags registered
    * - G
      - closing command, place contents and metadata registered, round-robin state written
 
@@ -52,9 +53,15 @@ in step A and the round-robin reload decision is registered in step C. Step E wo
 balancer's outcome three times, for a record that the firewall does not check, for an
 accepted insert and for an accepted write-back, so step F only selects by the TCP verdict.
 Step G selects the expiry from five sums made in step B instead of adding the timeout
-itself. The modular compares (``seq_after`` and the expiry test) test the operands for
-equality beside the subtraction, because a zero test on the difference would sit at the end
-of the carry chain.
+itself. The TCP stages pass the state words of a record that the firewall does not check, or
+clear them for a fresh balancer entry, so their registers hold the close words of every
+record. Their inputs are held until the record leaves, so the stages keep no copies of them,
+and step G reads their outputs in place.
+
+The modular compares (``seq_after`` and the expiry test) test the operands for equality
+beside the subtraction, because a zero test on the difference would sit at the end of the
+carry chain. Two of the four sequence compares take that inequality from the equalities of
+``ack`` and the segment end with both ends, which the handshake checks need anyway.
 
 The lookup key is not rebuilt from the metadata. The unit observes the dispatcher's accepted
 lookups (``lookup_valid``, ``lookup_ready``, ``lookup``) and keeps them in a 16-entry FIFO
@@ -77,7 +84,9 @@ in flops, and a written bit that a cancel leaves clear. The rest of the entry (`
 key word 1 bits 47:0, words 2 and 3, word 4 bits 27:0) sits in a 16 x 236 LUT RAM addressed
 by the writer's tag. Tags are unique within any 16 consecutive lookups, so the RAM slot of a
 place is never reused while the place is searched. ``addr_a`` and ``port_a`` are equal in
-every match mode, so they are taken from the record's own key.
+every match mode, so they are taken from the record's own key. The same holds for an answer of
+the engine, so key word 0 bits 63:32 and key word 1 bits 63:48 of every hit come from
+``key``.
 
 The search takes three cycles:
 
@@ -108,7 +117,8 @@ including records that arrived dropped, records that skip both stages and record
 response was lost. The close register is held until ``close_ready``. The core-side port of
 the engine takes a close at most every 7 cycles (one header beat and five word beats), which
 is inside the 8-cycle record period. Insert commands carry a mask of 5'b11111, write-backs
-word 1 plus the state words of :doc:`firewall`, and cancels carry zero words.
+word 1 plus the state words of :doc:`firewall`, and cancels a mask of zero. The engine writes
+nothing for a cancel, so its words are left as the insert path makes them.
 
 A response with ``lost`` set drops the record with ``DROP_LOOKUP`` even when an earlier slot
 has already given it another reason. The reference model drops such a record at the
@@ -405,9 +415,16 @@ before these steps, and place and route was not run after them.
      - 5,227
      - 5,274
      - 79
+   * - TCP stages without input copies and with the final words of every record, cancel words
+       left free, key halves of a hit read from ``key``
+     - 4,772
+     - 4,763
+     - 79
 
 - abc9 spreads every wide equality over about a third more LUTs than its tree of two-bit
   differences needs. Wires with the ``keep`` attribute restore the tree at the same depth.
+- A cancel used to carry zero words. Its mask is still zero, and the engine uses no word of
+  a cancel.
 
 Verification
 ------------

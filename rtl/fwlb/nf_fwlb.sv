@@ -260,48 +260,55 @@ module nf_fwlb
   );
 
   // ANSWER
-  // The newest place that matches decides, hit or miss. The engine decides otherwise.
-  logic        now_hit;
-  logic [63:0] now_word0;
-  logic [63:16] now_word1;
-  side_t       now_side_a, now_side_b;
-  shared_t     now_shared;
+  // The newest place that matches decides, hit or miss. The engine decides otherwise. Key
+  // word 0 [63:32] and key word 1 [63:48] of a hit equal the record's own key in every match
+  // mode, so they are read from key.
+  logic         now_hit;
+  logic [31:0]  now_addr_b;
+  logic [47:16] now_word1_low;
+  side_t        now_side_a, now_side_b;
+  shared_t      now_shared;
 
   always_comb begin
     if (place_found) begin
-      now_hit    = place.word1_low[20] && !tick_expired(place.word1_low[15:0], in_desc.arrival);
-      now_word0  = {key.word0[63:32], place.addr_b};
-      now_word1  = {key.identity[42:27], place.word1_low[47:16]};
-      now_side_a = place.side_a;
-      now_side_b = place.side_b;
-      now_shared = place.shared;
+      now_hit       = place.word1_low[20] && !tick_expired(place.word1_low[15:0], in_desc.arrival);
+      now_addr_b    = place.addr_b;
+      now_word1_low = place.word1_low[47:16];
+      now_side_a    = place.side_a;
+      now_side_b    = place.side_b;
+      now_shared    = place.shared;
     end else begin
-      now_hit    = answer_hit;
-      now_word0  = answer_words[0];
-      now_word1  = answer_words[1][63:16];
-      now_side_a = answer_words[2];
-      now_side_b = answer_words[3];
-      now_shared = answer_words[4][SHARED_W-1:0];
+      now_hit       = answer_hit;
+      now_addr_b    = answer_words[0][31:0];
+      now_word1_low = answer_words[1][47:16];
+      now_side_a    = answer_words[2];
+      now_side_b    = answer_words[3];
+      now_shared    = answer_words[4][SHARED_W-1:0];
     end
   end
 
-  logic        hit, from_place;
-  logic [3:0]  source_tag;
-  logic [63:0] hit_word0;
+  logic         hit, from_place;
+  logic [3:0]   source_tag;
+  logic [31:0]  hit_addr_b;
+  logic [47:16] hit_word1_low;
+  logic [63:0]  hit_word0;
   logic [63:16] hit_word1;
-  side_t       hit_side_a, hit_side_b;
-  shared_t     hit_shared;
+  side_t        hit_side_a, hit_side_b;
+  shared_t      hit_shared;
+
+  assign hit_word0 = {key.word0[63:32], hit_addr_b};
+  assign hit_word1 = {key.identity[42:27], hit_word1_low};
 
   always_ff @(posedge clk) begin
     if (step == STEP_C) begin
-      hit        <= now_hit;
-      from_place <= place_found;
-      source_tag <= place_tag;
-      hit_word0  <= now_word0;
-      hit_word1  <= now_word1;
-      hit_side_a <= now_side_a;
-      hit_side_b <= now_side_b;
-      hit_shared <= now_shared;
+      hit           <= now_hit;
+      from_place    <= place_found;
+      source_tag    <= place_tag;
+      hit_addr_b    <= now_addr_b;
+      hit_word1_low <= now_word1_low;
+      hit_side_a    <= now_side_a;
+      hit_side_b    <= now_side_b;
+      hit_shared    <= now_shared;
     end
   end
 
@@ -364,8 +371,17 @@ module nf_fwlb
   shared_t    tcp_shared;
   logic [2:0] tcp_written;
 
+  // The tracker's words are final for every record, since it also passes or clears those that
+  // the firewall does not check. Its inputs are held until the record leaves, so step G reads
+  // them in place.
+  logic fresh;
+
+  assign fresh = acts_lb && select == SELECT_SERVICE && !hit && (udp || pure_syn) && wrr_ok;
+
   nf_fwlb_tcp tracker (
     .clk        (clk),
+    .check      (firewall),
+    .clear      (fresh),
     .hit        (hit),
     .state      (hit_word1[19:16]),
     .side_a     (hit_side_a),
@@ -398,12 +414,11 @@ module nf_fwlb
     logic       dst;
     logic       src;
     logic       assigned;
-    logic       fresh;      // a balancer entry without tracking, state NONE and zero words
   } outcome_t;
 
   function automatic outcome_t balance(input logic tracked, input logic [1:0] tracked_op);
     outcome_t result;
-    result = '{no_server: 1'b0, op: tracked_op, dst: 1'b0, src: 1'b0, assigned: 1'b0, fresh: 1'b0};
+    result = '{no_server: 1'b0, op: tracked_op, dst: 1'b0, src: 1'b0, assigned: 1'b0};
     if (acts_lb && select == SELECT_SERVICE) begin
       if (hit) begin
         if (!pinned_enabled) result.no_server = 1'b1;
@@ -411,7 +426,6 @@ module nf_fwlb
       end else if ((tracked ? tracked_op == CLOSE_INSERT : udp || pure_syn) && wrr_ok) begin
         result.op       = CLOSE_INSERT;
         result.assigned = 1'b1;
-        result.fresh    = !tracked;
       end else begin
         result.no_server = 1'b1;
       end
@@ -438,11 +452,8 @@ module nf_fwlb
     end
   end
 
-  logic [3:0]  drop, new_state, decide_drop, decide_state;
+  logic [3:0]  drop, decide_drop;
   logic [1:0]  op, decide_op;
-  side_t       result_side_a, result_side_b, decide_side_a, decide_side_b;
-  shared_t     result_shared, decide_shared;
-  logic [2:0]  state_words, decide_words;
   logic        rewrite_dst, rewrite_src, decide_dst, decide_src;
   logic        assigned, decide_assigned;
   logic [5:0]  server;
@@ -460,42 +471,16 @@ module nf_fwlb
     decide_dst      = outcome.dst && !refused;
     decide_src      = outcome.src && !refused;
     decide_assigned = outcome.assigned && !refused;
-
-    // Words of a cancel are never used, so a refused segment may carry the TCP stage's.
-    if (firewall) begin
-      decide_state  = tcp_state;
-      decide_side_a = tcp_side_a;
-      decide_side_b = tcp_side_b;
-      decide_shared = tcp_shared;
-      decide_words  = tcp_written;
-    end else if (outcome.fresh) begin
-      decide_state  = TS_NONE;
-      decide_side_a = '0;
-      decide_side_b = '0;
-      decide_shared = '0;
-      decide_words  = 3'b000;
-    end else begin
-      decide_state  = hit ? hit_word1[19:16] : TS_NONE;
-      decide_side_a = hit_side_a;
-      decide_side_b = hit_side_b;
-      decide_shared = hit_shared;
-      decide_words  = 3'b000;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (step == STEP_F) begin
-      drop          <= decide_drop;
-      new_state     <= decide_state;
-      op            <= decide_op;
-      result_side_a <= decide_side_a;
-      result_side_b <= decide_side_b;
-      result_shared <= decide_shared;
-      state_words   <= decide_words;
-      rewrite_dst   <= decide_dst;
-      rewrite_src   <= decide_src;
-      assigned      <= decide_assigned;
-      server        <= chosen_server;
+      drop        <= decide_drop;
+      op          <= decide_op;
+      rewrite_dst <= decide_dst;
+      rewrite_src <= decide_src;
+      assigned    <= decide_assigned;
+      server      <= chosen_server;
     end
   end
 
@@ -516,7 +501,7 @@ module nf_fwlb
   end
 
   always_comb begin
-    unique case (new_state)
+    unique case (tcp_state)
       TS_NONE:                  expiry = expires[udp ? TIMEOUT_UDP : TIMEOUT_EST];
       TS_SYN_SENT, TS_SYN_RECV: expiry = expires[TIMEOUT_SYN];
       TS_ESTABLISHED:           expiry = expires[TIMEOUT_EST];
@@ -528,15 +513,11 @@ module nf_fwlb
   always_comb begin
     logic [42:0] identity;
     shared_t     shared;
+    logic        writeback;
 
-    next_close             = '0;
-    next_close.op          = op;
-    next_close.tag         = answer_tag;
-    next_close.from_record = op == CLOSE_WRITEBACK && from_place;
-    next_close.source_tag  = op == CLOSE_WRITEBACK ? source_tag : 4'd0;
-
-    identity = key.identity;
-    shared   = result_shared;
+    writeback = op == CLOSE_WRITEBACK;
+    identity  = key.identity;
+    shared    = tcp_shared;
     unique case (select)
       SELECT_SERVICE: begin
         identity[26:11] = entry_control[15:0];
@@ -550,21 +531,19 @@ module nf_fwlb
       default: ;
     endcase
 
-    if (op == CLOSE_WRITEBACK) begin
-      next_close.mask     = {new_state == TS_NONE ? 3'b000 : state_words, 2'b10};
-      next_close.words[0] = hit_word0;
-      next_close.words[1] = {hit_word1[63:20], new_state, expiry};
-      next_close.words[2] = result_side_a;
-      next_close.words[3] = result_side_b;
-      next_close.words[4] = {{(64 - SHARED_W){1'b0}}, result_shared};
-    end else if (op == CLOSE_INSERT) begin
-      next_close.mask     = 5'b11111;
-      next_close.words[0] = key.word0 | (select == SELECT_SERVICE ? {32'd0, entry_address} : 64'd0);
-      next_close.words[1] = {identity, 1'b1, new_state, expiry};
-      next_close.words[2] = result_side_a;
-      next_close.words[3] = result_side_b;
-      next_close.words[4] = {{(64 - SHARED_W){1'b0}}, shared};
-    end
+    // A cancel writes nothing, so it only clears the mask and keeps the words of an insert.
+    next_close.op          = op;
+    next_close.tag         = answer_tag;
+    next_close.from_record = writeback && from_place;
+    next_close.source_tag  = writeback ? source_tag : 4'd0;
+    next_close.mask        = writeback ? {tcp_state == TS_NONE ? 3'b000 : tcp_written, 2'b10} :
+                             op == CLOSE_INSERT ? 5'b11111 : 5'b00000;
+    next_close.words[0]    = writeback ? hit_word0 :
+                             key.word0 | (select == SELECT_SERVICE ? {32'd0, entry_address} : 64'd0);
+    next_close.words[1]    = {writeback ? hit_word1[63:20] : {identity, 1'b1}, tcp_state, expiry};
+    next_close.words[2]    = tcp_side_a;
+    next_close.words[3]    = tcp_side_b;
+    next_close.words[4]    = {{(64 - SHARED_W){1'b0}}, writeback ? tcp_shared : shared};
   end
 
   // RECORD OUTPUT

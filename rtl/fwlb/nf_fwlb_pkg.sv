@@ -74,6 +74,12 @@ package nf_fwlb_pkg;
     return x != y && 32'(x - y) < 32'h8000_0000;
   endfunction
 
+  // seq_after where the inequality of the operands is already known
+  function automatic logic seq_after_unequal(input logic differ, input logic [31:0] x,
+                                             input logic [31:0] y);
+    return differ && 32'(x - y) < 32'h8000_0000;
+  endfunction
+
   // the engine's expiry rule, ct_expired, written the same way
   function automatic logic tick_expired(input logic [15:0] expiry, input logic [15:0] now);
     return now != expiry && 16'(now - expiry) < 16'h8000;

@@ -7,6 +7,8 @@ module nf_fwlb_tcp
   input  logic                clk,
 
   // held from the cycle before the first stage until the verdict is used
+  input  logic                check,         // firewall acts, else the entry passes or clears
+  input  logic                clear,         // without check: a fresh entry of zero words
   input  logic                hit,
   input  logic [3:0]          state,
   input  side_t               side_a,
@@ -53,74 +55,74 @@ module nf_fwlb_tcp
   assign shift    = syn || !shared.scaling ? 4'd0 : own_scale;
   assign new_edge = ack + ({16'd0, window} << shift);
 
-  logic        s_bad, s_hit, s_syn, s_ack, s_fin, s_rst, s_side, s_initiator;
-  logic [3:0]  s_state, s_segment_scale;
-  logic        s_wscale_ok;
-  logic [31:0] s_seq_end, s_new_edge;
-  logic [15:0] s_window;
-  side_t       s_own, s_side_a, s_side_b;
-  shared_t     s_shared;
+  // Every input is held over both stages, so only results are registered here.
+  logic [31:0] s_new_edge, s_own_edge;
   logic        after_peer_edge, after_peer_end, after_own_end;
   logic        ack_is_end_a, ack_is_end_b, end_is_end_a, end_is_end_b;
 
-  always_ff @(posedge clk) begin
-    s_bad           <= bad;
-    s_hit           <= hit;
-    s_syn           <= syn;
-    s_ack           <= ack_flag;
-    s_fin           <= fin;
-    s_rst           <= rst_flag;
-    s_side          <= side;
-    s_initiator     <= initiator;
-    s_state         <= state;
-    s_segment_scale <= segment_scale;
-    s_wscale_ok     <= wscale_ok;
-    s_seq_end       <= seq_end;
-    s_new_edge      <= new_edge;
-    s_window        <= window;
-    s_own           <= own;
-    s_side_a        <= side_a;
-    s_side_b        <= side_b;
-    s_shared        <= shared;
+  // The equalities of ack and of the segment end with both ends are built from kept two-bit
+  // differences, so that abc9 maps each onto 11 LUTs. They also give the inequality half of
+  // two sequence compares.
+  (* keep *) logic [15:0] ack_differ_a, ack_differ_b, end_differ_a, end_differ_b;
+  logic                   ack_equal_a, ack_equal_b, end_equal_a, end_equal_b;
 
-    after_peer_edge      <= seq_after(seq_end, peer.right_edge);
-    after_peer_end       <= seq_after(ack, peer.seq_end);
-    after_own_end        <= seq_after(seq_end, own.seq_end);
-    ack_is_end_a         <= ack == side_a.seq_end;
-    ack_is_end_b         <= ack == side_b.seq_end;
-    end_is_end_a         <= seq_end == side_a.seq_end;
-    end_is_end_b         <= seq_end == side_b.seq_end;
+  assign ack_equal_a = ack_differ_a == '0;
+  assign ack_equal_b = ack_differ_b == '0;
+  assign end_equal_a = end_differ_a == '0;
+  assign end_equal_b = end_differ_b == '0;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      ack_differ_a[i] = ack[2*i +: 2] != side_a.seq_end[2*i +: 2];
+      ack_differ_b[i] = ack[2*i +: 2] != side_b.seq_end[2*i +: 2];
+      end_differ_a[i] = seq_end[2*i +: 2] != side_a.seq_end[2*i +: 2];
+      end_differ_b[i] = seq_end[2*i +: 2] != side_b.seq_end[2*i +: 2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_new_edge <= new_edge;
+    s_own_edge <= own.right_edge;
+
+    after_peer_edge <= seq_after(seq_end, peer.right_edge);
+    after_peer_end  <= seq_after_unequal(side ? !ack_equal_a : !ack_equal_b, ack, peer.seq_end);
+    after_own_end   <= seq_after_unequal(side ? !end_equal_b : !end_equal_a, seq_end, own.seq_end);
+    ack_is_end_a    <= ack_equal_a;
+    ack_is_end_b    <= ack_equal_b;
+    end_is_end_a    <= end_equal_a;
+    end_is_end_b    <= end_equal_b;
   end
 
   // SECOND STAGE
   logic after_own_edge;
   logic ack_is_initiator_end, end_is_initiator_end, end_is_responder_end, ack_is_responder_end;
 
-  assign after_own_edge       = seq_after(s_new_edge, s_own.right_edge);
-  assign ack_is_initiator_end = s_initiator ? ack_is_end_b : ack_is_end_a;
-  assign ack_is_responder_end = s_initiator ? ack_is_end_a : ack_is_end_b;
-  assign end_is_initiator_end = s_initiator ? end_is_end_b : end_is_end_a;
-  assign end_is_responder_end = s_initiator ? end_is_end_a : end_is_end_b;
+  assign after_own_edge       = seq_after(s_new_edge, s_own_edge);
+  assign ack_is_initiator_end = initiator ? ack_is_end_b : ack_is_end_a;
+  assign ack_is_responder_end = initiator ? ack_is_end_a : ack_is_end_b;
+  assign end_is_initiator_end = initiator ? end_is_end_b : end_is_end_a;
+  assign end_is_responder_end = initiator ? end_is_end_a : end_is_end_b;
 
   always_ff @(posedge clk) begin
     logic       from_initiator, legal, edge_real, end_known, handshake_ok;
     logic       ev_syn, ev_synack, ev_rst, ev_ack;
     logic [3:0] result_state, base_state;
     logic [3:0] reason;
-    side_t      own_next;
+    logic       take_end, take_window, take_edge;
+    logic       keep_both, own_a, own_b, clear_a, clear_b;
     shared_t    shared_next;
 
-    ev_rst    = s_rst;
-    ev_synack = !s_rst && s_syn && s_ack;
-    ev_syn    = !s_rst && s_syn && !s_ack;
-    ev_ack    = !s_rst && !s_syn && s_ack;
-    from_initiator = s_side == s_initiator;
+    ev_rst    = rst_flag;
+    ev_synack = !rst_flag && syn && ack_flag;
+    ev_syn    = !rst_flag && syn && !ack_flag;
+    ev_ack    = !rst_flag && !syn && ack_flag;
+    from_initiator = side == initiator;
 
     // state and flags
-    unique case (s_state)
+    unique case (state)
       TS_SYN_SENT, TS_SYN_RECV:
         legal = (ev_syn && from_initiator) || (ev_synack && !from_initiator) || ev_rst ||
-                (s_state == TS_SYN_RECV && ev_ack && from_initiator);
+                (state == TS_SYN_RECV && ev_ack && from_initiator);
       TS_ESTABLISHED, TS_FIN_A, TS_FIN_B, TS_LAST_ACK_A, TS_LAST_ACK_B:
         legal = ev_ack || ev_rst;
       default:
@@ -128,93 +130,112 @@ module nf_fwlb_tcp
     endcase
 
     // window, skipped by a SYN from the initiator or a reopening SYN
-    edge_real = (s_state >= TS_ESTABLISHED && s_state <= TS_LAST_ACK_B) ||
-                (s_state == TS_SYN_RECV && from_initiator);
-    end_known = !from_initiator || s_state != TS_SYN_SENT;
+    edge_real = (state >= TS_ESTABLISHED && state <= TS_LAST_ACK_B) ||
+                (state == TS_SYN_RECV && from_initiator);
+    end_known = !from_initiator || state != TS_SYN_SENT;
 
     // handshake equalities
     handshake_ok = 1'b1;
-    if (s_state == TS_SYN_SENT && ev_synack && !ack_is_initiator_end) handshake_ok = 1'b0;
-    if (s_state == TS_SYN_RECV) begin
+    if (state == TS_SYN_SENT && ev_synack && !ack_is_initiator_end) handshake_ok = 1'b0;
+    if (state == TS_SYN_RECV) begin
       if (ev_syn && !end_is_initiator_end) handshake_ok = 1'b0;
       if (ev_synack && (!end_is_responder_end || !ack_is_initiator_end)) handshake_ok = 1'b0;
       if (ev_ack && !ack_is_responder_end) handshake_ok = 1'b0;
     end
 
     reason = DROP_NONE;
-    if (s_bad) reason = DROP_STATE;
-    else if (!s_hit) reason = s_syn && !s_ack ? DROP_NONE : DROP_STATE;
-    else if (s_state == TS_NONE) reason = DROP_NONE;
-    else if (s_state == TS_CLOSED) reason = ev_syn ? DROP_NONE : DROP_CLOSED;
+    if (bad) reason = DROP_STATE;
+    else if (!hit) reason = syn && !ack_flag ? DROP_NONE : DROP_STATE;
+    else if (state == TS_NONE) reason = DROP_NONE;
+    else if (state == TS_CLOSED) reason = ev_syn ? DROP_NONE : DROP_CLOSED;
     else if (!legal) reason = DROP_STATE;
-    else if (!ev_syn && ((edge_real && after_peer_edge) || (s_ack && end_known && after_peer_end)))
+    else if (!ev_syn && ((edge_real && after_peer_edge) || (ack_flag && end_known && after_peer_end)))
       reason = DROP_WINDOW;
     else if (!handshake_ok) reason = DROP_STATE;
 
-    // update
-    own_next     = s_own;
-    shared_next  = s_shared;
-    result_state = s_state;
+    // update of the sender's side, as selects of its end and edge
+    shared_next  = shared;
+    result_state = state;
+    take_end     = 1'b0;
+    take_window  = 1'b0;
+    take_edge    = 1'b0;
     written      <= 3'b000;
 
-    if (!s_hit) begin
-      own_next    = '{seq_end: s_seq_end, right_edge: {16'd0, s_window}};
+    if (!hit) begin
+      take_end    = 1'b1;
+      take_window = 1'b1;
       shared_next = '0;
-      if (s_side) shared_next.scale_b = s_segment_scale;
-      else        shared_next.scale_a = s_segment_scale;
-      shared_next.syn_option  = s_wscale_ok;
-      shared_next.initiator_b = s_side;
+      if (side) shared_next.scale_b = segment_scale;
+      else      shared_next.scale_a = segment_scale;
+      shared_next.syn_option  = wscale_ok;
+      shared_next.initiator_b = side;
       result_state = TS_SYN_SENT;
       written      <= 3'b111;
     end else if (ev_syn) begin
-      if (s_state != TS_SYN_RECV) begin
-        own_next = '{seq_end: s_seq_end, right_edge: {16'd0, s_window}};
-        if (s_side) shared_next.scale_b = s_segment_scale;
-        else        shared_next.scale_a = s_segment_scale;
-        shared_next.syn_option  = s_wscale_ok;
+      if (state != TS_SYN_RECV) begin
+        take_end    = 1'b1;
+        take_window = 1'b1;
+        if (side) shared_next.scale_b = segment_scale;
+        else      shared_next.scale_a = segment_scale;
+        shared_next.syn_option  = wscale_ok;
         shared_next.scaling     = 1'b0;
-        shared_next.initiator_b = s_side;
+        shared_next.initiator_b = side;
         result_state = TS_SYN_SENT;
       end
-      written <= s_side ? 3'b110 : 3'b101;
+      written <= side ? 3'b110 : 3'b101;
     end else if (ev_synack) begin
-      own_next = '{seq_end: s_seq_end, right_edge: s_new_edge};
-      if (s_side) shared_next.scale_b = s_segment_scale;
-      else        shared_next.scale_a = s_segment_scale;
-      shared_next.scaling = s_shared.syn_option && s_wscale_ok;
+      take_end  = 1'b1;
+      take_edge = 1'b1;
+      if (side) shared_next.scale_b = segment_scale;
+      else      shared_next.scale_a = segment_scale;
+      shared_next.scaling = shared.syn_option && wscale_ok;
       result_state = TS_SYN_RECV;
-      written      <= s_side ? 3'b110 : 3'b101;
+      written      <= side ? 3'b110 : 3'b101;
     end else if (ev_rst) begin
       result_state = TS_CLOSED;
     end else begin
-      if (after_own_end) own_next.seq_end = s_seq_end;
-      if (s_state == TS_SYN_RECV || after_own_edge) own_next.right_edge = s_new_edge;
-      written    <= s_side ? 3'b010 : 3'b001;
-      base_state = s_state == TS_SYN_RECV ? TS_ESTABLISHED : s_state;
-      if (s_state == TS_LAST_ACK_A && s_side && ack_is_end_a) result_state = TS_CLOSED;
-      else if (s_state == TS_LAST_ACK_B && !s_side && ack_is_end_b) result_state = TS_CLOSED;
-      else if (s_fin && base_state == TS_ESTABLISHED) result_state = s_side ? TS_FIN_B : TS_FIN_A;
-      else if (s_fin && base_state == TS_FIN_A && s_side) result_state = TS_LAST_ACK_B;
-      else if (s_fin && base_state == TS_FIN_B && !s_side) result_state = TS_LAST_ACK_A;
+      take_end   = after_own_end;
+      take_edge  = state == TS_SYN_RECV || after_own_edge;
+      written    <= side ? 3'b010 : 3'b001;
+      base_state = state == TS_SYN_RECV ? TS_ESTABLISHED : state;
+      if (state == TS_LAST_ACK_A && side && ack_is_end_a) result_state = TS_CLOSED;
+      else if (state == TS_LAST_ACK_B && !side && ack_is_end_b) result_state = TS_CLOSED;
+      else if (fin && base_state == TS_ESTABLISHED) result_state = side ? TS_FIN_B : TS_FIN_A;
+      else if (fin && base_state == TS_FIN_A && side) result_state = TS_LAST_ACK_B;
+      else if (fin && base_state == TS_FIN_B && !side) result_state = TS_LAST_ACK_A;
       else result_state = base_state;
     end
 
     // Words of a NONE entry pass unchanged. Every other accepted segment rewrites word 4
-    // from its fields only, as the reference model packs it.
+    // from its fields only, as the reference model packs it. The peer's side of a new entry
+    // is zero.
+    keep_both = hit && state == TS_NONE;
+    own_a     = check && !side && !keep_both;
+    own_b     = check && side && !keep_both;
+    clear_a   = check ? !hit && side : clear;
+    clear_b   = check ? !hit && !side : clear;
+
+    new_side_a.seq_end    <= own_a && take_end ? seq_end : clear_a ? '0 : side_a.seq_end;
+    new_side_b.seq_end    <= own_b && take_end ? seq_end : clear_b ? '0 : side_b.seq_end;
+    new_side_a.right_edge <= own_a && take_window ? {16'd0, window} :
+                             own_a && take_edge ? s_new_edge : clear_a ? '0 : side_a.right_edge;
+    new_side_b.right_edge <= own_b && take_window ? {16'd0, window} :
+                             own_b && take_edge ? s_new_edge : clear_b ? '0 : side_b.right_edge;
+
     shared_next.zero_high = '0;
     shared_next.zero_low  = '0;
     drop   <= reason;
-    insert <= !s_hit;
-    if (s_hit && s_state == TS_NONE) begin
+    insert <= !hit;
+    if (!check) begin
+      next_state <= clear || !hit ? TS_NONE : state;
+      new_shared <= clear ? '0 : shared;
+      written    <= 3'b000;
+    end else if (keep_both) begin
       next_state <= TS_NONE;
-      new_side_a <= s_side_a;
-      new_side_b <= s_side_b;
-      new_shared <= s_shared;
+      new_shared <= shared;
       written    <= 3'b000;
     end else begin
       next_state <= result_state;
-      new_side_a <= s_side ? (s_hit ? s_side_a : '0) : own_next;
-      new_side_b <= s_side ? own_next : (s_hit ? s_side_b : '0);
       new_shared <= shared_next;
     end
   end
