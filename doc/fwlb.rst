@@ -52,11 +52,12 @@ Every decision input is a register by the time it is used. The record view is de
 in step A and the round-robin reload decision is registered in step C. Step E works out the
 balancer's outcome three times, for a record that the firewall does not check, for an
 accepted insert and for an accepted write-back, so step F only selects by the TCP verdict.
-Step G selects the expiry from five sums made in step B instead of adding the timeout
-itself. The TCP stages pass the state words of a record that the firewall does not check, or
-clear them for a fresh balancer entry, so their registers hold the close words of every
-record. Their inputs are held until the record leaves, so the stages keep no copies of them,
-and step G reads their outputs in place.
+Step G selects the expiry from five sums instead of adding the timeout itself. Steps A to E
+pick the five timeouts in turn into one register, and steps B to F add each to the arrival,
+so a single adder makes all five sums. The TCP stages pass the state words of a record that
+the firewall does not check, or clear them for a fresh balancer entry, so their registers
+hold the close words of every record. Their inputs are held until the record leaves, so the
+stages keep no copies of them, and step G reads their outputs in place.
 
 The modular compares (``seq_after`` and the expiry test) test the operands for equality
 beside the subtraction, because a zero test on the difference would sit at the end of the
@@ -90,11 +91,12 @@ the engine, so key word 0 bits 63:32 and key word 1 bits 63:48 of every hit come
 
 The search takes three cycles:
 
-- Step A compares every place with the key and registers eight field equalities a place
-  (``addr_a``, ``addr_b``, ``port_a``, ``port_b``, the two protocol nibbles, kind, and the
-  segment together with the written bit). The difference of each pair of bits is a wire
-  with the ``keep`` attribute, so it maps onto exactly one LUT. Without that cut abc9
-  spreads the 15 compares over about 230 more LUTs at the same depth.
+- Step A compares every place with the key and registers seven field equalities a place
+  (``addr_a``, ``addr_b``, ``port_a``, ``port_b``, the two protocol nibbles, and the segment
+  together with the written bit) and the kind test of the record's match mode. The
+  difference of each pair of bits is a wire with the ``keep`` attribute, so it maps onto
+  exactly one LUT. Without that cut abc9 spreads the 15 compares over about 230 more LUTs at
+  the same depth.
 - Step B combines them in the record's match mode and registers whether any place matches
   and the tag of the lowest matching position. The unit keeps its own register of the mode
   beside the places, because the shared one in ``key`` lies too far away.
@@ -130,11 +132,17 @@ the engine. It is the source of ``CT_HITS``.
 Tables and round robin
 ----------------------
 
-Timeouts and the server enable, UDP and weight-not-zero bits are flops. Service and server
-words live in two block RAMs of 256 x 32 bits. Entry e (servers 0 to 63, services 64 to 79)
-holds two words in each RAM, so one read in step D gives address and control, and one in step
-E the MAC address. A LUT RAM copy of the pool masks feeds the eligibility vector in step A.
-``WRR_STATE`` is a 16 x 14 LUT RAM.
+Timeouts are flops, and so are three bits of each server: enabled, UDP, and ready (enabled
+with a weight above zero), which the host write of the control word sets together. Service
+and server words live in two block RAMs of 256 x 32 bits. Entry e (servers 0 to 63, services
+64 to 79) holds two words in each RAM, so one read in step D gives address and control, and
+one in step E the MAC address. ``WRR_STATE`` is a 16 x 14 LUT RAM.
+
+The pool mask of the eligibility vector comes straight from the block RAMs, whose second
+words of a service are the two pool halves. While the unit is idle and no host access runs,
+both RAMs are read at the service of ``head_key``, so the mask of the record just accepted is
+on the RAM outputs in step A. Its path to the eligibility register is the RAM's
+clock-to-output and one LUT. A host access holds records back, so it never meets this read.
 
 The round-robin search is split into three steps to keep each below a few LUT levels. The
 eligibility vector and the mask of positions above the cursor are registered first. The mask
@@ -146,7 +154,8 @@ balancer really assigns a server, so a record dropped later leaves them alone.
 
 For host reads, the block RAM output is registered before the read-data select, because the
 RAM's clock-to-output (4.1 ns) leaves too little of the 7.5 ns cycle for the select behind
-it. A read is therefore acknowledged two cycles after it is served.
+it. A read is therefore acknowledged two cycles after it is served. A timeout is read through
+the register of the picked timeout, which no record step drives while a host access runs.
 
 Slice wiring
 ------------
@@ -420,11 +429,21 @@ before these steps, and place and route was not run after them.
      - 4,772
      - 4,763
      - 79
+   * - ready bit for each server, pool mask from the block RAMs, one expiry adder, one carry
+       for SYN and FIN, kind test of the recent writes in their first cycle
+     - 4,415
+     - 4,774
+     - 63
 
 - abc9 spreads every wide equality over about a third more LUTs than its tree of two-bit
   differences needs. Wires with the ``keep`` attribute restore the tree at the same depth.
 - A cancel used to carry zero words. Its mask is still zero, and the engine uses no word of
   a cancel.
+- No path gained a LUT level. The eligibility register now follows the block RAM's
+  clock-to-output and one LUT, and the expiry adder and the host read of a timeout follow a
+  register of the picked timeout. Both paths must be checked in the next place and route.
+
+The unit stays about a quarter above its estimate of 3,500 LUTs.
 
 Verification
 ------------

@@ -222,12 +222,13 @@ module nf_fwlb
     end
   end
 
+  // SYN with FIN is out of state and closes with a cancel, so the two flags share one carry.
   logic [31:0] seq_end;
 
   always_ff @(posedge clk) begin
     if (step == STEP_A)
-      seq_end <= in_tcp.seq + {16'd0, in_tcp.payload_len} + {31'd0, in_tcp.flags[TCP_SYN]} +
-                 {31'd0, in_tcp.flags[TCP_FIN]};
+      seq_end <= in_tcp.seq + {16'd0, in_tcp.payload_len} +
+                 {31'd0, in_tcp.flags[TCP_SYN] || in_tcp.flags[TCP_FIN]};
   end
 
   // RECENT WRITES
@@ -313,7 +314,9 @@ module nf_fwlb
   end
 
   // TABLES AND ROUND ROBIN
-  logic [14:0] timeout [TIMEOUTS];
+  logic        picking;
+  logic [2:0]  pick;
+  logic [14:0] picked;
   logic [63:0] server_enabled;
   logic [5:0]  wrr_chosen;
   logic        wrr_reload, wrr_ok, wrr_commit;
@@ -339,9 +342,13 @@ module nf_fwlb
     .reg_rdata        (reg_rdata),
     .quiet            (step == IDLE || step == STEP_G),
     .busy             (tables_busy),
-    .timeout          (timeout),
+    .picking          (picking),
+    .pick             (pick),
+    .picked           (picked),
     .server_enabled   (server_enabled),
     .service          (key_service),
+    .idle             (step == IDLE),
+    .next_service     (head_key.identity[10:7]),
     .step_a           (step == STEP_A),
     .step_b           (step == STEP_B),
     .step_c           (step == STEP_C),
@@ -489,15 +496,34 @@ module nf_fwlb
   assign commit_remaining = (wrr_reload ? entry_control[23:16] : wrr_remaining) - 8'd1;
 
   // CLOSING COMMAND
-  // Every expiry the record can take is summed in step B, and step G only selects one. A
-  // timeout written while the record waits in step G applies from the next record, as the
-  // server and service words already do.
+  // Steps A to E pick the five timeouts in turn, steps B to F add each to the arrival, and
+  // step G only selects one sum. A timeout written while the record waits in step G applies
+  // from the next record, as the server and service words already do.
   logic [15:0] expiry;
   logic [15:0] expires [TIMEOUTS];
 
+  always_comb begin
+    picking = 1'b1;
+    pick    = 3'd0;
+    unique case (step)
+      STEP_A:  pick = 3'(TIMEOUT_SYN);
+      STEP_B:  pick = 3'(TIMEOUT_EST);
+      STEP_C:  pick = 3'(TIMEOUT_FIN);
+      STEP_D:  pick = 3'(TIMEOUT_CLOSE);
+      STEP_E:  pick = 3'(TIMEOUT_UDP);
+      default: picking = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (step == STEP_B)
-      for (int t = 0; t < TIMEOUTS; t++) expires[t] <= in_desc.arrival + {1'b0, timeout[t]};
+    unique case (step)
+      STEP_B:  expires[TIMEOUT_SYN]   <= in_desc.arrival + {1'b0, picked};
+      STEP_C:  expires[TIMEOUT_EST]   <= in_desc.arrival + {1'b0, picked};
+      STEP_D:  expires[TIMEOUT_FIN]   <= in_desc.arrival + {1'b0, picked};
+      STEP_E:  expires[TIMEOUT_CLOSE] <= in_desc.arrival + {1'b0, picked};
+      STEP_F:  expires[TIMEOUT_UDP]   <= in_desc.arrival + {1'b0, picked};
+      default: ;
+    endcase
   end
 
   always_comb begin

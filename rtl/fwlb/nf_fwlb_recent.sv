@@ -65,7 +65,7 @@ module nf_fwlb_recent
   // the second, then the newest match is registered. Places only move in the idle cycle
   // before a record is taken, so they are stable over the whole search.
   // identity bits: [42:27] port_a, [26:11] port_b, [10:3] proto, [2:1] kind, [0] segment
-  logic [PLACES-1:0] addr_a, addr_b, port_a, port_b, proto_high, proto_low, kind, segment;
+  logic [PLACES-1:0] addr_a, addr_b, port_a, port_b, proto_high, proto_low, segment;
   logic [PLACES-1:0] match;
   logic [1:0]        mode;           // own copy, so that the select stays beside the places
 
@@ -93,25 +93,38 @@ module nf_fwlb_recent
       port_b[p]     <= differ_identity[p][12:5] == '0;
       proto_high[p] <= differ_identity[p][4:3] == '0;
       proto_low[p]  <= differ_identity[p][2:1] == '0;
-      kind[p]       <= !differ_identity[p][0];
       segment[p]    <= !differ_identity[p][21] && written[p];
+    end
+  end
+
+  // The kind test of each place depends only on the mode, so it is registered beside the
+  // equalities, which keeps the mode select of the second cycle short.
+  logic [PLACES-1:0] kind_ok;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PLACES; p++) begin
+      logic [1:0] stored_kind;
+      stored_kind = identity[p][2:1];
+      unique case (key_mode)
+        MATCH_SERVICE: kind_ok[p] <= stored_kind == KIND_SERVICE;
+        MATCH_REVERSE: kind_ok[p] <= stored_kind == KIND_SERVICE || stored_kind == KIND_DIRECT;
+        default:       kind_ok[p] <= !differ_identity[p][0];
+      endcase
     end
   end
 
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
-      logic [1:0] stored_kind;
-      stored_kind = identity[p][2:1];
       unique case (mode)
         MATCH_SERVICE:
-          match[p] = stored_kind == KIND_SERVICE && addr_a[p] && port_a[p] && proto_high[p] &&
-                     proto_low[p] && segment[p];
+          match[p] = kind_ok[p] && addr_a[p] && port_a[p] && proto_high[p] && proto_low[p] &&
+                     segment[p];
         MATCH_REVERSE:
-          match[p] = (stored_kind == KIND_SERVICE || stored_kind == KIND_DIRECT) && addr_a[p] && addr_b[p] &&
-                     port_a[p] && port_b[p] && proto_low[p] && segment[p];
+          match[p] = kind_ok[p] && addr_a[p] && addr_b[p] && port_a[p] && port_b[p] &&
+                     proto_low[p] && segment[p];
         default:
-          match[p] = addr_a[p] && addr_b[p] && port_a[p] && port_b[p] && proto_high[p] && proto_low[p] &&
-                     kind[p] && segment[p];
+          match[p] = kind_ok[p] && addr_a[p] && addr_b[p] && port_a[p] && port_b[p] &&
+                     proto_high[p] && proto_low[p] && segment[p];
       endcase
     end
   end

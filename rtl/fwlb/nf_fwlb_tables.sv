@@ -15,11 +15,15 @@ module nf_fwlb_tables
   input  logic        quiet,             // no record step reads the tables
   output logic        busy,              // host access waiting or running, or clearing after reset
 
-  output logic [14:0] timeout [TIMEOUTS],
+  input  logic        picking,           // a record step names the timeout to pick
+  input  logic [2:0]  pick,
+  output logic [14:0] picked,            // timeout named in the cycle before
   output logic [63:0] server_enabled,
 
   // weighted round robin, one step a cycle
   input  logic [3:0]  service,
+  input  logic        idle,              // no record taken, the next record's service is known
+  input  logic [3:0]  next_service,
   input  logic        step_a,
   input  logic        step_b,
   input  logic        step_c,
@@ -44,12 +48,11 @@ module nf_fwlb_tables
   // Two block RAMs of 256 words: entry e word w at {e, w}. Table A holds the address and
   // MAC[31:0] of a server, or the address and pool 63..32 of a service. Table B holds the
   // control word and MAC[47:32], or the control word and pool 31..0.
+  logic [14:0] timeout [TIMEOUTS];
   logic [31:0] table_a [256];
   logic [31:0] table_b [256];
-  logic [31:0] pool_low [16];
-  logic [31:0] pool_high [16];
   logic [15:0] service_udp;
-  logic [63:0] server_udp, server_weighted;
+  logic [63:0] server_udp, server_ready;   // ready: enabled with a weight above zero
   logic [5:0]  cursor [16];
   logic [7:0]  remaining [16];
 
@@ -104,7 +107,7 @@ module nf_fwlb_tables
       service_udp     <= '0;
       server_enabled  <= '0;
       server_udp      <= '0;
-      server_weighted <= '0;
+      server_ready    <= '0;
     end else begin
       reg_ack <= 1'b0;
       if (clearing) begin
@@ -124,7 +127,7 @@ module nf_fwlb_tables
               if (is_server && word == 2'd1) begin
                 server_enabled[index]  <= host_data[31];
                 server_udp[index]      <= host_data[24];
-                server_weighted[index] <= host_data[23:16] != '0;
+                server_ready[index]    <= host_data[31] && host_data[23:16] != '0;
               end
             end else begin
               host <= HOST_READ;
@@ -163,6 +166,7 @@ module nf_fwlb_tables
   always_comb begin
     if (clearing)         table_address = clear_index;
     else if (host_access) table_address = {entry, word[1]};
+    else if (idle)        table_address = {3'b100, next_service, 1'b1};
     else                  table_address = {read_entry, read_second};
   end
 
@@ -188,18 +192,13 @@ module nf_fwlb_tables
   end
 
   // LUT RAMS
-  logic       pool_write_low, pool_write_high, wrr_write;
-  logic [3:0] lut_index, wrr_index;
+  logic       wrr_write;
+  logic [3:0] wrr_index;
 
-  assign lut_index       = clearing ? clear_index[3:0] : index[3:0];
-  assign pool_write_low  = clearing || (host_access && host_we && is_service && word == 2'd2);
-  assign pool_write_high = clearing || (host_access && host_we && is_service && word == 2'd3);
   assign wrr_write       = clearing || wrr_commit;
   assign wrr_index       = clearing ? clear_index[3:0] : service;
 
   always_ff @(posedge clk) begin
-    if (pool_write_low)  pool_low[lut_index]  <= table_data;
-    if (pool_write_high) pool_high[lut_index] <= table_data;
     if (wrr_write) begin
       cursor[wrr_index]    <= clearing ? '0 : commit_cursor;
       remaining[wrr_index] <= clearing ? '0 : commit_remaining;
@@ -214,12 +213,16 @@ module nf_fwlb_tables
 
   assign wrr_read = step_a ? service : host_addr[3:0];
 
+  // One timeout a cycle is picked, for the record's expiry sums or for a host read, which
+  // only runs while no record step picks.
+  always_ff @(posedge clk) picked <= timeout[picking ? pick : host_addr[2:0]];
+
   always_ff @(posedge clk) begin
     host_a <= read_a;
     host_b <= read_b;
     if (host == HOST_LATE) begin
       reg_rdata <= '0;
-      if (is_timeout)                  reg_rdata <= {17'd0, timeout[host_addr[2:0]]};
+      if (is_timeout)                  reg_rdata <= {17'd0, picked};
       if (is_service || is_server)     reg_rdata <= in_a ? host_a : host_b;
       if (is_wrr)                      reg_rdata <= {16'd0, remaining[wrr_read], 2'b00, cursor[wrr_read]};
     end
@@ -241,7 +244,7 @@ module nf_fwlb_tables
 
   always_ff @(posedge clk) begin
     if (step_a) begin
-      eligible <= {pool_high[service], pool_low[service]} & server_enabled & server_weighted &
+      eligible <= {read_a, read_b} & server_ready &
                   ~(server_udp ^ {64{service_udp[service]}});
       current  <= cursor[wrr_read];
       count    <= remaining[wrr_read];
