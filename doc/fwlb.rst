@@ -443,7 +443,10 @@ before these steps, and place and route was not run after them.
   clock-to-output and one LUT, and the expiry adder and the host read of a timeout follow a
   register of the picked timeout. Both paths must be checked in the next place and route.
 
-The unit stays about a quarter above its estimate of 3,500 LUTs.
+Packed alone, the recent writes take 1,638 logic cells, the TCP stages 924 and the tables
+925, against 1,891, 981 and 1,098 before. The unit stays about a quarter above its estimate
+of 3,500 LUTs. The ten ``nf_fwlb`` mutants of ``tb/unit/fwlb/mutate.sh`` were run again after
+the last step, and all ten were caught.
 
 Verification
 ------------

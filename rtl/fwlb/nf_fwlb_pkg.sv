@@ -69,15 +69,15 @@ package nf_fwlb_pkg;
 
   // SEQUENCE SPACE AND TICKS
   // The distance is non-zero exactly when the operands differ. Comparing the operands keeps
-  // the zero test off the end of the carry chain.
-  function automatic logic seq_after(input logic [31:0] x, input logic [31:0] y);
-    return x != y && 32'(x - y) < 32'h8000_0000;
-  endfunction
-
-  // seq_after where the inequality of the operands is already known
+  // the zero test off the end of the carry chain, and a caller that already has the
+  // inequality passes it in.
   function automatic logic seq_after_unequal(input logic differ, input logic [31:0] x,
                                              input logic [31:0] y);
     return differ && 32'(x - y) < 32'h8000_0000;
+  endfunction
+
+  function automatic logic seq_after(input logic [31:0] x, input logic [31:0] y);
+    return seq_after_unequal(x != y, x, y);
   endfunction
 
   // the engine's expiry rule, ct_expired, written the same way

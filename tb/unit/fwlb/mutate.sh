@@ -76,7 +76,7 @@ run_fwlb wrr_cursor_first 's/if (upper_any != .0) begin/if (1'"'"'b0) begin/' nf
 run_fwlb cursor_group_included 's/groups_above = 8.(8.hFE << position\[5:3\]);/groups_above = 8'"'"'(8'"'"'hFF << position[5:3]);/' nf_fwlb_tables.sv || status=1
 run_fwlb written_ignored 's/segment\[p\]    <= !differ_identity\[p\]\[21\] \&\& written\[p\];/segment[p]    <= !differ_identity[p][21];/' nf_fwlb_recent.sv || status=1
 run_fwlb pure_syn_loose 's/pure_syn  <= (in_tcp.flags \& 8.h17) == 8.h02;/pure_syn  <= in_tcp.flags[1];/' nf_fwlb.sv || status=1
-run_fwlb seq_after_equal 's/return x != y \&\& 32.(x - y) < 32.h8000_0000;/return 32'"'"'(x - y) < 32'"'"'h8000_0000;/; s/return differ \&\& 32.(x - y)/return 32'"'"'(x - y)/' nf_fwlb_pkg.sv || status=1
+run_fwlb seq_after_equal 's/return differ \&\& 32.(x - y) < 32.h8000_0000;/return 32'"'"'(x - y) < 32'"'"'h8000_0000;/' nf_fwlb_pkg.sv || status=1
 run_fwlb initiator_swapped 's/assign ack_is_initiator_end = initiator ? ack_is_end_b : ack_is_end_a;/assign ack_is_initiator_end = initiator ? ack_is_end_a : ack_is_end_b;/' nf_fwlb_tcp.sv || status=1
 run_fwlb accept_after_push 's/assign rec_in_ready = step == IDLE \&\& !tables_busy \&\&/assign rec_in_ready = step == IDLE \&\& !tables_busy \&\& !push \&\&/' nf_fwlb.sv || status=1
 run_l2 pointer_not_moved 's/update_set.pointer = choice\[1:0\] + 2.d1;/update_set.pointer = choice[1:0];/' || status=1
