@@ -84,6 +84,6 @@ run_l2 static_leak 's/new_static = host_update \&\& host_data\[3\];/new_static =
 run_l2 filter_any_side 's/((found\[0\] && row.way\[0\].side == in_side)/((found[0])/' || status=1
 run_l2 source_compared_late 's/RECORD_FILTER: compare_mac <= in_meta.src_mac;/RECORD_FOUND: compare_mac <= in_meta.src_mac;/' || status=1
 run_l2 host_index_from_record 's/if (state == IDLE) host_index <= set_of(host_data\[0\], {mac_high, mac_low});/if (state == IDLE) host_index <= set_of(host_data[0], in_meta.src_mac);/' || status=1
-run_dispatch highest_server 's/for (int r = 7; r >= 0; r--) if (hits\[r\]) ring = 3.(r);/for (int r = 0; r < 8; r++) if (hits[r]) ring = 3'"'"'(r);/' || status=1
+run_dispatch highest_server 's/for (int r = 7; r >= 0; r--) if (hits\[r\]) copy = 3.(r);/for (int r = 0; r < 8; r++) if (hits[r]) copy = 3'"'"'(r);/' || status=1
 run_dispatch server_order_ignored 's/if (b.direct \&\& (!a.direct || b.direct_index < a.direct_index)) begin/if (b.direct) begin/' || status=1
 exit $status

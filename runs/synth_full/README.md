@@ -153,3 +153,61 @@ distributed RAM):
 The whole design takes 71,967 LUTs and 204 block RAMs. Four block RAMs remain, exactly the
 number the sixth classifier field needs. The parsers and the buffer group grew most from
 the reset change, because most of their synchronous resets sat on wide registers.
+
+## Area pass (commit `0066f91`)
+
+The full-size runs of `9236a4b` and `7fc8beb` placed but did not route at 93.7% (runs/pnr_full),
+so we cut logic unit by unit without dropping a function or a size. Each change was measured
+with its module synthesized alone by the whole-design steps and packed, and each passed lint,
+its unit testbench and the 59 top-level tests before it was taken. The main sources of waste
+were registers that copied values the next stage could read in place, wide multiplexers where
+an AND-OR of held values would do, synchronous clears on data that a valid bit already
+qualifies (each costing a LUT a bit since `9236a4b`), and comparators that ABC spread over more
+LUTs than a kept two-bit difference needs.
+
+| Change | Module packed alone, logic cells |
+| --- | --- |
+| MAC port: FCS shifted out of the CRC register, one CRC step, unused receive bytes zeroed once at the port | 1,091 to 780 a port |
+| ingress arbiter selects the record from the parser and join registers in place, no offer registers | 2,169 to 1,058 |
+| parser releases its fields as captured, and the arbiter zeroes the groups a class does not use | 1,270 to 960 a parser |
+| core interface response words cleared through one zeroed input | 1,392 to 1,123 |
+| dispatcher copy entries with valid bits, written only by a snooped write or the clear after reset | 2,821 to 2,147 |
+| buffer RAM without read-write collision logic, egress rewrite lanes from three values, one-word writer stages | buffer group 7,514 to 6,131 |
+| connection engine data stage as an AND-OR, sequencer and snapshot words in LUT RAM, walk step read in place | 7,582 to 6,875 |
+| firewall-balancer recent-write compare from kept differences, TCP stages give the final close words, pool masks from block RAM | 5,482 to 4,415 |
+
+The whole design, `make synth pack` on the sources of `0066f91` (the run that `make pnr-full`
+then placed):
+
+| Run | LUT4 + 2 x CCU2C | Distributed RAMs | Flip-flops | Logic cells packed | Block RAMs |
+| --- | --- | --- | --- | --- | --- |
+| before, `7fc8beb` | 71,998 | 920 | 63,876 | 78,420 (93.8%) | 204 |
+| MAC, parser, arbiter, core interface, first steps of the others (trial) | 60,915 | 1,022 | 58,425 | 67,797 (81.1%) | 204 |
+| `0066f91` | 56,437 | 1,028 | 55,305 | 63,263 (75.6%) | 204 |
+
+```
+TRELLIS_COMB     63263      83640   75.6%
+TRELLIS_FF       55305      83640   66.1%
+TRELLIS_RAMW      1028      10455    9.8%
+DP16KD             204        208   98.1%
+TRELLIS_IO         338        365   92.6%
+```
+
+By instance at `0066f91`, from `flow/unit_table.py` (LUT4 and two a CCU2C, no distributed
+RAM; ABC moves a few cells across unit boundaries, so a unit's figure can shift by about 100
+between runs):
+
+| Unit | Count | LUTs each | Estimate | Block RAMs each | Estimate |
+| --- | --- | --- | --- | --- | --- |
+| RGMII MAC, FIFOs, counters | 8 | 977 | 2,000 | 4.25 | 2 |
+| Parser | 8 | 1,035 | 1,100 | 0 | 0 |
+| Packet buffer, queues and egress | 2 | 3,706 | 1,500 | 34 | 32 |
+| Dispatcher, flow lookup, SRAM controller | 2 | 8,364 | 3,000 | 5 | 8 |
+| Classifier | 2 | 838 | 3,000 | 32 | 12 |
+| Firewall and balancer | 2 | 3,986 | 3,500 | 6 | 4 |
+| L2 switch | 2 | 1,444 | 1,800 | 6 | 8 |
+| Host bridge, registers, statistics, MDIO, watchdog, top level | 1 | 3,668 | 3,500 | 4 | 8 |
+
+The design is now 56,437 LUTs against the estimate of about 54,000. The connection unit with
+the dispatcher is still 5,400 LUTs a slice over its share and holds most of the excess. The
+block RAMs are unchanged, at 204 of 208.
