@@ -213,3 +213,12 @@ have not been through a review:
   ahead, in place of rings of flip-flops (:doc:`parser`)
 - the ingress join reads the parser result in place, which relies on the write engine
   holding back a port's next frame until the grant (:doc:`buffer`)
+- the ingress arbiter takes its record straight from the parser and join registers a cycle
+  after the grant, and the parser no longer zeroes the fields that its frame class leaves
+  unused, so the arbiter zeroes them by field group (:doc:`parser`, :doc:`buffer`)
+- the frame writer stages one word a source, so each receive or injection source is served
+  at most once in four cycles (1.6 Gb/s against 1 Gb/s of line rate), and the longest
+  idle-port latency in the buffer unit test went from 68 to 70 cycles (:doc:`buffer`)
+- a cancel close keeps a zero mask but no longer zero words, and the upper key halves of an
+  engine hit come from the record's own key, which every match mode requires to be equal
+  (:doc:`fwlb`)
