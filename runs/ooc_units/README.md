@@ -112,3 +112,41 @@ The MAC's `tx_clk` passes by 0.1 MHz on a path the change did not touch. The cou
 alone has all 64 increment inputs live, so its size out of context is above its cost in the
 slice. Reading the dispatcher's copies in the same cycle as the compare reached only
 112.7 MHz, so each copy is read a cycle ahead into a head register.
+
+## Whole-design synthesis steps, after the area pass
+
+`flow/ooc_unit.sh` now synthesizes a unit with `flow/synth.sh --out-of-context` (`d33535b`),
+so the carry-chain limit, the synchronous resets in logic, ABC's `&mfs` and the
+distributed-RAM rewiring apply here as in the whole design, and `make ooc` runs the units
+side by side. We ran it with `OOC_JOBS=3` on the sources of `fdbc3f7` (the area pass of
+runs/synth_full), one seed each, beside four full-size seeds on the same machine.
+
+| Unit | LUTs | FFs | Block RAMs | Distributed RAMs | Clock: achieved / target MHz | Result |
+| --- | --- | --- | --- | --- | --- | --- |
+| nf_mac_port | 778 | 795 | 4 | 0 | core 114.4 / 133.3, tx 169.3 / 166.7, rx 196.1 / 166.7 | fail |
+| nf_parser | 942 | 1,165 | 0 | 0 | 162.7 / 133.3 | pass |
+| nf_buffer_unit | 4,349 | 4,029 | 34 | 102 | 114.6 / 133.3 | fail |
+| nf_dispatcher | 1,301 | 1,187 | 1 | 140 | 146.1 / 133.3 | pass |
+| nf_acl | 848 | 1,132 | 32 | 32 | 120.4 / 133.3 | fail |
+| nf_fwlb | 4,003 | 4,774 | 6 | 63 | 119.9 / 133.3 | fail |
+| nf_l2 | 1,510 | 1,943 | 6 | 0 | 148.4 / 133.3 | pass |
+| nf_conn_unit | 6,957 | 5,664 | 4 | 170 | core 125.3 / 133.3, sram 116.1 / 177.8 | fail |
+| nf_slice_stats | 596 | 385 | 1 | 0 | 174.8 / 133.3 | pass |
+| nf_host | 1,998 | 1,713 | 2 | 2 | core 138.5 / 133.3, host 101.6 / 80.0, tx 444.8 / 166.7, wd 206.7 / 3.9 | pass |
+
+Every unit still meets its real clock except the connection unit's `sram_clk` (116.1 against
+133.33 MHz). The worst path of each failing unit, from its log:
+
+| Unit, clock | Path | Delay | Routing |
+| --- | --- | --- | --- |
+| nf_mac_port, core | receive FIFO block RAM output to the output word register | 8.74 ns | 3.58 ns |
+| nf_buffer_unit | egress slot queue to the queue-busy flag | 8.72 ns | 6.18 ns |
+| nf_acl | record read to the record FIFO block RAM's clock enable | 8.31 ns | 6.57 ns |
+| nf_fwlb | `opened` block RAM output to a table-B register | 8.34 ns | 3.17 ns |
+| nf_conn_unit, sram | bucket compare to the snooped-state clock enables | 8.61 ns | 6.77 ns |
+| nf_conn_unit, core | response FIFO block RAM output to the response-word clock enables | 7.98 ns | 3.18 ns |
+
+Three of the six start at a block RAM output without its output register, whose clock to
+output is 4.1 to 4.3 ns of the budget. The others are mostly routing of a wide enable. The
+MAC port and the classifier passed in the earlier flow, so part of the loss is the flow's
+own cost (synchronous resets in logic, no wide-LUT muxes), which the placed design pays too.
