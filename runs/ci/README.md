@@ -61,3 +61,17 @@ ci: finished in 786 s
 `51e1e04` adds the report checker's handling of nextpnr's global clock names and its two flow
 test cases. Its run gave the same stage results, with 59 of 59 top-level tests in 337 s and
 `test_flow: all passed`, in 685 s.
+
+`5151eb3` carries the area pass (runs/synth_full), the reset buffers, the distributed-RAM
+rewiring with its flow test, and the out-of-context flow on the whole-design steps. It ran in
+a clean clone with an empty `HOME` beside four full-size place-and-route seeds, so its time
+is that of a loaded machine. It gave 10 of 10 unit targets, 59 of 59 top-level tests, pack at
+63,263 logic cells (75.6%) with no known miss, and 7 of 7 live planted bugs caught.
+
+```
+unit ci: 10 of 10 targets passed
+TRELLIS_COMB     63263      83640   75.6%
+7 of 7 live rows caught, 1 listed as equivalent
+ci: PASS
+ci: finished in 945 s
+```
