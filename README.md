@@ -36,7 +36,7 @@ planted-bug table. The testbench stages fail on any failure that `tb/known_failu
 | Target | What it does |
 | --- | --- |
 | `make pnr-full` | place and route on the committed seed and three others side by side, reports, placement picture, bitstream |
-| `make ooc` | every unit placed and routed out of context a third above its clock |
+| `make ooc` | every unit synthesized by the whole-design steps, placed and routed out of context a third above its clock |
 | `make fourstate` | four-state run of the top level in Icarus, no unknown output after power-up (about 4 minutes) |
 | `make model` | both Murphi models (rumur), under five minutes each |
 | `make -C model/ref insert-study` | insertion-failure study at the full 209,714 entries |
@@ -68,14 +68,14 @@ runs and what each failed one led to are in `runs/ci`.
 | Reference model | unit tests pass; compiler against linear match on 480,480 packets of random 128-rule sets (five and six fields), no mismatch | `make model-test` |
 | Insertion failures | full 209,714-entry table, loads 25% to 50%; about 10 per million inserts at 31% load with one record in ten new | `runs/insert_failure` |
 | RTL | both slices at full width: 8 MACs, 8 parsers, 512-cell buffers, 128-rule classifiers, 2,048-entry L2 tables, full SRAM space | `rtl/` |
-| Fit | 78,385 logic cells of 83,640 (93.7%), 63,876 flip-flops (76.4%), 204 of 208 block RAMs, 338 of 365 I/O, with every synchronous reset in logic | `runs/synth_full`, `make synth pack` |
+| Fit | 63,263 logic cells of 83,640 (75.6%), 55,305 flip-flops (66.1%), 204 of 208 block RAMs, 338 of 365 I/O, with every synchronous reset in logic; 56,437 LUTs against the estimate of about 54,000 | `runs/synth_full`, `make synth pack` |
 | Top-level testbench | 59 of 59 CI tests pass against the reference model, driving every pin | `make tb` |
 | Unit testbenches | 10 of 10 pass | `make unit` |
-| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys); the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
+| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys), last run on the sources of `fdbc3f7`; the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
 | Lint | Verilator `-Wall` clean over the whole design | `make lint` |
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
-| Units out of context | MAC, parser, dispatcher, classifier, firewall-balancer, L2 switch, statistics and host meet a third above their clocks (runs before this round's changes; the MAC port with its counters moved out and the dispatcher with its copies in distributed RAM were timed again and still meet) | `runs/ooc_units` |
+| Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `fdbc3f7`; the other five are known issues | `runs/ooc_units`, `make ooc` |
 | Netlist smoke test | the synthesized netlist of `9236a4b` in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
 | CI time | 11 min 25 s at `51e1e04` and 13 min 6 s at `6b80860`, inside the aim of 20 | `runs/ci` |
 
@@ -96,25 +96,28 @@ Every missed target, failing check and part not built stands here.
    stalled on every reset group that found no tile of its own. Mapping all synchronous
    resets into logic costs about 6,100 logic cells (93.7% of the device), which leaves the
    router little room.
-2. Units over their estimates (`runs/synth_full`, `runs/ooc_units`): the connection unit
-   with the dispatcher about 10,300 LUTs a slice in the whole design (estimate 3,000), the
-   buffer and egress group 6,100 (about 2,500 with the egress share), the firewall-balancer
-   4,900 (3,500), the parser 1,367 (1,100); block RAMs of the classifier 32 a slice (12,
-   because both banks of every table are kept and the record FIFO is in block RAM) and of
-   the MAC 4.25 a port (2). The parser and buffer figures include the logic that replaced
-   their synchronous resets. The whole design is 71,967 LUTs and 204 block RAMs against
-   about 54,000 and 152, so only 4 block RAMs remain, exactly what the sixth classifier
-   field needs.
-3. The connection unit misses its `sram_clk` target after three attempts and a later area
-   pass: 119.1 MHz out of context against 177.8, which also misses the real 133.33 MHz
-   (core_clk 132.2 against 133.3). The attempts reached 60.8, 105.2 and 133.6 MHz; the third
-   was reverted, and its test failure turned out to be an order-sensitive test, since fixed.
-   Limit now: the tracking compare into the snooped-state clock enables, and the response
-   FIFO's unregistered block RAM output on core_clk.
+2. Units over their estimates after the area pass (`runs/synth_full`, whole design at
+   `0066f91`): the connection unit with the dispatcher 8,364 LUTs a slice (estimate 3,000),
+   the buffer and egress group 3,706 (1,500 and the egress share), the firewall-balancer
+   3,986 (3,500); block RAMs of the classifier 32 a slice (12, because both banks of every
+   table are kept and the record FIFO is in block RAM) and of the MAC 4.25 a port (2). The
+   whole design is 56,437 LUTs and 204 block RAMs against about 54,000 and 152, so only 4
+   block RAMs remain, exactly what the sixth classifier field needs.
+3. The connection unit misses its `sram_clk` target after three attempts and two later area
+   passes: 116.1 MHz out of context against 177.8 with the whole-design synthesis steps,
+   which also misses the real 133.33 MHz (`core_clk` 125.3 against 133.3). The attempts
+   reached 60.8, 105.2 and 133.6 MHz; the third was reverted, and its test failure turned out
+   to be an order-sensitive test, since fixed. Limit now: the bucket compare into the
+   snooped-state clock enables (8.6 ns, 6.8 of it routing), and the response FIFO's
+   unregistered block RAM output on `core_clk`.
 4. The buffer and egress group misses its out-of-context target after three attempts:
-   best 133.3 MHz on one seed, 116.0 MHz in the latest run (`e2ccd92`) against 133.33, on
-   a path from the egress slot through the write arbiter, frame writer and free list that
-   is mostly routing.
+   best 133.3 MHz on one seed, 114.6 MHz in the latest run (`fdbc3f7`, whole-design
+   synthesis steps) against 133.33, on a path from the egress slot queue to the queue-busy
+   flag that is mostly routing. With the same steps the MAC port (`core_clk` 114.4 MHz, from
+   the receive FIFO's block RAM output), the classifier (120.4 MHz, the record FIFO's clock
+   enable) and the firewall-balancer (119.9 MHz, from the `opened` block RAM output) miss a
+   third above their clocks too, though each still meets its real clock
+   (`runs/ooc_units`). Before these steps the MAC and classifier met.
 5. A one-port SYN flood at the reset tick of one second fills the connection table
    (99.35% of new inserts fail, no established entry lost); a tick near 100 us keeps the
    flood to 2% of the table (`runs/insert_failure`).
@@ -143,6 +146,21 @@ Every missed target, failing check and part not built stands here.
 12. Records that the classifier does not act on pass through several register stages (three
     cycles in the slot since the record FIFO moved to block RAM), not the one that
     `doc/datapath.rst` gives.
-13. The out-of-context flow (`flow/ooc_unit.sh`) keeps its own synthesis settings, without
-    the whole-design flow's carry-chain and reset steps, so the unit figures out of context
-    are not those of the placed design.
+13. Weaknesses found during the area pass and not yet covered by a test:
+    - the recent-write buffer of the firewall-balancer is addressed by sequential tags mod
+      16, and a record whose lookup was lost pushes no place, so with two or more lost
+      lookups within 16 records an older place could be overwritten by a newer record of
+      the same tag;
+    - the ingress arbiter reads the parser result in place, which depends on the writer's
+      stop after a frame end and the parser's four-cycle latency, checked only by
+      simulation assertions;
+    - the connection engine assumes without an assertion that a sequencer read's key words
+      reach the hash before a later read returns, that no lookup waits in the front
+      register during a host delete, that the next lookup's hash cannot finish during the
+      four snapshot reads, and that a decide and a state-drop update never fall in one
+      cycle; a delete key matching two waiting slots would leave one of them queued;
+    - the buffer's `words_of` and `cells_of` wrap for lengths of 2,041 bytes and more, which
+      the MAC's 1,518-byte cut keeps from happening;
+    - words of the dispatcher's copy memories that were never written hold unknown values in
+      a four-state simulation, kept from the compares only by their valid bits, which the
+      four-state run sees only at the pins.

@@ -20,3 +20,14 @@ Before the window, the SRAM data pins are unknown until 0.26 us and the SRAM add
 cycle at 0.275 us, because those I/O registers have no reset; on the device they start at
 zero. `doc/clocks_resets.rst` now describes the SRAM pins until the SRAM clock starts. Only
 power-up is covered: no reset by command, no clock loss and no traffic.
+
+## After the area pass
+
+`make fourstate` ran again on the sources of `fdbc3f7`, which add the area pass of
+runs/synth_full (the dispatcher's copy memories and the engine's sequencer words without a
+reset among them). The result is unchanged.
+
+```
+fourstate: PASS  286 pins, 10000 samples from 20.891 to 30.891 us, no unknown output after the last reset release at 20.891 us
+fourstate: run took 95 s
+```
