@@ -244,17 +244,7 @@ the fixed checker run again on seed 1's log, and the last line is the target's o
   (runs/ooc_units), so the loss comes from the full device: long paths across a nearly
   full fabric, and clock domains spread over both halves of the die.
 
-## Placement picture
 
-`placement.png` shows seed 1's placement, written by a fifth run of the same seed with
-`--no-route` (its timing estimate matched seed 1's exactly). Each tile takes the colour of
-the unit with most cells in it, slice B paler (`flow/placement_png.py`). Slice A's
-connection engine sits along the bottom beside its SRAM and slice B's along the top, as the
-pins require, and the MACs hold the left and right edges. The parsers, the buffer groups
-and the firewall-balancers of both slices meet in the middle of the die, so paths from the
-receive side to the SRAM side cross most of it.
-
-![placement](placement.png)
 
 # Fifth run: reset buffers and constant address pins
 
@@ -287,3 +277,65 @@ to six minutes single-threaded. Its overuse followed the fourth run's curve:
 Both seeds were stopped after the overuse had risen for two iterations. The two nets were
 therefore not what held the router back. The congestion comes from the fill as a whole, so
 the next run follows a cut in logic.
+
+# Sixth run: after the area pass
+
+`make pnr-full PNR_JOBS=4` ran with three threads a seed on an export of the sources of
+`0066f91`, the area pass of runs/synth_full. The netlist packs into 63,263 logic cells
+(75.6%) and 55,305 flip-flops (66.1%). Placement took about 25 minutes a seed with the four
+seeds side by side. Estimates after placement, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `core_clk` | 100 | 52.4 | 58.0 | 59.1 | 60.2 |
+| `sram_clk` | 133.33 | 64.2 | 56.2 | 80.7 | 65.4 |
+| `tx_clk` | 125 | 79.2 | 35.2 | 65.3 | 61.6 |
+| `rgmii_rxc[0..7]`, lowest and highest | 125 | 82.8, 127.4 | 84.1, 149.8 | 71.4, 125.4 | 73.7, 134.9 |
+| `usb_clk` | 60 | 111.0 | 96.8 | 80.3 | 109.3 |
+| `wd_clk` | 2.91 | 146.9 | 155.3 | 175.3 | 164.8 |
+
+The cut in logic lowered router2's overuse by a third at every iteration, but the curve kept
+its shape: a minimum near the ninth iteration and a steady rise after it.
+
+| Iteration | 1 | 3 | 5 | 7 | 9 | 11 | 13 | last |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Seed 1 | 109,038 | 50,137 | 32,472 | 26,413 | 26,118 | 28,430 | 33,020 | 35,388 (14) |
+| Seed 2 | 108,827 | 49,341 | 30,678 | 24,624 | 22,369 | 23,007 | 25,040 | 35,477 (17) |
+| Seed 3 | 110,952 | 53,085 | 36,578 | 31,859 | 32,425 | 35,639 | 41,717 | 41,717 (13) |
+| Seed 4 | 109,921 | 51,382 | 33,177 | 27,522 | 25,800 | 27,534 | 30,268 | 32,624 (14) |
+
+(Overused wires after each iteration.) Seeds 3 and 4 were stopped after about 20 minutes of
+routing and seeds 1 and 2 ten minutes later, all with the overuse rising. The target then
+reported every seed as failed, read the placement estimates from the logs, and found no
+routed netlist for the picture or the bitstream:
+
+```
+report: ERROR: build/pnr/seed1/report.json missing, nextpnr stopped before writing it (figures below are from the log)
+report: ERROR: build/pnr/seed1: clock $glbnet$core_clk reaches 52.40 MHz against 100.00 MHz
+report: FAIL: 47 error(s)
+pnr-full: FAIL: seed 1 did not pack
+```
+
+So there is still no routed timing, hold figure, cross-domain delay or bitstream.
+
+The placement is dense where it is full. Of the 10,435 tiles that hold logic in seed 4's
+placement, 4,367 (42%) have all eight logic cells in use, although the design fills 75.6% of
+the device. The static placer spreads cells to a uniform density over regions, and inside a
+region it packs tiles completely, so every full tile asks for all 32 of its LUT inputs from
+the local routing. We read this as the likely cause of the local overuse that router2 cannot
+clear. A probe that routes seed 4's written placement again with `--no-pack --no-place` failed
+in both routers on the same three-tile net (`slice_b.port[1].mac.tx_fifo.reset_handshake.wr_request_sync`),
+router2 at once and router1 after 135 seconds, so routing a saved placement with other router
+settings was not possible here, and each trial must place again.
+
+## Placement picture
+
+`placement.png` shows seed 4's placement of the sixth run, written by a run of the same
+seed with `--no-route --timing-allow-fail` outside the target (its timing estimate matched
+seed 4's exactly). Each tile takes the colour of the unit with most cells in it, slice B
+paler (`flow/placement_png.py`). Slice A's connection engine sits along the bottom beside
+its SRAM and slice B's along the top, as the pins require, and the MACs hold the left and
+right edges. The parsers, the buffer groups and the firewall-balancers of both slices meet
+in the middle of the die, so paths from the receive side to the SRAM side cross most of it.
+
+![placement](placement.png)
