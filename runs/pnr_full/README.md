@@ -328,6 +328,18 @@ in both routers on the same three-tile net (`slice_b.port[1].mac.tx_fifo.reset_h
 router2 at once and router1 after 135 seconds, so routing a saved placement with other router
 settings was not possible here, and each trial must place again.
 
+A second probe placed seed 2 again with `--router2-heatmap`; its overuse repeated seed 2's
+curve exactly, so the heat map describes that seed. After the fifth iteration 8,671 of the
+12,416 tiles held an overused wire, the busiest 1% of tiles held 5.7% of the overuse, and
+the busiest 16-by-16-tile block 6.5% (x 48 to 63, y 64 to 79, with its mirror at y 16 to 31
+second). The 20 most congested of 29,160 nets carried 2.5% of it. At the top of that list
+are wide clock enables: `fwlb.accept`, each parser's `finish`, `fwlb.push`,
+`count_record`, `arb_ready` and `acl.out_free`, each with 300 to 1,700 flip-flop sinks. So
+the shortage is spread over the die rather than held in a few hot spots or nets: the wiring
+that the placement asks for exceeds what the fabric supplies nearly everywhere, and a fix
+must shorten the wiring as a whole (fewer wide buses between the stages, or each slice kept
+to its own half of the die) rather than clear single nets.
+
 ## Placement picture
 
 `placement.png` shows seed 4's placement of the sixth run, written by a run of the same
