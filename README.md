@@ -83,19 +83,20 @@ runs and what each failed one led to are in `runs/ci`.
 
 Every missed target, failing check and part not built stands here.
 
-1. Place and route has not finished. With every synchronous reset in logic (`9236a4b`), all
-   four seeds of `make pnr-full` on `761f71f` now legalise and place the design, which no
-   earlier run did. router2's overuse then fell to 75,000 to 85,000 wires by its fifth
-   iteration and rose on every seed until the runs were stopped after about an hour of
-   routing. So no clock is timed after routing, no hold or cross-domain delay is reported,
-   and no bitstream exists (`runs/pnr_full`, with a placement picture). nextpnr's estimates
-   after placement already miss most clocks by far: `core_clk` 51 to 58 MHz against 100,
-   `tx_clk` 45 to 60 against 125, `sram_clk` 65 to 86 against 133.33, the receive clocks 83
-   to 141 against 125. The cause of the earlier failures is recorded: nextpnr lets the
-   flip-flops of a tile share one clock and one set/reset net, and its strict legaliser
-   stalled on every reset group that found no tile of its own. Mapping all synchronous
-   resets into logic costs about 6,100 logic cells (93.7% of the device), which leaves the
-   router little room.
+1. Place and route has not finished. After the area pass the design packs into 75.6% of the
+   logic cells, and all four seeds of `make pnr-full` on `0066f91` place it in about 25
+   minutes. router2's overuse then fell to 22,000 to 32,000 wires by its ninth iteration,
+   a third of the figure at 93.7%, and rose again on every seed until the runs were stopped
+   (`runs/pnr_full`, sixth run, with a placement picture). So no clock is timed after
+   routing, no hold or cross-domain delay is reported, and no bitstream exists. router2's
+   heat map shows the overuse spread over 70% of the tiles rather than held in a few hot
+   spots or nets, so the wiring that the placement asks for exceeds the fabric as a whole,
+   and the next step is shorter wiring (fewer wide buses between the stages, each slice kept
+   to its own half of the die). nextpnr's estimates after placement miss the fast clocks by far: `core_clk` 52 to
+   60 MHz against 100, `tx_clk` 35 to 79 against 125, `sram_clk` 56 to 81 against 133.33,
+   the receive clocks 71 to 150 against 125. Earlier runs settled the placer's own limit:
+   nextpnr lets the flip-flops of a tile share one clock and one set/reset net, so every
+   synchronous reset is mapped into logic.
 2. Units over their estimates after the area pass (`runs/synth_full`, whole design at
    `0066f91`): the connection unit with the dispatcher 8,364 LUTs a slice (estimate 3,000),
    the buffer and egress group 3,706 (1,500 and the egress share), the firewall-balancer
