@@ -173,14 +173,20 @@ module DP16KD #(
               <= value[9 * lane +: 9];
       if (DATA_WIDTH_A != 36 && !(WEA && keep_a)) latch_a <= fetch(DATA_WIDTH_A, address_a);
     end
+    if (RSTA) latch_a <= '0;
   end
 
+  // A synchronous output reset clears the output latch at the clock edge whatever the clock
+  // enable, which is how Yosys maps a read port's reset.
   always @(posedge CLKB) begin
     if (CEB && {CSB2, CSB1, CSB0} == 3'b000) latch_b <= fetch(DATA_WIDTH_B, address_b);
+    if (RSTB) latch_b <= '0;
   end
 
   always @(posedge CLKB) if (WEB && CEB) $fatal(1, "DP16KD %m: writes on port B are not modelled");
-  always @(posedge RSTA or posedge RSTB) $fatal(1, "DP16KD %m: output resets are not modelled");
+  always @(posedge RSTA or posedge RSTB)
+    if (RESETMODE != "SYNC" || REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
+      $fatal(1, "DP16KD %m: only synchronous resets of unregistered outputs are modelled");
 
   // OUTPUTS
   assign out_a = DATA_WIDTH_B == 36 ? latch_b[17:0] : latch_a[17:0];

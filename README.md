@@ -48,15 +48,18 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `629d865`. After it, `e62362c`, `9236a4b` and
-`761f71f` change the synthesis and place-and-route scripts, `51e1e04` the report checker and
-its tests, and every other commit only documents and run records.
+commit. The landed RTL is that of commit `fdbc3f7`. The whole-design synthesis and the sixth
+full-size run used the sources of `0066f91`, and `fdbc3f7` only rewrites `seq_after` of
+the firewall package as an equivalent expression (the same 4,415 logic cells out of
+context). Every later commit changes only documents, run records, the block RAM model of
+the netlist testbench and the mutation script of the unit testbenches.
 
-`.ci/run` passed in a clean clone of commit `51e1e04` with an empty `HOME`, in 11 minutes
-25 seconds: lint, the model's tests, 10 of 10 unit targets, 59 of 59 top-level tests, the
-pin and flow checks, synthesis, packing into 78,385 logic cells (93.7%) with no known miss,
-and all 7 live planted bugs caught. It passed at `6b80860` in 13 minutes 6 seconds. The CI
-runs and what each failed one led to are in `runs/ci`.
+`.ci/run` passed in a clean clone of commit `5151eb3` (the area pass, with the RTL of
+`fdbc3f7`) with an empty `HOME`, in 15 minutes 45 seconds on a machine that was running four
+place-and-route seeds beside it: lint, the model's tests, 10 of 10 unit targets, 59 of 59
+top-level tests, the pin and flow checks, synthesis, packing into 63,263 logic cells (75.6%)
+with no known miss, and all 7 live planted bugs caught. The CI runs and what each failed one
+led to are in `runs/ci`.
 
 ### Met
 
@@ -76,8 +79,8 @@ runs and what each failed one led to are in `runs/ci`.
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `fdbc3f7`; the other five are known issues | `runs/ooc_units`, `make ooc` |
-| Netlist smoke test | the synthesized netlist of `9236a4b` in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
-| CI time | 11 min 25 s at `51e1e04` and 13 min 6 s at `6b80860`, inside the aim of 20 | `runs/ci` |
+| Netlist smoke test | the synthesized netlist of `0066f91` (area pass, reset buffers, distributed-RAM rewiring) in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
+| CI time | 15 min 45 s at `5151eb3` on a loaded machine, 11 min 25 s at `51e1e04`, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

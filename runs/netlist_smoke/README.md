@@ -19,3 +19,26 @@ The test took about 40 minutes in all, most of it the Verilator build, on a mach
 four place-and-route seeds beside it. Only `top_smoke` was run. The other 58 top-level tests,
 domain resets by command and clock loss were not run on the netlist. An earlier run on the
 netlist of `66270d1`, before these steps, also passed `top_smoke` with no mismatch.
+
+## After the area pass
+
+The area pass (runs/synth_full) brought the first block RAMs with an output reset: the
+buffer RAM clears the quarters that a read does not address with the block RAM's own
+synchronous reset. The netlist testbench's `DP16KD` model stopped at the first such reset,
+so `top_smoke` failed at once on the netlist of `0066f91` with no result line. The model now
+clears the output latch of a port whose reset is high at its clock edge, whatever the clock
+enable, which is how Yosys maps a read port's synchronous reset, and it still stops on an
+asynchronous reset or a registered output, which no block RAM of the design uses. On the
+same netlist, with the reset buffers and the distributed-RAM rewiring of `flow/ram_address.py`
+in it:
+
+```
+cell check: PASS  200000 cycles, results changed in 200000
+TEST top_smoke PASS  sent 368  transmitted 137  exceptions 2  errors 0  time 1825.3 us
+[netlist] compared 917381 changes of the RTL's pins, 0 mismatches, 0 notes
+netlist: top_smoke took 601 s
+netlist-smoke: PASS
+```
+
+A copy of the model without the reset was not run, so it is not shown that `top_smoke` would
+catch a wrong reset model. Only `top_smoke` was run, as before.
