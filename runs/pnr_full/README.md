@@ -340,6 +340,18 @@ that the placement asks for exceeds what the fabric supplies nearly everywhere, 
 must shorten the wiring as a whole (fewer wide buses between the stages, or each slice kept
 to its own half of the die) rather than clear single nets.
 
+A third probe placed seed 1 with HeAP (`--placer heap`), which now legalises the design
+in 374 seconds, since no synchronous-reset group is left. Its placement is wider, and it
+routed worse:
+
+| Placer, seed 1 | Estimate `core_clk` / `sram_clk` / `tx_clk`, MHz | Overuse at iterations 1 to 5 |
+| --- | --- | --- |
+| static (sixth run) | 52.4 / 64.2 / 79.2 | 109,038, 70,341, 50,137, 38,726, 32,472 |
+| HeAP | 44.9 / 57.0 / 91.7 | 119,449, 82,264, 64,252, 56,373, 54,240 |
+
+The same run with `--placer-heap-beta 0.75` gave identical figures through legalisation and
+was stopped. `flow/pnr.sh` keeps the static placer.
+
 ## Placement picture
 
 `placement.png` shows seed 4's placement of the sixth run, written by a run of the same
