@@ -284,8 +284,10 @@ Clock                               Nets
 ``host_clk``                        1
 ``wd_clk``                          1
 ``clk_25m`` to the second PLL       1
-total                               14
+``core_rst``, ``tx_rst``            2
+total                               16
 ==================================  =====
 
 ``clk_25m`` reaches one PLL through its dedicated input and the other through the primary
-network (:doc:`pins`), which takes the fourteenth net and leaves two.
+network (:doc:`pins`), which takes the fourteenth net. The two widest resets take the last
+two (:doc:`clocks_resets`), so no primary net is left for another clock or reset.
