@@ -58,8 +58,9 @@ the netlist testbench and the mutation script of the unit testbenches.
 `fdbc3f7`) with an empty `HOME`, in 15 minutes 45 seconds on a machine that was running four
 place-and-route seeds beside it: lint, the model's tests, 10 of 10 unit targets, 59 of 59
 top-level tests, the pin and flow checks, synthesis, packing into 63,263 logic cells (75.6%)
-with no known miss, and all 7 live planted bugs caught. The CI runs and what each failed one
-led to are in `runs/ci`.
+with no known miss, and all 7 live planted bugs caught. It passed again at `25b0540`, which
+adds only documents and the netlist testbench's block RAM model, in 16 minutes 16 seconds.
+The CI runs and what each failed one led to are in `runs/ci`.
 
 ### Met
 

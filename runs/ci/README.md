@@ -75,3 +75,8 @@ TRELLIS_COMB     63263      83640   75.6%
 ci: PASS
 ci: finished in 945 s
 ```
+
+`25b0540` adds only documents, run records and the netlist testbench's block RAM model to
+`5151eb3`. Its clean-clone run, beside three place-and-route probes, gave the same stage
+results: 10 of 10 unit targets, 59 of 59 top-level tests in 535 s, pack at 63,263 logic
+cells (75.6%), 7 of 7 live planted bugs caught, in 16 minutes 16 seconds.
