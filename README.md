@@ -96,7 +96,9 @@ Every missed target, failing check and part not built stands here.
    heat map shows the overuse spread over 70% of the tiles rather than held in a few hot
    spots or nets, so the wiring that the placement asks for exceeds the fabric as a whole,
    and the next step is shorter wiring (fewer wide buses between the stages, each slice kept
-   to its own half of the die). nextpnr's estimates after placement miss the fast clocks by far: `core_clk` 52 to
+   to its own half of the die). Probes with HeAP, router2's alternate weights and router1
+   did not route either: the alternate weights levelled out near 20,000 overused wires and
+   router1 had 37,866 of 316,673 arcs left after 54 minutes. nextpnr's estimates after placement miss the fast clocks by far: `core_clk` 52 to
    60 MHz against 100, `tx_clk` 35 to 79 against 125, `sram_clk` 56 to 81 against 133.33,
    the receive clocks 71 to 150 against 125. Earlier runs settled the placer's own limit:
    nextpnr lets the flip-flops of a tile share one clock and one set/reset net, so every

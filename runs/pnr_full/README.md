@@ -352,6 +352,24 @@ routed worse:
 The same run with `--placer-heap-beta 0.75` gave identical figures through legalisation and
 was stopped. `flow/pnr.sh` keeps the static placer.
 
+Two more probes changed only the router, each on a new placement of the sixth run's
+netlist with the static placer, outside the make target:
+
+- router2 with `--router2-alt-weights` on seed 2 (whose placement and estimates repeated the
+  sixth run's seed 2 exactly) and on seed 1. The alternate weights start higher but do not
+  turn upward. Seed 2's overuse went 66,919, 28,405, 23,141, 20,998 and 19,396 at
+  iterations 1, 10, 20, 30 and 40, then 19,383 at 50 and 19,887 at 55, and seed 1's 67,262,
+  28,995, 24,678, 22,461 and 21,866 at 1, 10, 20, 30 and 40. Both had levelled out near
+  20,000 overused wires when they were stopped after about 50 minutes of routing.
+- router1 on seed 1, with two threads for placement: of 316,673 arcs, 247,778 were left
+  after 163 seconds, 138,502 after 717, 75,587 after 1,708, 55,463 after 2,323 and 37,866
+  after 3,240 seconds, with the rate halving about every ten minutes. It was stopped there.
+
+Neither router setting changes the conclusion above. The alternate weights hold the overuse
+where the default weights let it climb again, and router1 is still working through the
+arcs, so both deserve a longer run on the next netlist, but the wiring demand itself has
+to come down first.
+
 ## Placement picture
 
 `placement.png` shows seed 4's placement of the sixth run, written by a run of the same
