@@ -81,7 +81,7 @@ The CI runs and what each failed one led to are in `runs/ci`.
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `fdbc3f7`; the other five are known issues | `runs/ooc_units`, `make ooc` |
 | Netlist smoke test | the synthesized netlist of `0066f91` (area pass, reset buffers, distributed-RAM rewiring) in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
-| CI time | 15 min 45 s at `5151eb3` on a loaded machine, 11 min 25 s at `51e1e04`, inside the aim of 20 | `runs/ci` |
+| CI time | 15 min 45 s at `5151eb3` and 16 min 16 s at `25b0540`, each on a loaded machine, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 
@@ -98,9 +98,10 @@ Every missed target, failing check and part not built stands here.
    and the next step is shorter wiring (fewer wide buses between the stages, each slice kept
    to its own half of the die). Probes with HeAP, router2's alternate weights and router1
    did not route either: the alternate weights levelled out near 20,000 overused wires and
-   router1 had 37,866 of 316,673 arcs left after 54 minutes. nextpnr's estimates after placement miss the fast clocks by far: `core_clk` 52 to
-   60 MHz against 100, `tx_clk` 35 to 79 against 125, `sram_clk` 56 to 81 against 133.33,
-   the receive clocks 71 to 150 against 125. Earlier runs settled the placer's own limit:
+   router1 had 37,866 of 316,673 arcs left after 54 minutes. nextpnr's estimates after
+   placement miss the fast clocks by far: `core_clk` 52 to 60 MHz against 100, `tx_clk` 35
+   to 79 against 125, `sram_clk` 56 to 81 against 133.33, the receive clocks 71 to 150
+   against 125. Earlier runs settled the placer's own limit:
    nextpnr lets the flip-flops of a tile share one clock and one set/reset net, so every
    synchronous reset is mapped into logic.
 2. Units over their estimates after the area pass (`runs/synth_full`, whole design at
@@ -136,8 +137,10 @@ Every missed target, failing check and part not built stands here.
    measurement (`doc/pins.rst`). Every ECP5 I/O figure in the budgets is assumed.
 8. Not run: the long Verilator runs at line rate with 64K connections a slice, the `full`
    testbench sets, line coverage, and timing of the full image with six classifier fields.
-   The netlist smoke test has run only `top_smoke`. The four-state run covers power-up only (no reset by command, no
-   clock loss, no traffic), and only its unknown-value rule was seen to fail on a bad input.
+   The netlist smoke test has run only `top_smoke`, and its block RAM model's output reset
+   was not seen to fail on a wrong model. The four-state run covers power-up only (no reset
+   by command, no clock loss, no traffic), and only its unknown-value rule was seen to fail
+   on a bad input.
 9. 36 registers are written in an asynchronous-reset block without being reset there (33 in
    `nf_conn_engine.sv`), so they hold an unknown value through reset in a four-state
    simulation. None reaches a pin in the four-state run. The engine's second area pass took
@@ -168,6 +171,8 @@ Every missed target, failing check and part not built stands here.
       cycle; a delete key matching two waiting slots would leave one of them queued;
     - the buffer's `words_of` and `cells_of` wrap for lengths of 2,041 bytes and more, which
       the MAC's 1,518-byte cut keeps from happening;
+    - the dispatcher proof's two planted faults fail only its induction step, and its base
+      case at depth 3 passes them, so they give no concrete counterexample;
     - words of the dispatcher's copy memories that were never written hold unknown values in
       a four-state simulation, kept from the compares only by their valid bits, which the
       four-state run sees only at the pins.
