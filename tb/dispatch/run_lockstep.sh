@@ -47,7 +47,7 @@ fi
 
 # BUILD AND RUN
 verilator --binary --timing -j 2 --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique -CFLAGS "-O2" \
+  --x-assign unique --x-initial unique -CFLAGS "-O2" +incdir+tb/dispatch \
   rtl/common/nf_pkg.sv rtl/conn/nf_conn_pkg.sv "$out/nf_dispatcher_ring.sv" "$dut" \
   tb/dispatch/tb_dispatch_lockstep.sv --top-module tb_dispatch_lockstep \
   -Mdir "$out/obj" -o Vtb_dispatch_lockstep > "$out/build.log" 2>&1 \

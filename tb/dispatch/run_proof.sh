@@ -22,7 +22,7 @@ git show "$ring_commit:rtl/dispatch/nf_dispatcher.sv" \
 grep -q '^module nf_dispatcher_ring$' "$out/nf_dispatcher_ring.sv" \
   || { echo "proof: FAIL: could not rename the ring version"; exit 1; }
 cp rtl/common/nf_pkg.sv rtl/conn/nf_conn_pkg.sv rtl/dispatch/nf_dispatcher.sv \
-  tb/dispatch/tb_dispatch_proof.sv "$out/"
+  tb/dispatch/tb_dispatch_proof.sv tb/dispatch/dispatch_entry.svh "$out/"
 
 # PLANTED FAULTS
 if [ -n "$plant" ]; then
@@ -57,6 +57,7 @@ nf_conn_pkg.sv
 nf_dispatcher_ring.sv
 nf_dispatcher.sv
 tb_dispatch_proof.sv
+dispatch_entry.svh
 SBY
 
 status=0

@@ -210,30 +210,16 @@ module tb_dispatch_lockstep;
 
   // A head of the memory version is the entry at phase, with each word that was not written
   // since reset read as zero, and zero as a whole until every entry has been cleared.
-  typedef struct packed {
-    logic        enable;
-    logic        udp;
-    logic [15:0] port;
-    logic [31:0] address;
-  } endpoint_t;
-
-  function automatic endpoint_t head_of(input logic filled, input logic [32:0] address_word,
-                                        input logic [18:0] control_word);
-    endpoint_t head;
-    head = '0;
-    if (filled && control_word[18]) {head.enable, head.udp, head.port} = control_word[17:0];
-    if (filled && address_word[32]) head.address = address_word[31:0];
-    return head;
-  endfunction
+  `include "dispatch_entry.svh"
 
   endpoint_t server_head [8];
   endpoint_t service_head [2];
 
   always_comb begin
     for (int r = 0; r < 8; r++)
-      server_head[r] = head_of(dut.filled, dut.server_address[r], dut.server_control[r]);
+      server_head[r] = entry_of(dut.filled, dut.server_address[r], dut.server_control[r]);
     for (int r = 0; r < 2; r++)
-      service_head[r] = head_of(dut.filled, dut.service_address[r], dut.service_control[r]);
+      service_head[r] = entry_of(dut.filled, dut.service_address[r], dut.service_control[r]);
   end
 
   always @(posedge clk) begin

@@ -78,21 +78,7 @@ module dispatch_copy_proof
   // Place p of a ring is entry phase + p of its memories, with each word that was not
   // written since reset read as zero, or zero as a whole while that entry has not been
   // cleared since reset. The head registers hold entry phase.
-  typedef struct packed {
-    logic        enable;
-    logic        udp;
-    logic [15:0] port;
-    logic [31:0] address;
-  } endpoint_t;
-
-  function automatic endpoint_t entry_of(input logic cleared, input logic [32:0] address_word,
-                                         input logic [18:0] control_word);
-    endpoint_t entry;
-    entry = '0;
-    if (cleared && control_word[18]) {entry.enable, entry.udp, entry.port} = control_word[17:0];
-    if (cleared && address_word[32]) entry.address = address_word[31:0];
-    return entry;
-  endfunction
+  `include "dispatch_entry.svh"
 
   for (genvar r = 0; r < 8; r++) begin : server_check
     always_comb if (started) begin
