@@ -52,14 +52,17 @@ commit. The landed RTL is that of commit `fdbc3f7`. The whole-design synthesis a
 full-size run used the sources of `0066f91`, and `fdbc3f7` only rewrites `seq_after` of
 the firewall package as an equivalent expression (the same 4,415 logic cells out of
 context). Every later commit changes only documents, run records, the block RAM model of
-the netlist testbench and the mutation script of the unit testbenches.
+the netlist testbench, the mutation script of the unit testbenches and the dispatcher
+benches.
 
 `.ci/run` passed in a clean clone of commit `5151eb3` (the area pass, with the RTL of
 `fdbc3f7`) with an empty `HOME`, in 15 minutes 45 seconds on a machine that was running four
 place-and-route seeds beside it: lint, the model's tests, 10 of 10 unit targets, 59 of 59
 top-level tests, the pin and flow checks, synthesis, packing into 63,263 logic cells (75.6%)
 with no known miss, and all 7 live planted bugs caught. It passed again at `25b0540`, which
-adds only documents and the netlist testbench's block RAM model, in 16 minutes 16 seconds.
+adds only documents and the netlist testbench's block RAM model, in 16 minutes 16 seconds,
+and at `84f86c7`, whose only other change is to the dispatcher benches outside CI, in 17
+minutes 4 seconds with no other job on the machine.
 The CI runs and what each failed one led to are in `runs/ci`.
 
 ### Met
@@ -81,7 +84,7 @@ The CI runs and what each failed one led to are in `runs/ci`.
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `fdbc3f7`; the other five are known issues | `runs/ooc_units`, `make ooc` |
 | Netlist smoke test | the synthesized netlist of `0066f91` (area pass, reset buffers, distributed-RAM rewiring) in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
-| CI time | 15 min 45 s at `5151eb3` and 16 min 16 s at `25b0540`, each on a loaded machine, inside the aim of 20 | `runs/ci` |
+| CI time | 17 min 4 s at `84f86c7` on an idle machine, 15 min 45 s and 16 min 16 s at `5151eb3` and `25b0540` beside other runs, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

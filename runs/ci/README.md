@@ -80,3 +80,7 @@ ci: finished in 945 s
 `5151eb3`. Its clean-clone run, beside three place-and-route probes, gave the same stage
 results: 10 of 10 unit targets, 59 of 59 top-level tests in 535 s, pack at 63,263 logic
 cells (75.6%), 7 of 7 live planted bugs caught, in 16 minutes 16 seconds.
+
+`84f86c7` moves the dispatcher benches' shared entry decode into one include file, outside
+CI. Its clean-clone run, with no other job on the machine, gave 10 of 10 unit targets, 59 of
+59 top-level tests in 512 s and 7 of 7 live planted bugs caught, in 17 minutes 4 seconds.
