@@ -144,6 +144,9 @@ The host always writes the inactive bank and then writes ``ACL_BANK`` to make it
 record takes the active bank when the slot accepts it and uses that bank for every read, so a
 flip takes effect between records and each record sees one whole rule set.
 
+The tables have no reset. Their contents are undefined until the host writes them and survive
+a core reset, while ``ACL_BANK`` returns to 0.
+
 After a flip, records that took the old bank may still be searching it. To avoid a write
 landing under them, a table write to a bank is held, and its acknowledge delayed, while any
 such record is still reading. A record finishes its reads within 64 cycles of acceptance, so
@@ -168,7 +171,7 @@ rule ``r`` matches           ``acl_result = {ACTION[r], r}``, then the action be
 no rule matches              ``acl_result = 0``, then the action in ``ACL_DEFAULT``
 permit                       ``next_stage = PATH_NEXT[1][path_id]``
 deny (or action 0)           ``next_stage = STAGE_DROP``, ``drop_reason = DROP_ACL``
-host                         ``next_stage = STAGE_HOST``
+host                         ``next_stage = STAGE_HOST``, ``acl_host = 1``, ``out_port`` unchanged
 ===========================  ==================================================================
 
 A permitted record whose successor is 0 or 1 is a configuration error and gets
@@ -197,9 +200,9 @@ Port                   Dir    Meaning
 ``rec_in_*``           in     record bus from the dispatcher (``valid``, ``ready``, ``meta``, ``tcp``, ``desc``)
 ``rec_out_*``          out    record bus to the firewall-balancer, registered
 ``reg_req``            in     one-cycle request, asserted for every address of the slice window
-``reg_we``             in     write
-``reg_addr[21:0]``     in     word address, bits 17:14 select the unit inside the slice
-``reg_wdata[31:0]``    in     write data
+``reg_we``             in     write, valid in the cycle of ``reg_req``
+``reg_addr[21:0]``     in     word address, bits 17:14 select the unit inside the slice, valid in the cycle of ``reg_req``
+``reg_wdata[31:0]``    in     write data, valid in the cycle of ``reg_req``
 ``reg_ack``            out    one-cycle answer for the classifier window only
 ``reg_rdata[31:0]``    out    read data, valid with ``reg_ack``
 ``acl_match``          out    one-cycle pulse for ``ACL_MATCHES``
@@ -226,8 +229,9 @@ not it acts on the record, so the search inputs need no holding register. With b
 busy that is the cycle in which one of them hands over to the fetch. Records then wait in
 order in a FIFO of 16 entries, and the results of their searches in a queue of the same
 depth. When the slot is idle, a record that it acts on is presented at the output 30 cycles
-after it is accepted, and a record that it does not act on 3 cycles after. Both are far
-inside the latency budget of 3 µs.
+after it is accepted, and a record that it does not act on 3 cycles after. Both figures are
+counted from the edge that accepts the record to the first edge at which the next slot can
+take it, and both are far inside the latency budget of 3 µs.
 
 Record FIFO
 -----------

@@ -243,7 +243,7 @@ source, so a record sees the learning of every earlier record but not its own.
   counts ``L2_LEARNED``. Learning never replaces or moves a static entry.
 - A host ``L2_CMD`` write installs, changes or removes one entry by the same placement rule,
   except that a host install into a set of four static entries replaces the way at the
-  pointer. A flush (``L2_CTRL[1]``) removes every entry that is not static and resets the
+  pointer, and the pointer moves to the way after it. A flush (``L2_CTRL[1]``) removes every entry that is not static and resets the
   replacement pointers.
 
 Host writes and flushes take effect between two records. The flush is done by toggling a
@@ -287,9 +287,10 @@ Record bus
 
 Records move between slots on a valid and ready handshake carrying ``rec_meta`` (the
 metadata word), ``rec_tcp`` (the TCP sideband) and ``rec_desc`` (the buffer descriptor).
-Every slot registers its outputs, accepts a record at least every 8 core cycles and keeps
-record order. A slot whose stage ID differs from ``next_stage`` passes the record after one
-register stage. A record with a drop reason travels on to egress untouched, because only
+Every slot registers its outputs, sustains one record every 8 core cycles (the
+classifier's gaps alternate between 7 and 9) and keeps record order. A slot whose stage ID
+differs from ``next_stage`` passes the record after one register stage, the classifier after
+three cycles. A record with a drop reason travels on to egress untouched, because only
 egress frees cells, and the firewall and balancer still closes its lookup with a cancel.
 
 Metadata word

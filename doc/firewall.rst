@@ -227,15 +227,16 @@ space.
 Firewall rules
 --------------
 
-Flags are taken from ``tcp.flags``. S, A, F and R stand for SYN, ACK, FIN and RST. A record
-with ``tcp.tcp_ok`` clear, or with S together with F or R, is out of state in every case.
+Flags are taken from ``tcp.flags``. S, A, F and R stand for SYN, ACK, FIN and RST. S with F
+or R, or ``tcp.tcp_ok`` clear, is ``DROP_STATE`` whatever the entry, ``CLOSED`` and ``NONE``
+entries included.
 A segment with R set counts as an R segment whatever its other flags. Side d is the sender
 of the segment and side p the other side. The initiator is side a or b
 as ``initiator_b`` says, and the responder is the other one.
 
 The firewall evaluates a segment in this order: the state and flags, then the window check,
 then the handshake equalities, and finally the update. The first failing step sets the drop
-reason.
+reason. A failed handshake equality is out of state (``DROP_STATE``).
 
 **No entry.** A segment with S set and A clear is a new connection. The entry is inserted in
 ``SYN_SENT`` with the sender as initiator, ``end`` of the sender set to its sequence end,
@@ -248,7 +249,7 @@ background sweep may or may not have reclaimed the entry by then.
 
 **Hit.** The legal segments in each state are listed below. A segment that the table does not
 list is dropped with ``DROP_STATE``, or with ``DROP_CLOSED`` in state ``CLOSED``. A hit on a
-``NONE`` entry is never checked. It is written back with a fresh expiry and stays ``NONE``.
+``NONE`` entry is not checked further. It is written back with a fresh expiry and stays ``NONE``.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +260,8 @@ list is dropped with ``DROP_STATE``, or with ``DROP_CLOSED`` in state ``CLOSED``
      - Next state
    * - ``SYN_SENT``
      - S from the initiator
-     - none, the SYN restarts the handshake
+     - none, the SYN restarts the handshake and sets its own word and word 4 as an insert
+       would
      - ``SYN_SENT``
    * - ``SYN_SENT``
      - S with A from the responder
@@ -443,7 +445,7 @@ Commands
      - Command
    * - no stage acts, or the record arrived dropped
      - cancel
-   * - the unit drops the record
+   * - the firewall or balancer drops the record (reasons 5, 6, 7, 9, 10)
      - cancel
    * - an entry was hit and the firewall accepted, or the balancer refreshed
      - write-back
@@ -452,7 +454,9 @@ Commands
    * - anything else (UDP or canonical with nothing to track, reverse miss)
      - cancel
 
-An insert is issued only after a miss, so the unit never inserts a key that it found. A
+A policy drop by the unit's own successor comes after the decision, so the close still
+writes the accepted segment. An insert is issued only after a miss, so the unit never
+inserts a key that it found. A
 write-back always writes key word 1 and sets the ``mask`` bits of the state words listed in
 `Entry layout`_.
 

@@ -168,7 +168,7 @@ learns the source, so a record sees the learning of every earlier record and not
 
 An ``L2_CMD`` write installs, changes or removes the entry of the segment and MAC address in
 ``L2_MAC_HI`` and ``L2_MAC_LO``, with the same placement. A host install into a set of four
-static entries replaces the way at the pointer. A flush (``L2_CTRL[1]``) removes every
+static entries replaces the way at the pointer, and the pointer moves to the way after it. A flush (``L2_CTRL[1]``) removes every
 entry that is not static and resets every pointer. Host writes take effect between records.
 
 Egress

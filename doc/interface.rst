@@ -95,7 +95,9 @@ Bank and site of every pin are in :doc:`pins`.
    * - ``led_port_n[7:0]``
      - out
      - 8
-     - link and activity of port p, active low
+     - link and activity of port p, active low. Lit while ``CONFIG[2]`` is set. A frame
+       received or sent starts a 32 ms blink, dark for its first 16 ms, when none is running.
+       ``LED_CONTROL[0]`` lights it.
    * - ``led_status_n[5:0]``
      - out
      - 6
@@ -149,7 +151,8 @@ Global window
      - ``STATUS``
      - RO
      - [0] core PLL locked, [1] transmit PLL locked, [2] slice A table ready, [3] slice B table
-       ready, [15:8] receive clock active per port
+       ready, [15:8] receive clock active per port. After a core reset every port reads active
+       until its clock has been missing for 2 µs.
    * - 0x000010
      - ``TICK_PERIOD``
      - RW
@@ -286,7 +289,8 @@ the end of the frame, and byte counters count bytes without FCS.
    * - +0x20
      - ``TX_FRAMES``
      - RO
-     - frames sent
+     - frames taken from the transmit stream, those discarded while transmit enable is low
+       included
    * - +0x24
      - ``TX_BYTES``
      - RO
@@ -303,7 +307,8 @@ the end of the frame, and byte counters count bytes without FCS.
    * - +0x34
      - ``PORT_STATUS``
      - RO
-     - [0] receive clock active, [1] receive domain in reset
+     - [0] receive clock active, [1] receive domain in reset. After a core reset every port
+       reads active until its clock has been missing for 2 µs.
 
 Slice windows
 ~~~~~~~~~~~~~

@@ -92,8 +92,9 @@ interface. In an end word the bytes beyond ``rx_bytes`` are zero, and ``rx_bytes
 in every other word.
 
 A frame whose first word finds the FIFO full is dropped whole and counted in
-``RX_ABORT``. A frame cut later by a full FIFO or by RX_ER ends with an abort word, a
-single zero byte with ``RXS_ABORT``. Until that word is written, new frames are dropped
+``RX_ABORT``. RX_ER within the first 12 bytes after the SFD also drops the frame whole
+(``RX_ABORT`` alone, no record). A frame cut later by a full FIFO or by RX_ER ends with an
+abort word, a single zero byte with ``RXS_ABORT``. Until that word is written, new frames are dropped
 whole and counted the same way. The receive FIFO takes its full flag from a register
 (``REGISTERED_FULL`` of ``nf_async_fifo``), so the pointer compare is not on the path into
 the write enable. The flag may stay up one cycle after a word has been read, which costs
