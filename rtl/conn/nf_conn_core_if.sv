@@ -200,8 +200,9 @@ module nf_conn_core_if
 
   // At most four closes wait ahead of the engine, which bounds the time from a close to
   // its execution and keeps the command FIFO short. Closes that a restart discards are
-  // taken at once.
-  assign close_start = close_valid && !command_busy && !host_pending && !host_sent && !restarting &&
+  // taken at once. A pending delete must not hold closes back, because it waits for the
+  // closes of every open record.
+  assign close_start = close_valid && !command_busy && !host_sent && !restarting &&
                        5'(closed - finished_core) < 5'd4;
   assign close_last  = command_busy && !command_delete && command_count == 3'd5 && command_beat_ready;
   assign close_ready = restarting || close_last;

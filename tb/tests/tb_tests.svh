@@ -886,6 +886,68 @@ task automatic test_host_delete_race();
   wait_phys_idle(100);
 endtask
 
+// A delete written while lookups are open must wait for their closes, run, and let traffic on.
+task automatic test_host_delete_open_lookups();
+  int unsigned status;
+  int          open_at_command;
+  realtime     limit;
+  standard_setup();
+  for (int p = 0; p < 4; p++) begin
+    set_class(p, 0, class_entry(5, 2, 1'b1));
+    set_class(p, 1, class_entry(5, 2, 1'b1));
+  end
+  for (int i = 0; i < 8; i++)
+    tb_send_tcp(0, host_mac(1, 32 + 6), host_mac(0, 16 + i), -1, 32'h0A0000B0 + i, 32'h0A8000B0,
+                54000 + i, 22, TCP_FLAG_SYN, 54000 * 1000 + i, 0, 65535, 7, 0, 12);
+  wait_phys_idle(100);
+  #10us;
+
+  // key of a flow that has no entry
+  write_slice(0, CT_HOST_KEY, 32'h0A0000B9);
+  write_slice(0, CT_HOST_KEY + 4, 32'h0A8000B0);
+  write_slice(0, CT_HOST_KEY + 8, {16'd22, 16'd54009});
+  write_slice(0, CT_HOST_KEY + 12, {8'd6, 24'd0});
+
+  // burst of cancels and an insert
+  open_at_command = -1;
+  fork
+    begin
+      @(posedge dut.slice_a.conn.core_if.host_pending);
+      open_at_command = int'(5'(dut.slice_a.conn.core_if.issued - dut.slice_a.conn.core_if.closed));
+    end
+  join_none
+  tb_send_tcp(1, host_mac(0, 16 + 2), host_mac(1, 32 + 6), -1, 32'h0A8000B0, 32'h0A0000B2, 22,
+              54002, TCP_FLAG_ACK, 22 * 7000, 54000 * 1000 + 3, 1024, -1, 0, 8);
+  for (int i = 0; i < 3; i++)
+    tb_send_udp(0, host_mac(1, 1), host_mac(0, 1), -1, 32'h0A000001, 32'h0A000002, 7500 + i, 53, 20,
+                8);
+  tb_send_tcp(0, host_mac(1, 32 + 6), host_mac(0, 16 + 8), -1, 32'h0A0000B8, 32'h0A8000B0, 54008, 22,
+              TCP_FLAG_SYN, 54008 * 1000, 0, 65535, 7, 0, 8);
+  #600ns;
+  write_slice(0, CT_HOST_CMD, 1);
+
+  // busy must fall
+  limit = $realtime + 20000.0;
+  forever begin
+    read_slice(0, CT_STATUS, status);
+    if (!status[2]) break;
+    if ($realtime > limit) begin
+      tb_fail($sformatf("CT_STATUS %08x 20 us after CT_HOST_CMD, %0d lookups open at the command",
+                        status, open_at_command));
+      finish_test(1'b1);
+    end
+  end
+  if (open_at_command <= 0)
+    tb_fail($sformatf("%0d lookups open when the delete reached the slice, expected some",
+                      open_at_command));
+
+  // traffic goes on
+  tb_send_udp(0, host_mac(1, 1), host_mac(0, 1), -1, 32'h0A000001, 32'h0A000002, 7510, 53, 20, 12);
+  tb_send_tcp(1, host_mac(0, 16 + 8), host_mac(1, 32 + 6), -1, 32'h0A8000B0, 32'h0A0000B8, 22,
+              54008, TCP_FLAG_SYN | TCP_FLAG_ACK, 22 * 7000, 54008 * 1000 + 1, 65535, 7, 0, 12);
+  wait_phys_idle(100);
+endtask
+
 task automatic test_l2_learn_host_race();
   longint mac;
   mac = host_mac(0, 77);
@@ -1490,6 +1552,7 @@ task automatic run_test(input string name);
     "reg_decoder":                 test_reg_decoder();
     "table_write_race":            test_table_write_race();
     "host_delete_race":            test_host_delete_race();
+    "host_delete_open_lookups":    test_host_delete_open_lookups();
     "l2_learn_host_race":          test_l2_learn_host_race();
     "counter_read_race":           test_counter_read_race();
     "queue_cap_lower":             test_queue_cap_lower();
