@@ -424,7 +424,8 @@ core side starts to send it at the earliest, so ``close`` must stay unchanged wh
 ``close_valid`` is high and ``close_ready`` low. No new close is started while four
 taken closes wait for the engine to execute them, so the time from a close to its
 execution stays bounded. During a restart closes are taken at once and discarded. A
-host delete also holds ``close_ready`` and ``lookup_ready`` low (see Host delete).
+host delete holds ``lookup_ready`` low from the command write until it has been executed,
+and ``close_ready`` low only once it has been sent (see Host delete).
 
 Exactness rule
 --------------
@@ -634,7 +635,8 @@ Host delete
 The host writes the entry's key words into CT_HOST_KEY0 to CT_HOST_KEY3 and then
 writes 1 to CT_HOST_CMD. The delete is applied in record order. From the command
 write, the core side accepts no new lookup and waits until every open record has
-been closed and executed, with its displacement beats. It then sends the delete,
+been closed and executed, with its displacement beats. Closes are still taken
+while it waits, because the wait ends only when they have run. It then sends the delete,
 waits until the engine reports it executed, and accepts lookups again. CT_STATUS
 bit 2 stays set for that whole time, and bit 3 is valid once bit 2 has fallen. The
 delete's beats are read from CT_HOST_KEY0 to CT_HOST_KEY3 as they are sent, so the

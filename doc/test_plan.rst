@@ -232,6 +232,11 @@ Top-level tests
      - the idle flow's next record misses, the busy flow's records each hit or miss, no
        stall
      - CI
+   * - ``host_delete_open_lookups``
+     - concurrency
+     - ``CT_HOST_CMD`` delete written while other flows' lookups are open
+     - the open records close, the delete completes and traffic goes on
+     - CI
    * - ``l2_learn_host_race``
      - concurrency
      - host install, removal and flush of an address that traffic is learning

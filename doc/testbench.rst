@@ -409,6 +409,11 @@ reset alone: ``reset_rx_*`` takes the eight receive domains one after another an
      - concurrency
      - ``CT_HOST_CMD`` delete of an idle flow, then a frame of it
      - none
+   * - ``host_delete_open_lookups``
+     - concurrency
+     - ``CT_HOST_CMD`` delete of a flow with no entry, reaching slice A while lookups of a
+       burst of cancels and an insert are open, then more frames
+     - a lookup open at the command, ``CT_STATUS[2]`` clear within 20 us
    * - ``l2_learn_host_race``
      - concurrency
      - host install, flush and removal of an address that traffic learns
