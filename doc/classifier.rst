@@ -182,8 +182,10 @@ are copied.
 The slot keeps its own copy of the 16 successors ``PATH_NEXT[1][0..15]``. It snoops the
 register writes to ``+0x10040 .. +0x1007C`` on the slice's register bus and never answers
 them, since the path table unit owns those registers. Both copies reset to 0. A record takes
-its successor and ``ACL_DEFAULT`` when the slot accepts it, as it takes its bank, so a write
-to either applies from the next record accepted.
+its successor and ``ACL_DEFAULT`` when the slot accepts it, as it takes its bank. The slot
+registers a host request before it applies it, so a write to any of the three applies to the
+records accepted from the second cycle after ``reg_req``, and records accepted in the cycle of
+``reg_req`` or the next one see the old value.
 
 The slot pulses ``acl_match`` for one cycle when it applies the action of a rule to a record,
 for the ``ACL_MATCHES`` counter of the slice statistics.

@@ -561,9 +561,14 @@ records, which the testbench checks against the reference model.
      - Outcome
    * - host write against a lookup on any table (class table, path tables, timeouts,
        services, servers, queue caps, ``ACL_DEFAULT``, learning enable)
-     - The write applies between records at the unit that owns the table. Every record that
-       the unit takes in or after the cycle in which the request reaches the slice's units
-       sees the new value, and every record taken earlier the old one. The owners are the
+     - The write applies between records at the unit that owns the table. A unit takes a
+       record at the clock edge at which its input valid and ready are both high. Counting
+       the cycle in which the request reaches the slice's units as cycle 0, every record that
+       the unit takes at the end of cycle 0 or later sees the new value, and every record
+       taken earlier the old one. The classifier registers the request before it applies it,
+       so for ``ACL_DEFAULT``, ``ACL_BANK`` and its row of the path tables the records that it
+       takes at the end of cycles 0 and 1 see the old value, and those taken from the end of
+       cycle 2 the new one. The owners are the
        dispatcher for the class table, the slot of the row for each path table, the
        classifier for its window, the firewall-balancer for timeouts, services and servers,
        the L2 switch for its window and egress for the queue registers. The dispatcher's copy
