@@ -615,7 +615,7 @@ Background sweep
 ----------------
 
 The sweep reads key word 1 of every entry in address order, way 0 from bucket 0
-upwards and then way 1, using only bus cycles that nothing else wants. Up to eight
+upwards and then way 1, using only bus cycles that nothing else wants. Up to seven
 reads are in flight, and they return in order. When an entry is valid and expired
 against ``now_ct`` (taken when its read returns), or key word 1 has a double error,
 the sweep writes key word 1 back with the valid bit cleared (zero for a double
@@ -765,7 +765,7 @@ The engine is a set of small machines around one bus arbiter:
   further unit fits the budget and the step cannot end the search. A step's way,
   bucket and chain position are read in place from its chain, which changes only when
   the step is decided.
-- The sweep keeps up to eight reads in flight and queues its reclaims.
+- The sweep keeps up to seven reads in flight and queues its reclaims.
 - The arbiter grants one access a cycle. The grant is registered with a one-hot
   select of its data source, and in the next cycle every source is ANDed with its
   select and the results are ORed. A sequencer read's words go to a LUT RAM for its
@@ -945,11 +945,17 @@ Sizes and budgets
   it, and a hit's response as 6 beats of 65 bits and a miss's as one, which at
   133.33 MHz takes at most 6 cycles, under a third of the 22.4 SRAM cycles a record
   has.
-- Sweep: with eight reads in flight the sweep reads one entry in every free bus
-  cycle. A pass over an idle table takes 209,714 cycles (1.6 ms), and at 5.95 Mpps,
-  with 62.5% of the cycles taken by lookups, closes and walks, about 4.2 ms. The
-  expiry compare needs a pass within 32,767 ticks, which holds for any tick period
-  above 130 ns (13 core cycles).
+- Sweep: a read returns 11 cycles after its grant and the sweep stops at seven reads
+  in flight, so on an idle bus it reads seven entries in every 14 cycles. A pass there
+  takes 419,428 cycles (3.15 ms), or 748,976 cycles (5.62 ms) when it reclaims every
+  entry, because reads wait while reclaims are queued. Under load the sweep gets at
+  least every second cycle that no other access wants, so a pass takes at most
+  209,714 x c / f cycles, where f is the share of such cycles and c is 2 for an entry
+  that is only read and about 3.7 for one that is also reclaimed. At 5.95 Mpps with 14
+  beats a record, 8.4 of every 22.4 cycles are left (f = 0.375), so a pass takes
+  1,118,475 cycles (8.39 ms), or 2,069,178 cycles (15.5 ms) reclaiming every entry.
+  The expiry compare needs a pass within 32,767 ticks, so the tick period must be at
+  least 48 core cycles (480 ns).
 - Walks: a search of 16 steps costs 32 beats, 8 records of budget. A walk of the
   longest chain (7 moves) costs 32 + 70 + 5 = 107 beats, 27 records. While four
   walks wait, an insert that finds both buckets taken fails.
@@ -978,7 +984,7 @@ The ports of ``nf_conn_unit`` are unchanged. These behaviours changed:
   of the entry is valid and readable, as a lookup does.
 - A write-back that names a failed slot is discarded and counted as stale, as in the
   reference model.
-- The sweep keeps eight reads in flight and judges expiry when a read returns, and
+- The sweep keeps seven reads in flight and judges expiry when a read returns, and
   the engine no longer tracks sweep and scrub writes for insert decisions.
 - A scrub is not taken when a write to its word was granted after its read.
 - ``close_ready`` holds back a fifth close that the engine has not executed.
