@@ -570,10 +570,10 @@ records, which the testbench checks against the reference model.
        taken earlier the old one. The classifier registers the request before it applies it,
        so for ``ACL_DEFAULT``, ``ACL_BANK`` and its row of the path tables the records that it
        takes at the end of cycles 0 and 1 see the old value, and those taken from the end of
-       cycle 2 the new one. The owners are the
-       dispatcher for the class table, the slot of the row for each path table, the
-       classifier for its window, the firewall-balancer for timeouts, services and servers,
-       the L2 switch for its window and egress for the queue registers. The dispatcher's copy
+       cycle 2 the new one. The owners are the dispatcher for the class table, the slot of
+       the row for each path table, the classifier for its window, the firewall-balancer for
+       timeouts, services and servers, the L2 switch for its window and egress for the queue
+       registers. The dispatcher's copy
        of the service and server endpoints, which chooses the key, takes the same write at
        the dispatcher's own boundary. That boundary is never earlier in record order than
        the firewall-balancer's, so the records between the two are keyed with the old
