@@ -251,7 +251,8 @@ The classifier meets its rate on average, but single intervals reach 13 cycles a
 8 of the slot budget. The check accepts 16 and records the figure.
 
 We did not run the long set (``full``) for this note. The sweep check of ``conn-full`` waits
-for two passes of key word 1 reads at rest, because the sweep's pace is not specified.
+for two passes of key word 1 reads at rest, about 6.3 ms at the pace that :doc:`conn_engine`
+gives.
 
 Planted faults
 --------------
