@@ -82,6 +82,7 @@ pins:
 flow-test:
 	tests/test_flow.sh
 	tests/test_ram_address.sh
+	tests/test_sync_check.sh
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha256: FORCE
@@ -94,6 +95,7 @@ synth: $(BUILD)/synth/$(TOP).json
 	python3 flow/report.py synth $(BUILD)/synth/stat.json $(BUILD)/synth/warnings.txt \
 	  | tee $(BUILD)/synth/utilization.txt
 	python3 flow/unit_table.py $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/units.txt
+	python3 flow/sync_check.py $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/sync_check.txt
 
 # PACKING
 $(BUILD)/pack/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE
