@@ -95,6 +95,7 @@ module nf_exc_fifo (
   assign rd_flush = rd_rst || rd_request || rd_ack || wr_ack_sync;
 
   logic [PTR_W-1:0] rd_ptr;
+  logic [PTR_W-1:0] rd_gray;
 
   // CORE SIDE
   typedef enum logic [1:0] {W_IDLE, W_FRAME, W_HEADER, W_DISCARD} write_state_t;
@@ -112,7 +113,7 @@ module nf_exc_fifo (
   nf_sync #(.WIDTH(PTR_W)) rd_gray_stage (
     .clk      (wr_clk),
     .rst      (1'b0),
-    .async_in (to_gray(rd_ptr)),
+    .async_in (rd_gray),
     .sync_out (rd_gray_sync)
   );
 
@@ -285,16 +286,19 @@ module nf_exc_fifo (
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_ptr    <= '0;
+      rd_gray   <= '0;
       visible   <= '0;
       out_valid <= 1'b0;
     end else if (rd_flush) begin
       rd_ptr    <= '0;
+      rd_gray   <= '0;
       visible   <= '0;
       out_valid <= 1'b0;
     end else begin
       if (bundle_toggle_sync != bundle_seen) visible <= bundle_ptr;
       if (fetch) begin
         rd_ptr    <= rd_ptr + 1'b1;
+        rd_gray   <= to_gray(rd_ptr + 1'b1);
         out_valid <= 1'b1;
       end else if (rd_ready && rd_valid) begin
         out_valid <= 1'b0;
