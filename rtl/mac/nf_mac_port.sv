@@ -89,11 +89,11 @@ module nf_mac_port
   logic cfg_rx_enable;
   logic cfg_tx_enable;
   logic cfg_link_up;
-  logic clock_lost;
+  logic clock_active;
 
   assign link_up         = cfg_link_up;
   assign tx_enable       = cfg_tx_enable;
-  assign rx_clock_active = !clock_lost;
+  assign rx_clock_active = clock_active;
 
   // RECEIVE DOMAIN
   // The reset request is the OR of an asynchronous input and a core register. A glitch on
@@ -119,7 +119,7 @@ module nf_mac_port
 
   nf_reset_sync rx_reset_sync (
     .clk     (rgmii_rxc),
-    .rst_in  (rx_reset || clock_lost),
+    .rst_in  (rx_reset || !clock_active),
     .rst_out (rx_rst)
   );
 
@@ -220,14 +220,14 @@ module nf_mac_port
     if (core_rst) begin
       activity_last <= 1'b0;
       idle_cycles   <= '0;
-      clock_lost    <= 1'b0;
+      clock_active  <= 1'b1;
     end else begin
       activity_last <= activity_sync;
       if (activity_sync != activity_last) begin
-        idle_cycles <= '0;
-        clock_lost  <= 1'b0;
+        idle_cycles  <= '0;
+        clock_active <= 1'b1;
       end else if (idle_cycles == 8'(CLOCK_TIMEOUT - 1)) begin
-        clock_lost <= 1'b1;
+        clock_active <= 1'b0;
       end else begin
         idle_cycles <= idle_cycles + 1'b1;
       end
@@ -303,7 +303,7 @@ module nf_mac_port
   logic closing;
   logic close_now;
 
-  assign close_now  = closing || (in_frame && (rx_in_reset || clock_lost || (head_valid && head.sop)));
+  assign close_now  = closing || (in_frame && (rx_in_reset || !clock_active || (head_valid && head.sop)));
 
   always_comb begin
     rx_valid  = 1'b0;
@@ -503,7 +503,7 @@ module nf_mac_port
       if (reg_hit && reg_known) begin
         case (reg_index)
           4'd12: reg_rdata <= {29'd0, cfg_link_up, cfg_tx_enable, cfg_rx_enable};
-          4'd13: reg_rdata <= {30'd0, rx_in_reset, !clock_lost};
+          4'd13: reg_rdata <= {30'd0, rx_in_reset, clock_active};
           default: reg_rdata <= '0;
         endcase
         if (reg_we && reg_index == 4'd12) begin
