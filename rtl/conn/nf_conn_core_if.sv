@@ -70,15 +70,59 @@ module nf_conn_core_if
   assign engine_rst = sram_side_rst;
 
   // ENGINE STATUS IN CORE_CLK
-  ct_status_t status_core;
+  // The two counts cross Gray-coded. The walk count can move by more than one in a cycle when
+  // slots change together, so the crossing copy follows it one step a cycle.
+  ct_status_t status_crossing, status_gray_core, status_core;
+  logic [3:0] walks_step, walks_next, walks_gray, walks_gray_next;
+  logic [7:0] stale_gray, stale_gray_next;
   logic       sweep_enable_reg;
+
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    for (int i = 7; i >= 0; i--) gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
+  always_comb begin
+    walks_next = walks_step;
+    if (walks_step < engine_status.walks)      walks_next = walks_step + 1'b1;
+    else if (walks_step > engine_status.walks) walks_next = walks_step - 1'b1;
+    walks_gray_next = walks_next ^ (walks_next >> 1);
+    stale_gray_next = engine_status.stale_closes ^ (engine_status.stale_closes >> 1);
+  end
+
+  always_ff @(posedge sram_clk or posedge sram_side_rst) begin
+    if (sram_side_rst) begin
+      walks_step <= '0;
+      walks_gray <= '0;
+      stale_gray <= '0;
+    end else begin
+      walks_step <= walks_next;
+      walks_gray <= walks_gray_next;
+      stale_gray <= stale_gray_next;
+      assert ($countones(walks_gray_next ^ walks_gray) <= 1)
+        else $error("nf_conn_core_if: walk count code %h follows %h", walks_gray_next, walks_gray);
+      assert ($countones(stale_gray_next ^ stale_gray) <= 1)
+        else $error("nf_conn_core_if: stale close code %h follows %h", stale_gray_next, stale_gray);
+    end
+  end
+
+  always_comb begin
+    status_crossing              = engine_status;
+    status_crossing.walks        = walks_gray;
+    status_crossing.stale_closes = stale_gray;
+  end
 
   nf_sync #(.WIDTH($bits(ct_status_t))) status_sync (
     .clk      (core_clk),
     .rst      (core_rst || sram_rst_core),
-    .async_in (engine_status),
-    .sync_out (status_core)
+    .async_in (status_crossing),
+    .sync_out (status_gray_core)
   );
+
+  always_comb begin
+    status_core              = status_gray_core;
+    status_core.walks        = 4'(gray_to_binary({4'd0, status_gray_core.walks}));
+    status_core.stale_closes = gray_to_binary(status_gray_core.stale_closes);
+  end
 
   nf_sync sweep_sync (
     .clk      (sram_clk),
