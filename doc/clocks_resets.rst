@@ -145,11 +145,17 @@ Only four kinds of crossing are used:
    * - engine response FIFO, per slice
      - ``sram_clk``, ``core_clk``
      - FIFO
-     - lookup results and engine events for the counters
+     - lookup results
+   * - finished records and engine events, per slice
+     - ``sram_clk``, ``core_clk``
+     - level
+     - Gray counters, one of finished records and a 4-bit count for each event type
    * - engine status and control, per slice
      - both ways
      - level
-     - table ready, engine empty, walks queued (Gray-coded), sweep enable
+     - table ready, engine empty, host delete toggle with its found bit, sweep enable. The
+       walk count and the stale-close count cross Gray-coded, the walk count stepping by one
+       a cycle towards the engine's.
    * - register bus
      - ``host_clk``, ``core_clk`` and back
      - held bundle
@@ -157,7 +163,7 @@ Only four kinds of crossing are used:
    * - exception FIFO, shared by both slices
      - ``core_clk``, ``host_clk``
      - FIFO, block RAM
-     - whole frames only, see below
+     - whole frames only, see below. The commit pointer crosses as a held bundle.
    * - injection FIFO
      - ``host_clk``, ``core_clk``
      - FIFO, block RAM
@@ -177,7 +183,8 @@ Only four kinds of crossing are used:
    * - watchdog register
      - ``wd_clk``, ``core_clk`` and back
      - level, held bundle
-     - status levels to the core, re-arm mask and ``WATCHDOG_LIMIT`` to the watchdog
+     - status levels to the core (relay drives, causes seen, pairs released, each bit a
+       level of its own), re-arm mask and ``WATCHDOG_LIMIT`` to the watchdog
    * - queue busy, per port
      - ``core_clk``, ``wd_clk``
      - level
@@ -210,6 +217,13 @@ Only four kinds of crossing are used:
      - between neighbours, and into ``wd_clk``
      - level
      - the reset handshake below
+
+A level synchronizer carries more than one bit only where the bits are independent levels or
+toggles, or form a Gray code that steps by one bit a cycle of its source clock. Every
+synchronizer's first flop takes its input straight from a flip-flop of the source clock, a PLL
+lock output or a pin, with no logic between, because logic can glitch and a glitch can be
+sampled. No flop of another clock samples that net except through a synchronizer of its own.
+The flow checks both rules on the synthesized netlist (see :doc:`flow`).
 
 The toggle rates are chosen so that every level lasts at least two periods of the sampling
 clock at its slowest. A transmit progress level lasts at least 16 x 672 ns = 10.75 us, an
@@ -259,9 +273,9 @@ small and checked.
 
 The flow reads the worst routed delay of every clock pair from the nextpnr timing report
 and fails when a bound is exceeded, when a pair in this table is missing from the report, or
-when the report holds a pair that this table does not list. The first flop of every
-synchronizer must be the only load of the crossing net, so that the report's path is the
-crossing itself.
+when the report holds a pair that this table does not list. Because only a synchronizer's
+first flop samples a crossing net in the destination clock, the report's path is the crossing
+itself.
 
 Resets
 ------

@@ -37,12 +37,15 @@ Targets
      - ``tests/test_pins.sh`` and ``scripts/check_pins.py --top rtl/top/canopy_nf.sv``
      - the pin file, its bad cases or the top's port header disagree (:doc:`pins`)
    * - ``flow-test``
-     - ``tests/test_flow.sh``, the report checker on the cases in ``tests/cases/flow``
+     - ``tests/test_flow.sh``, the report checker on the cases in ``tests/cases/flow``,
+       ``tests/test_ram_address.sh`` and ``tests/test_sync_check.sh``
      - a good case fails or a bad case passes
    * - ``synth``
      - ``flow/synth.sh``, writes ``build/synth/canopy_nf.json``, ``utilization.txt`` and
-       ``units.txt``, the LUTs and block RAMs of each unit against the requirements' table
-     - Yosys stops, generic cells remain, or the design exceeds the device
+       ``units.txt``, the LUTs and block RAMs of each unit against the requirements' table,
+       then ``flow/sync_check.py`` on the netlist, which writes ``sync_check.txt``
+     - Yosys stops, generic cells remain, the design exceeds the device, or a synchronizer
+       breaks the crossing rules
    * - ``pack``
      - ``flow/pack.sh``, ``nextpnr-ecp5 --pack-only`` with both LPF files
      - nextpnr reports an error, a utilization entry is missing or over the device, or a
@@ -124,6 +127,30 @@ the change in Icarus and fails on a copy that changes the read side alone.
 The Yosys warnings are copied to ``build/synth/warnings.txt``. They do not fail the target,
 because Yosys warns about patterns (an asynchronous load value that the RTL never needs)
 that are correct in this design.
+
+Synchronizer check
+~~~~~~~~~~~~~~~~~~
+
+``flow/sync_check.py`` reads the synthesized netlist and checks the input of every
+synchronizer against the crossing rules of :doc:`clocks_resets`. A synchronizer flop is a
+flip-flop whose output net carries ``async_reg``, as the stages of ``nf_sync`` and
+``nf_reset_sync`` do. It is a first stage unless its input comes from a synchronizer flop of
+its own clock. For every first stage:
+
+- the input must come straight from a flip-flop of another clock, a PLL lock output or a
+  pin. A clock buffer with its enable tied high may sit between, because it cannot glitch.
+- the fan-out of that net, followed through logic, must reach no flip-flop, RAM port or
+  asynchronous reset of another clock, except the input of a first stage or the reset of a
+  synchronizer flop.
+- a constant input is accepted only with an asynchronous reset, as in a reset synchronizer.
+
+The check fails on any other driver, on an undriven input, on an ``async_reg`` net that no
+flip-flop drives, on a cell without a type or pin directions, on a load of a cell type that
+it does not know, and when it finds no synchronizer at all. It takes about 3 s on the whole design. ``tests/test_sync_check.sh``
+runs ``flow/synth.sh`` on a two-clock case in ``tests/cases/sync_check``, once with a Gray
+count held in a register and once with the Gray code formed by logic in front of the
+synchronizer, and feeds the check eight edited copies of the good netlist. Each bad case
+must fail with its own message.
 
 Clock constraints
 -----------------
@@ -388,6 +415,9 @@ Unchecked
 - nextpnr prints hold violations only when it finds some. A log without such a line is read
   as zero violations, which assumes that nextpnr's hold analysis ran.
 - The flow does not check that each crossing ends in a synchronizer, only that its routed
-  delay is bounded.
+  delay is bounded. The synchronizer check starts from the flops that carry ``async_reg``,
+  so it does not see a crossing without one, nor a multi-bit level that is not a Gray code.
+  It does not check the reset input of a reset synchronizer, which is asserted
+  asynchronously by design and is driven by the OR of two resets in some places.
 - nextpnr does not time the I/O against external figures. The interface budgets are hand
   calculations in :doc:`pins`.
