@@ -188,7 +188,7 @@ module nf_acl
 
   assign acts         = rec_in_meta.next_stage == STAGE_ACL && rec_in_meta.drop_reason == DROP_NONE;
   assign full         = record_write == {~record_read[4], record_read[3:0]};
-  assign rec_in_ready = !full && insert_open;
+  assign rec_in_ready = !rst && !full && insert_open;   // the other two terms are true in reset
   assign accept       = rec_in_valid && rec_in_ready;
 
   always_comb begin

@@ -161,6 +161,7 @@ void Bench::tick() {
 
   bool accept = t.rec_in_valid && t.rec_in_ready;
   bool deliver = t.rec_out_valid && t.rec_out_ready;
+  if (t.rst && accept) fail("record accepted while the slot is in reset");
   Record out;
   if (deliver) {
     for (int i = 0; i < 8; i++) out.meta[i] = t.rec_out_meta[i];
@@ -501,7 +502,8 @@ int Bench::run() {
   // RESET IN MID-TRAFFIC
   // Records are then in the searches, the FIFO and the output register, and none may leave
   // after the reset. The reset returns bank 0, the default permit and successor 0. Each round
-  // stops at another point of the traffic.
+  // stops at another point of the traffic. A record stays offered throughout the reset, and
+  // the slot must not take it before the reset ends.
   for (int round = 0; round < 4; round++) {
     driving_ = true;
     input_rate_ = 1.0;
@@ -509,8 +511,11 @@ int Bench::run() {
     for (uint64_t i = 0, until = 20 + random_() % 60; i < until; i++) tick();
     top_->rst = 1;
     driving_ = false;
-    have_input_ = false;
-    for (int i = 0; i < 3; i++) tick();
+    if (!have_input_) {
+      input_ = random_record();
+      have_input_ = true;
+    }
+    for (int i = 0; i < 8; i++) tick();
     expected_.clear();
     match_pulses_ = matches_;
     top_->rst = 0;
