@@ -189,7 +189,7 @@ module nf_egress_slot
     endcase
   end
 
-  assign rec_ready   = state == IDLE;
+  assign rec_ready   = state == IDLE && !rst;   // IDLE is the reset state
   assign walk_req    = state == DROP;
   assign walk_first  = first;
   assign walk_cells  = cells;

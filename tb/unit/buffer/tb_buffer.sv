@@ -346,6 +346,13 @@ module tb_buffer;
     end
   end
 
+  // No port takes a transfer while the unit is in reset.
+  always @(posedge clk) begin
+    if (rst && rec_ready) fail("egress slot ready in reset");
+    if (rst && inj_ready) fail("injection port ready in reset");
+    if (rst && rx_ready != '0) fail($sformatf("receive ports %b ready in reset", rx_ready));
+  end
+
   // Longest wait of a record at the egress slot, in cycles.
   int slot_wait = 0, slot_wait_max = 0;
   always @(posedge clk) begin
