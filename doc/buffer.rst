@@ -439,7 +439,7 @@ unit, not an independent testbench written from the specification. It runs with
 ``make -C tb/unit buffer-ci`` in about 40 seconds, builds under ``build/unit-buffer``, and
 exits non-zero on any error, a missing ``PASS`` line or a time-out.
 
-Its last run passed with 457 frames forwarded, 6 to the host and 40 dropped, and
+Its last run passed with 464 frames forwarded, 6 to the host and 40 dropped, and
 ``FREE_CELLS`` back at 512 after drops, cut frames, a link-down flush and a phase that ran
 out of cells.
 
@@ -450,13 +450,16 @@ out of cells.
   a frame against the 16.8 of line rate (14.1 before the changes below, 13.0 before the
   port FIFOs moved to block RAM, 13.1 before the one-word stages). No record waited
   more than 3 cycles at the egress slot.
-- From the last word into the unit to the first word out took at most 70 cycles (0.70 µs)
+- From the last word into the unit to the first word out took at most 72 cycles (0.72 µs)
   for a frame whose port was idle, in every phase in which the testbench does not hold the
   records itself. The limit checked is 300 cycles. It was 68 cycles with the two-word
   staging FIFOs, because the testbench offers words faster than a port delivers them and a
   source now takes one word in four cycles instead of three.
 - Host frames carried exception code 1 exactly when ``meta.acl_host`` was set, including a
   host action from ``ACL_DEFAULT`` with ``acl_result`` zero.
+- Injected frames of 1 to 7 bytes, driven with noise in the bytes past their end, were sent
+  with their own bytes, and each record's ``dst_mac`` held those bytes and zeros beyond.
+- The egress slot, the injection port and the receive ports were never ready during reset.
 - Eight frames cut by the MAC, of one cell and of four, made no record, returned their
   cells and did not count as refused.
 - With the records held for 400 cycles, a one-word frame behind a 200-byte frame on every

@@ -192,7 +192,7 @@ follows it.
 An injected frame is written into cells by the injection writer and becomes a record with
 class ``CLS_INJECTED``, ``in_port`` and ``out_port`` set to the port the host named and
 ``next_stage`` set to egress. Its other fields are zero except ``dst_mac``, which holds the
-frame's first six bytes. No slot acts on it.
+frame's first six bytes and zeros beyond the end of a shorter frame. No slot acts on it.
 
 Path dispatcher
 ~~~~~~~~~~~~~~~

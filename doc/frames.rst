@@ -108,7 +108,8 @@ matches them with a zero 5-tuple.
 
 Class 10 does not use the table. An injected frame becomes a record with ``in_port`` and
 ``out_port`` set to the port the host named, ``next_stage`` set to egress and ``dst_mac``
-holding the frame's first six bytes, and no slot acts on it.
+holding the frame's first six bytes (zero beyond the length of a shorter frame), and no slot
+acts on it.
 
 Paths
 -----

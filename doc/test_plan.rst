@@ -205,6 +205,11 @@ Top-level tests
      - injected frames on a port that forwards line-rate traffic, and with no free cell
      - record order kept, ``C3`` when refused
      - CI
+   * - ``injection_short``
+     - injection
+     - injected frames of 1 to 7 bytes
+     - the frame's own bytes before the zero padding
+     - CI
    * - ``exception_token_bucket``
      - host path
      - host-path frames beyond the bucket rate, host domain held in reset

@@ -387,6 +387,10 @@ reset alone: ``reset_rx_*`` takes the eight receive domains one after another an
      - ten injections on a port that forwards 40 frames, then port 9, lengths 0 and 1,519,
        and a 20-byte frame
      - ``83`` and ``C3`` answers
+   * - ``injection_short``
+     - injection
+     - frames of 1 to 7 bytes injected on ports 1 and 5
+     - ``83`` answers
    * - ``exception_token_bucket``
      - host path
      - bucket of depth 8 filled by 2 a tick on slice A, 40 frames to the host, TXE# refusing

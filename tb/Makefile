@@ -39,7 +39,7 @@ CI_TESTS := top_smoke line_rate_stall rx_errors class_actions path_config_errors
             clock_drift_short pending_insert_synack tx_pll_loss_latch sram_reset_torn_insert \
             acl_update_under_traffic sweep_insert_race phy_clock_loss link_down_flush \
             watchdog_port_stall watchdog_ingress_stall core_pll_unlock power_up_sequence \
-            injection_order exception_token_bucket bridge_protocol reg_decoder \
+            injection_order injection_short exception_token_bucket bridge_protocol reg_decoder \
             table_write_race host_delete_race host_delete_open_lookups l2_learn_host_race \
             counter_read_race queue_cap_lower mdio_transactions parity_abort ecc_errors $(CASE_TESTS)
 # The longest tests start first, so that four processes finish close together.

@@ -145,7 +145,6 @@ void Model::inject(int port, const std::vector<uint8_t>& frame) {
   record.meta.next_stage = STAGE_EGRESS;
   for (size_t i = 0; i < 6 && i < frame.size(); i++)
     record.meta.dst_mac |= uint64_t(frame[i]) << (40 - 8 * i);
-  if (frame.size() < 6) record.meta.dst_mac = 0;
   record.desc.length = uint16_t(frame.size());
   record.desc.arrival = m.now;
 

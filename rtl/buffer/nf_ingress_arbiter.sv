@@ -65,7 +65,7 @@ module nf_ingress_arbiter
   logic [47:0] inj_mac;
   logic [2:0]  inj_target;
   logic        inj_keep;
-  logic        inj_mac_kept;                      // the injected frame holds six bytes
+  logic [5:0]  inj_mac_kept;                      // bytes of inj_mac within the frame, byte 0 in [0]
   logic        inj_discard;
 
   // GRANT
@@ -203,7 +203,8 @@ module nf_ingress_arbiter
     pick_src_port <= pick_code(port, (grant_onehot[3:0] & src_port) != '0);
     pick_dst_port <= pick_code(port, (grant_onehot[3:0] & dst_port) != '0);
     pick_tcp      <= pick_code(port, (grant_onehot[3:0] & tcp) != '0);
-    if (inj_done) inj_mac_kept <= wr_length >= 11'd6;
+    if (inj_done)
+      for (int b = 0; b < 6; b++) inj_mac_kept[b] <= wr_length > 11'(b);
   end
 
   always_comb begin
@@ -236,7 +237,9 @@ module nf_ingress_arbiter
     merged.tcp          = pick_tcp[0] ? (tcp_first & parse_tcp[3]) | (~tcp_first & parse_tcp[2]) : tcp_first;
 
     // Injected record
-    merged.meta.dst_mac     = merged.meta.dst_mac | (inj_mac & {48{take[4] && inj_mac_kept}});
+    for (int b = 0; b < 6; b++)
+      merged.meta.dst_mac[47 - 8*b -: 8] = merged.meta.dst_mac[47 - 8*b -: 8] |
+                                           (inj_mac[47 - 8*b -: 8] & {8{take[4] && inj_mac_kept[b]}});
     merged.meta.in_port     = merged.meta.in_port | (inj_target & {3{take[4]}});
     merged.meta.out_port    = merged.meta.out_port | ({1'b0, inj_target} & {4{take[4]}});
     merged.meta.next_stage  = merged.meta.next_stage | (STAGE_EGRESS & {3{take[4]}});

@@ -799,6 +799,16 @@ task automatic test_injection_order();
   wait_phys_idle(100);
 endtask
 
+task automatic test_injection_short();
+  int code;
+  standard_setup();
+  for (int length = 1; length <= 7; length++) begin
+    inject(1 + 4 * (length % 2), length, 64'h1020_3040_5060, 0, code);
+    if (code != 8'h83) tb_fail($sformatf("injection of %0d bytes answered %02x", length, code));
+  end
+  wait_phys_idle(100);
+endtask
+
 task automatic test_exception_token_bucket();
   standard_setup();
   reg_write(TICK_PERIOD, 1000);
@@ -1547,6 +1557,7 @@ task automatic run_test(input string name);
     "core_pll_unlock":             test_core_pll_unlock();
     "power_up_sequence":           test_power_up_sequence();
     "injection_order":             test_injection_order();
+    "injection_short":             test_injection_short();
     "exception_token_bucket":      test_exception_token_bucket();
     "bridge_protocol":             test_bridge_protocol();
     "reg_decoder":                 test_reg_decoder();

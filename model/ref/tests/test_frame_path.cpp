@@ -1,3 +1,5 @@
+#include <algorithm>
+
 #include "check.h"
 #include "frame_builder.h"
 #include "nf_model.h"
@@ -274,6 +276,19 @@ void egress_caps_and_injection() {
   CHECK_EQ(model.reg_read(kStats + 0x4C), 1u);
   CHECK_EQ(model.reg_read(0x020008), 1u);
   CHECK_EQ(model.last_record(0).meta.frame_class, CLS_INJECTED);
+
+  // A frame of fewer than six bytes keeps its bytes, and only the bytes beyond it are zero.
+  for (size_t length = 1; length <= 6; length++) {
+    std::vector<uint8_t> tiny(length);
+    for (size_t i = 0; i < length; i++) tiny[i] = uint8_t(0x10 + i);
+    model.inject(3, tiny);
+    CHECK(model.pop_egress(out));
+    std::vector<uint8_t> sent(60, 0);
+    std::copy(tiny.begin(), tiny.end(), sent.begin());
+    CHECK(out.bytes == sent);
+    CHECK_EQ(model.last_record(0).meta.dst_mac, 0x101112131415ull >> (8 * (6 - length)) << (8 * (6 - length)));
+  }
+
   model.inject(6, tcp_frame());
   CHECK(model.pop_egress(out));
   CHECK(out.bytes == tcp_frame());

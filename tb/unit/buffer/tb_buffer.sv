@@ -225,8 +225,9 @@ module tb_buffer;
         inj_ids.push_back(id);
         for (int w = 0; w < words; w++) begin
           automatic logic [63:0] d = '0;
+          // Bytes past the end of the frame carry noise, which the unit must never use.
           for (int b = 0; b < 8; b++)
-            if (8*w + b < frames[id].length) d[8*b +: 8] = frames[id].bytes[8*w + b];
+            d[8*b +: 8] = (8*w + b < frames[id].length) ? frames[id].bytes[8*w + b] : 8'(8'hA5 + b);
           @(negedge clk);
           inj_valid = 1; inj_data = d; inj_sop = (w == 0); inj_eop = (w == words - 1);
           inj_bytes = 3'(frames[id].length % 8); inj_port = frames[id].meta.in_port;
@@ -248,6 +249,9 @@ module tb_buffer;
       int id;
       if (rec_meta.frame_class[4:0] == CLS_INJECTED) begin
         id = inj_ids.pop_front();
+        if (rec_meta.dst_mac != frames[id].meta.dst_mac)
+          fail($sformatf("injected frame %0d of %0d bytes: dst_mac %012x, want %012x", id, frames[id].length,
+                         rec_meta.dst_mac, frames[id].meta.dst_mac));
       end else begin
         if (record_ids[rec_meta.in_port[1:0]].size() == 0) begin
           fail($sformatf("record from port %0d that no frame should make", rec_meta.in_port));
@@ -444,6 +448,23 @@ module tb_buffer;
     end
     wait_idle(200000);
     $display("phase host and injection: host %0d, total sent %0d", received_host, received_tx);
+
+    // Injected frames of 1 to 7 bytes keep every byte they have. The MAC pads them later.
+    for (int length = 1; length <= 7; length++) begin
+      frame_t f;
+      f.length = length;
+      for (int b = 0; b < length; b++) f.bytes[b] = 8'(8'h10 * length + b);
+      f.meta = '0;
+      for (int b = 0; b < 6; b++) f.meta.dst_mac[47 - 8*b -: 8] = (b < length) ? f.bytes[b] : 8'h00;
+      f.meta.in_port = 3'(length % 4);
+      f.meta.out_port = 4'(length % 4);
+      f.meta.next_stage = STAGE_EGRESS;
+      f.meta.frame_class = 6'(CLS_INJECTED);
+      frames.push_back(f);
+      pending_inj.push_back(frames.size() - 1);
+    end
+    wait_idle(200000);
+    $display("phase short injection: total sent %0d", received_tx);
 
     // Line rate of minimum frames on four ports: a frame every 60 cycles a port, against
     // 67.2 at 1 Gb/s.
