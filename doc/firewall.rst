@@ -313,7 +313,8 @@ We do not support simultaneous open. A SYN without ACK from the responder in ``S
 out of state, because one appliance rarely sees both ends of an active open and accepting it
 would need another handshake state. A reopening SYN makes the sender the new initiator, sets
 its own word and word 4 as an insert would, and keeps the server and service index, because
-changing the server would rewrite key word 0.
+changing the server would rewrite key word 0. The other side's scale and ``scaling`` are
+therefore cleared, and the other side's word is left as it was.
 
 **Window check.** Sequence numbers compare modulo 2^32. We say x is after y when
 ``(x - y) mod 2^32`` lies in [1, 2^31 - 1]. A segment from side d is dropped with

@@ -175,7 +175,9 @@ balancer, both or neither, 5% are dropped by the classifier after their lookup o
 ICMP records open none. Between batches the host changes weights and enables, and an
 SRAM-domain restart loses up to four lookups. Every tenth batch sends a SYN-ACK 1 to 15
 lookups after its SYN while the engine answers from the oldest table allowed, so only the
-unit's recent writes know the insert.
+unit's recent writes know the insert. Every tenth batch, five after those, completes two
+handshakes with a window scale on both sides and resets them, and each is reopened by a SYN,
+once from the client and once from the server.
 
 We check the following:
 

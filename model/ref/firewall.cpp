@@ -120,6 +120,7 @@ FirewallResult firewall_segment(bool hit, uint8_t state, const uint64_t words[3]
       if (state != TS_SYN_RECV) {
         sides[side] = SideWord{seg_end, tcp.window};
         shared.scale[side] = clamp_scale(tcp);
+        shared.scale[peer] = 0;
         shared.syn_option = tcp.wscale_ok;
         shared.scaling = false;
         shared.initiator_b = side == 1;

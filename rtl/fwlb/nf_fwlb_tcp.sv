@@ -175,8 +175,8 @@ module nf_fwlb_tcp
       if (state != TS_SYN_RECV) begin
         take_end    = 1'b1;
         take_window = 1'b1;
-        if (side) shared_next.scale_b = segment_scale;
-        else      shared_next.scale_a = segment_scale;
+        shared_next.scale_a     = side ? 4'd0 : segment_scale;
+        shared_next.scale_b     = side ? segment_scale : 4'd0;
         shared_next.syn_option  = wscale_ok;
         shared_next.scaling     = 1'b0;
         shared_next.initiator_b = side;

@@ -1,5 +1,6 @@
 #include <cstdio>
 
+#include "firewall.h"
 #include "fwlb.h"
 #include "nf_defs.h"
 
@@ -315,6 +316,40 @@ void test_acts() {
 }  // namespace
 
 // A service write reaches the dispatcher's endpoint copy and the unit's tables separately.
+// A reopening SYN sets word 4 as an insert would, so the other side's scale is cleared, and
+// only the server and service index are kept.
+void test_reopen_scales() {
+  SharedWord before;
+  before.scale[0] = 14;
+  before.scale[1] = 8;
+  before.scaling = true;
+  before.syn_option = true;
+  before.initiator_b = true;
+  before.server = 5;
+  before.service = 2;
+  const uint64_t words[3] = {0x0000100100002000ull, 0x0000500100006000ull, before.pack()};
+  for (int side = 0; side < 2; side++) {
+    TcpSb syn;
+    syn.seq = 9000;
+    syn.window = 4000;
+    syn.flags = TCP_SYN;
+    syn.wscale = 3;
+    syn.wscale_ok = true;
+    syn.tcp_ok = true;
+    FirewallResult result = firewall_segment(true, TS_CLOSED, words, side, syn);
+    SharedWord want;
+    want.scale[side] = 3;
+    want.syn_option = true;
+    want.initiator_b = side == 1;
+    want.server = 5;
+    want.service = 2;
+    check(result.drop == 0 && result.state == TS_SYN_SENT, "reopening SYN accepted");
+    check(result.words[2] == want.pack(), side ? "side b reopens with side a's scale cleared"
+                                               : "side a reopens with side b's scale cleared");
+    check(result.words[1 - side] == words[1 - side], "the other side's word is kept");
+  }
+}
+
 void test_key_copy() {
   FwlbSlice slice(0);
   add_server(slice, 0, S1, 80, 1);
@@ -335,6 +370,7 @@ int main() {
   test_keys();
   test_state_machine();
   test_scaling();
+  test_reopen_scales();
   test_idle();
   test_server_outbound();
   test_one_client_port_two_services();

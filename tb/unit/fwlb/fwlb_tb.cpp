@@ -765,6 +765,52 @@ static void generate_distance_batch() {
   }
 }
 
+// One TCP segment of a flow with every field chosen, no fault.
+static Record flow_segment(const Flow& f, bool from_client, uint8_t flags, uint32_t seq, uint32_t ack, int wscale) {
+  Record r;
+  r.meta.proto = 6;
+  r.meta.frame_class = CLS_TCP;
+  r.meta.dst_mac = 0x020000000000ull | rnd(1 << 20);
+  r.meta.src_mac = 0x020000100000ull | rnd(1 << 20);
+  r.meta.in_port = from_client ? f.in_port : uint8_t(f.in_port ^ 1);
+  Endpoint src = from_client ? f.client : f.server;
+  Endpoint dst = from_client ? f.target : f.client;
+  r.meta.src_ip = src.addr;
+  r.meta.src_port = src.port;
+  r.meta.dst_ip = dst.addr;
+  r.meta.dst_port = dst.port;
+  r.tcp.seq = seq;
+  r.tcp.ack = ack;
+  r.tcp.window = 5000;
+  r.tcp.flags = flags;
+  r.tcp.tcp_ok = true;
+  if (wscale >= 0) {
+    r.tcp.wscale_ok = true;
+    r.tcp.wscale = uint8_t(wscale);
+  }
+  return r;
+}
+
+// A handshake with both scales, a RST, and a SYN that reopens the entry, once from each
+// side. The reopening SYN's write-back must clear the other side's scale.
+static unsigned reopen_target = 0;
+
+static void generate_reopen_batch() {
+  for (int reopener = 0; reopener < 2; reopener++) {
+    Flow f = new_flow();
+    f.kind = Kind::Canonical;
+    f.target = {ip(172, 16, 7, uint8_t(1 + reopen_target++ % 250)), 443};
+    f.server = f.target;
+    f.server_known = true;
+    generate_fixed(flow_segment(f, true, TCP_SYN, f.c_isn, 0, 8), 0);
+    generate_fixed(flow_segment(f, false, TCP_SYN | TCP_ACK, f.s_isn, f.c_isn + 1, 14), 0);
+    generate_fixed(flow_segment(f, true, TCP_ACK, f.c_isn + 1, f.s_isn + 1, -1), 0);
+    generate_fixed(flow_segment(f, true, TCP_RST, f.c_isn + 1, 0, -1), 0);
+    bool client = reopener == 0;
+    generate_fixed(flow_segment(f, client, TCP_SYN, uint32_t(rng()), 0, 3), 0);
+  }
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   int batches = argc > 1 ? std::atoi(argv[1]) : 40;
@@ -845,6 +891,10 @@ int main(int argc, char** argv) {
       generate_distance_batch();
       run_until_drained(200000);
       force_stale = false;
+    }
+    if (batch % 10 == 5) {
+      generate_reopen_batch();
+      run_until_drained(200000);
     }
     generate_batch(int(100 + rnd(200)));
     run_until_drained(200000, batch % 4 == 3);
