@@ -100,7 +100,9 @@ that was active when the slot accepted it, computed at that moment, so a record 
 a later write fails. Whole records (metadata, TCP sideband, descriptor) are compared in
 order, including records that the slot only passes on. We also compare the compiled tables
 with the linear match, count ``acl_match`` pulses, check that every write is acknowledged
-within 256 cycles, and measure the rate with every record classified and no stall.
+within 256 cycles, and measure the rate with every record classified and no stall. Four
+resets come in mid-traffic with a record offered throughout, which the slot must not accept
+before the reset ends and must accept in the first cycle after it.
 
 RGMII MAC
 ---------

@@ -184,12 +184,16 @@ module nf_acl
   control_t         control_in, head_control;
   control_t         controls [DEPTH];
   logic [4:0]       record_write, record_fetch, record_read;
-  logic             accept, acts, insert_open, full, prefetch;
+  logic             accept, acts, insert_open, full, room, prefetch;
 
+  // The port is closed in reset, where room is true. accept leaves rst out to keep it off the
+  // path into the searches. A take in reset writes only registers that are held in reset or
+  // rewritten before they are read.
   assign acts         = rec_in_meta.next_stage == STAGE_ACL && rec_in_meta.drop_reason == DROP_NONE;
   assign full         = record_write == {~record_read[4], record_read[3:0]};
-  assign rec_in_ready = !rst && !full && insert_open;   // the other two terms are true in reset
-  assign accept       = rec_in_valid && rec_in_ready;
+  assign room         = !full && insert_open;
+  assign rec_in_ready = !rst && room;
+  assign accept       = rec_in_valid && room;
 
   always_comb begin
     body_in.dst_mac     = rec_in_meta.dst_mac;
