@@ -171,13 +171,13 @@ rule ``r`` matches           ``acl_result = {ACTION[r], r}``, then the action be
 no rule matches              ``acl_result = 0``, then the action in ``ACL_DEFAULT``
 permit                       ``next_stage = PATH_NEXT[1][path_id]``
 deny (or action 0)           ``next_stage = STAGE_DROP``, ``drop_reason = DROP_ACL``
-host                         ``next_stage = STAGE_HOST``, ``acl_host = 1``, ``out_port`` unchanged
+host                         ``next_stage = STAGE_HOST``, ``acl_host = 1``, ``out_port = {1, in_port}``
 ===========================  ==================================================================
 
 A permitted record whose successor is 0 or 1 is a configuration error and gets
 ``next_stage = STAGE_DROP`` with ``DROP_CONFIG``. A successor of ``STAGE_DROP`` gives
 ``DROP_POLICY``, so that a record in the drop stage always carries a reason. Successors 2 to 6
-are copied.
+are copied, and a successor of 6 also sets ``out_port = {1, in_port}``, as the host action does.
 
 The slot keeps its own copy of the 16 successors ``PATH_NEXT[1][0..15]``. It snoops the
 register writes to ``+0x10040 .. +0x1007C`` on the slice's register bus and never answers
@@ -240,11 +240,12 @@ Record FIFO
 
 The FIFO is split by what the output does with each field. The output decodes
 ``next_stage`` and ``drop_reason`` to decide whether the head waits for a result, and it
-rewrites them together with ``acl_result`` and ``acl_host``. These four fields and ``spare``
-(20 bits) are held in distributed RAM, which is read without a clock. The other 396 bits,
-that is the rest of the metadata word, the TCP sideband and the descriptor, are held in 11
-block RAMs of 36 bits side by side, of which 16 of the 512 rows are used. No field is dropped,
-and the two parts fill the 11 RAMs and five distributed RAM blocks of 16 x 4 exactly.
+rewrites them together with ``acl_result``, ``acl_host`` and ``out_port``, which takes
+``in_port`` when the record goes to the host. These six fields and ``spare`` (27 bits) are
+held in seven distributed RAM blocks of 16 x 4, which are read without a clock. The other 389
+bits, that is the rest of the metadata word, the TCP sideband and the descriptor, are held in
+11 block RAMs of 36 bits side by side, of which 16 of the 512 rows are used. No field is
+dropped.
 
 The record RAM output goes straight into the output register of the slot, with no logic in
 between, because a block RAM output arrives late in the cycle (see LUTs below). The RAM
@@ -298,7 +299,7 @@ prefix maps and actions    1,280 x 8                 1               1
 ``dst_port`` vectors       2,048 x 32                4               4
 ``proto`` vectors          2,048 x 32                4               4
 ``vlan_id`` vectors        2 x 512 x 32              0               2
-record FIFO                16 x 396, one copy        11              11
+record FIFO                16 x 389, one copy        11              11
 total                                                32              34
 =========================  ========================  ==============  ==============
 
@@ -340,7 +341,7 @@ VLAN ID in the two search positions and in the fetch, and synthesis reports 1,16
 LUTs
 ~~~~
 
-The slot keeps 32 distributed RAM blocks of 16 x 4: five for the control fields of the record
+The slot keeps 34 distributed RAM blocks of 16 x 4: seven for the control fields of the record
 FIFO, three for the result queue and 24 for the copies of ``B[0]``. Each block takes four
 LUTs of RAM and a write port of two LUT sites. With the whole record in distributed RAM the
 FIFO took 104 blocks, or 624 LUT sites, more than the logic of the slot.
@@ -358,21 +359,24 @@ Out of context
 
 We ran ``flow/ooc_unit.sh`` on the five-field slot once with the whole record in distributed
 RAM and once with the record FIFO in block RAM, with the clock constrained to 133.33 MHz. The
-cell counts are from Yosys, and the packed logic cells and the frequency from nextpnr.
+cell counts are from Yosys, and the packed logic cells and the frequency from nextpnr. The
+block RAM column is the slot as built, synthesized with the whole-design steps of
+``flow/synth.sh``, which the distributed RAM column predates.
 
 =================================  ====================  ==============
 Figure                             distributed RAM FIFO  block RAM FIFO
 =================================  ====================  ==============
-``LUT4``                           729                   625
-``CCU2C``                          112                   115
-``TRELLIS_DPR16X4``                131                   32
+``LUT4``                           729                   656
+``CCU2C``                          112                   100
+``TRELLIS_DPR16X4``                131                   34
 ``DP16KD``                         21                    32
 ``TRELLIS_FF``                     1,127                 1,132
-``TRELLIS_COMB`` after packing     1,789                 1,101
-achieved clock                     155.64 MHz            142.71 MHz
+``TRELLIS_COMB`` after packing     1,789                 1,094
+achieved clock                     155.64 MHz            120.38 MHz
 =================================  ====================  ==============
 
 The worst path of the block RAM version runs from ``record_read`` through the control RAM,
 the result check and ``prefetch`` to the clock enable of the farthest record RAM, with
-5.44 ns of its 7.01 ns in routing. Only one seed was run, and six fields were synthesized
-but not placed. Earlier runs are recorded in ``runs/acl_ooc/README.md``.
+6.76 ns of its 8.31 ns in routing. It misses 133.33 MHz, which is a known issue, and meets
+the 100 MHz core clock. Only one seed was run. The runs are recorded in
+``runs/acl_ooc/README.md``.

@@ -479,7 +479,8 @@ the stage that follows S on that path. When slot S acts and keeps the record, it
 
 - a successor not greater than S is a configuration error, ``DROP_CONFIG``
 - a successor of 7 is a policy drop, ``DROP_POLICY``
-- any other successor becomes ``next_stage``, and a successor of 6 also sets ``out_port[3]``.
+- any other successor becomes ``next_stage``, and a successor of 6 also sets ``out_port`` to
+  ``{1, in_port}``, the port that the host message names.
 
 The firewall and balancer unit acts for stage 2 and, when the successor of 2 is 3, for stage
 3 on the same record. Because successors only grow, a record visits each slot at most once

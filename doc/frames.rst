@@ -116,14 +116,14 @@ Paths
 
 Every acting slot reads its successor ``PATH_NEXT[stage][path_id]`` and applies one rule:
 
-============================  =============================================
+============================  ============================================================
 Successor                     Result
-============================  =============================================
+============================  ============================================================
 7                             ``STAGE_DROP`` with ``DROP_POLICY``
 not above the acting stage    ``STAGE_DROP`` with ``DROP_CONFIG``
-6                             to the host, exception code 0
+6                             to the host, exception code 0, ``out_port = {1, in_port}``
 anything else                 copied to ``next_stage``
-============================  =============================================
+============================  ============================================================
 
 The class table resets to zero, so a first stage of 0 drops every frame as a configuration
 error until the host configures the port. A record that has a drop reason is passed

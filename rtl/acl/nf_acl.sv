@@ -48,15 +48,13 @@ module nf_acl
     logic [15:0] dst_port;
     logic [7:0]  proto;
     logic [11:0] vlan_id;
-    logic [2:0]  in_port;
     logic [3:0]  path_id;
     logic [5:0]  frame_class;
     logic [5:0]  server;
-    logic [3:0]  out_port;
     logic        rewrite;
     tcp_sb_t     tcp;
     desc_t       desc;
-  } body_t;                                // 396 bits, eleven block RAMs of 36
+  } body_t;                                // 389 bits, eleven block RAMs of 36
 
   typedef struct packed {
     logic [2:0] next_stage;
@@ -64,7 +62,9 @@ module nf_acl
     logic [8:0] acl_result;
     logic       acl_host;
     logic [2:0] spare;
-  } control_t;                             // 20 bits, five blocks of 16 x 4
+    logic [2:0] in_port;
+    logic [3:0] out_port;
+  } control_t;                             // 27 bits, seven blocks of 16 x 4
 
   typedef struct packed {
     logic       matched;
@@ -204,11 +204,9 @@ module nf_acl
     body_in.dst_port    = rec_in_meta.dst_port;
     body_in.proto       = rec_in_meta.proto;
     body_in.vlan_id     = rec_in_meta.vlan_id;
-    body_in.in_port     = rec_in_meta.in_port;
     body_in.path_id     = rec_in_meta.path_id;
     body_in.frame_class = rec_in_meta.frame_class;
     body_in.server      = rec_in_meta.server;
-    body_in.out_port    = rec_in_meta.out_port;
     body_in.rewrite     = rec_in_meta.rewrite;
     body_in.tcp         = rec_in_tcp;
     body_in.desc        = rec_in_desc;
@@ -218,6 +216,8 @@ module nf_acl
     control_in.acl_result  = rec_in_meta.acl_result;
     control_in.acl_host    = rec_in_meta.acl_host;
     control_in.spare       = rec_in_meta.spare;
+    control_in.in_port     = rec_in_meta.in_port;
+    control_in.out_port    = rec_in_meta.out_port;
     if (acts) control_in.acl_result = {default_action, successor[rec_in_meta.path_id], 4'd0};
   end
 
@@ -472,13 +472,13 @@ module nf_acl
     head_meta.dst_port    = body_out.dst_port;
     head_meta.proto       = body_out.proto;
     head_meta.vlan_id     = body_out.vlan_id;
-    head_meta.in_port     = body_out.in_port;
+    head_meta.in_port     = head_control.in_port;
     head_meta.path_id     = body_out.path_id;
     head_meta.next_stage  = head_control.next_stage;
     head_meta.frame_class = body_out.frame_class;
     head_meta.acl_result  = head_control.acl_result;
     head_meta.server      = body_out.server;
-    head_meta.out_port    = body_out.out_port;
+    head_meta.out_port    = head_control.out_port;
     head_meta.drop_reason = head_control.drop_reason;
     head_meta.rewrite     = body_out.rewrite;
     head_meta.acl_host    = head_control.acl_host;
@@ -499,10 +499,12 @@ module nf_acl
             head_meta.drop_reason = DROP_POLICY;
           end else begin
             head_meta.next_stage  = next;
+            if (next == STAGE_HOST) head_meta.out_port = {1'b1, head_control.in_port};
           end
         end
         ACL_HOST: begin
           head_meta.next_stage = STAGE_HOST;
+          head_meta.out_port   = {1'b1, head_control.in_port};
           head_meta.acl_host   = 1'b1;
         end
         default: begin

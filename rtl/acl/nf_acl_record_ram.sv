@@ -1,6 +1,6 @@
 // Record store of the classifier in block RAM, with a read that holds its data until the next one.
 module nf_acl_record_ram #(
-  parameter int WIDTH = 396,
+  parameter int WIDTH = 389,
   parameter int DEPTH = 16
 ) (
   input  logic                     clk,

@@ -30,7 +30,7 @@ struct Field {
 };
 constexpr Field SRC_IP{128, 32}, DST_IP{96, 32}, SRC_PORT{80, 16}, DST_PORT{64, 16}, PROTO{56, 8};
 constexpr Field VLAN_ID{44, 12}, PATH_ID{37, 4}, NEXT_STAGE{34, 3}, ACL_RESULT{19, 9}, DROP_REASON{5, 4};
-constexpr Field ACL_HOST{3, 1}, SPARE{0, 3};
+constexpr Field IN_PORT{41, 3}, OUT_PORT{9, 4}, ACL_HOST{3, 1}, SPARE{0, 3};
 
 constexpr unsigned STAGE_ACL = 1, STAGE_EGRESS = 5, STAGE_HOST = 6, STAGE_DROP = 7;
 constexpr unsigned DROP_CONFIG = 3, DROP_ACL = 4, DROP_POLICY = 13;
@@ -197,10 +197,12 @@ void Bench::tick() {
       expected_.pop_front();
       if (out.meta != want.out.meta || out.tcp != want.out.tcp || out.desc != want.out.desc) {
         fail("record %" PRIu64 " (bank %d): next_stage %" PRIu64 " drop %" PRIu64 " acl_result %03" PRIx64
-             ", expected next_stage %" PRIu64 " drop %" PRIu64 " acl_result %03" PRIx64,
+             " out_port %" PRIu64 ", expected next_stage %" PRIu64 " drop %" PRIu64 " acl_result %03" PRIx64
+             " out_port %" PRIu64,
              received_ - 1, want.out.bank, get(out.meta.data(), NEXT_STAGE), get(out.meta.data(), DROP_REASON),
-             get(out.meta.data(), ACL_RESULT), get(want.out.meta.data(), NEXT_STAGE),
-             get(want.out.meta.data(), DROP_REASON), get(want.out.meta.data(), ACL_RESULT));
+             get(out.meta.data(), ACL_RESULT), get(out.meta.data(), OUT_PORT), get(want.out.meta.data(), NEXT_STAGE),
+             get(want.out.meta.data(), DROP_REASON), get(want.out.meta.data(), ACL_RESULT),
+             get(want.out.meta.data(), OUT_PORT));
         std::printf("  key src %08" PRIx64 " dst %08" PRIx64 " sport %" PRIu64 " dport %" PRIu64 " proto %" PRIu64
                     " vlan %" PRIu64 "\n",
                     get(want.out.meta.data(), SRC_IP), get(want.out.meta.data(), DST_IP),
@@ -405,6 +407,8 @@ Expected Bench::expect(const Record& record) {
     put(meta, NEXT_STAGE, STAGE_DROP);
     put(meta, DROP_REASON, DROP_ACL);
   }
+  // A record sent to the host, by the action or by its successor, names its ingress port.
+  if (get(meta, NEXT_STAGE) == STAGE_HOST) put(meta, OUT_PORT, 8 | get(meta, IN_PORT));
   return want;
 }
 

@@ -202,3 +202,41 @@ the host request takes it out of the write-enable path. Together they also cut 4
   it could buffer one record ahead of a busy search. Both sustain one record every 8 cycles.
 - A successor or `ACL_DEFAULT` write now applies from the next record accepted rather than
   the next record to leave. No testbench writes them while records are in flight.
+
+## Host port in the control RAM
+
+A record that the slot sends to the host must leave with `out_port = {1, in_port}`, as the
+other slots write it. The output may not put logic behind the record RAM, so `in_port` and
+`out_port` moved from the block RAM part of the FIFO (now 389 bits) to the distributed RAM
+part (27 bits, seven blocks of 16 x 4).
+
+The slot also took a record offered during reset, so `rec_in_ready` now needs `!rst`. The
+first version of that mend put `rst` into the internal `accept` as well. `flow/ooc_acl.sh`
+then failed both seeds with five fields, on a path from the search hand-off through
+`rec_in_ready`, `accept` and `insert` to the waiting search value:
+
+```
+Info:      logic  0.18  3.10 Source rec_in_ready_LUT4_Z.F
+Info:    routing  1.58  4.69 Net rec_in_ready (46,7) -> (45,30)
+Info:      logic  0.18  4.87 Source accept_LUT4_Z.F
+Info:    routing  1.81  6.68 Net accept (45,30) -> (51,6)
+ERROR: Max frequency for clock 'clk': 121.21 MHz (FAIL at 133.00 MHz)
+```
+
+`accept` now leaves `rst` out, and only the port carries it. A take in reset writes only
+registers that are held in reset or rewritten before they are read. `flow/ooc_acl.sh`, seeds
+1 and 2, on the sources before the change and after it:
+
+| Slot | Fields | LUTs (TRELLIS_COMB) | Block RAMs | RAMW | Fmax, seed 1 | seed 2 |
+| --- | --- | --- | --- | --- | --- | --- |
+| before | 5 | 1,066 | 32 | 32 | 136.63 MHz | 130.77 MHz, failed |
+| before | 6 | 1,077 | 34 | 32 | 138.14 MHz | 141.44 MHz |
+| `rst` in `accept` | 5 | 1,067 | 32 | 32 | 121.62 MHz, failed | 125.63 MHz, failed |
+| after | 5 | 1,085 | 32 | 34 | 141.60 MHz | 137.70 MHz |
+| after | 6 | 1,096 | 34 | 34 | 132.43 MHz, failed | 137.19 MHz |
+
+The failing six-field seed runs from a host request through the table decode to the write
+enable of the protocol vector RAM, which the change did not touch. With `flow/ooc_unit.sh`
+(whole-design synthesis steps, one seed) the slot gives 120.37 MHz before and 120.38 MHz
+after, on the record FIFO's clock enable path, the known issue of the README. Every run
+meets the 100 MHz core clock.
