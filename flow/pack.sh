@@ -6,7 +6,7 @@ netlist=$1
 out=$2
 shift 2
 mkdir -p "$out"
-rm -f "$out/report.json"
+rm -f "$out/report.json" "$out/packed.json"
 
 lpf_options=()
 for lpf in "$@"; do
@@ -14,5 +14,5 @@ for lpf in "$@"; do
 done
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" "${lpf_options[@]}" \
-  --pack-only --report "$out/report.json" --threads 1 --log "$out/nextpnr.log" --quiet
+  --pack-only --write "$out/packed.json" --report "$out/report.json" --threads 1 --log "$out/nextpnr.log" --quiet
 

@@ -131,6 +131,160 @@ def nextpnr_errors(log, check):
 
 
 CONSTRAINED = re.compile(r"^Info: constraining clock net '([^']+)' to ([\d.]+) MHz")
+LOCATE = re.compile(r'^\s*LOCATE\s+COMP\s+"([^"\[]+)(?:\[(\d+)\])?"\s+SITE\s+"([^"]+)"\s*;')
+
+# Delay taps that nextpnr-ecp5 0.11 programs for a DELAYG mode. It takes a numeric DEL_VALUE
+# in place of the mode's taps, so a mode only counts when the taps show it.
+DELAY_TAPS = {"SCLK_ZEROHOLD": 59, "SCLK_CENTERED": 39}
+REGISTER_KINDS = ("ff", "ddr", "reg", "-")
+DDR_MODES = ("IDDRX1_ODDRX1", "IDDRXN", "ODDRXN", "MIDDRX_MODDRX")
+
+
+def read_io_table(path):
+    rows = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 5:
+            raise Failure(f"{path}:{number}: expected 5 fields, found '{line.strip()}'")
+        port, *kinds, delay = words
+        if any(kind not in REGISTER_KINDS for kind in kinds):
+            raise Failure(f"{path}:{number}: a register is one of {', '.join(REGISTER_KINDS)}: '{line.strip()}'")
+        if delay not in DELAY_TAPS and delay not in ("USER_DEFINED", "-"):
+            raise Failure(f"{path}:{number}: unknown delay mode {delay}")
+        if port in rows:
+            raise Failure(f"{path}:{number}: {port} is listed twice")
+        rows[port] = (*kinds, delay)
+    if not rows:
+        raise Failure(f"{path} holds no entries")
+    return rows
+
+
+def read_pins(path):
+    pins = []
+    for line in read_lines(path):
+        found = LOCATE.match(line)
+        if found:
+            pins.append((found.group(1), int(found.group(2) or 0), found.group(3)))
+    if not pins:
+        raise Failure(f"{path} locates no port")
+    return pins
+
+
+def connected(cell, port):
+    return any(isinstance(bit, int) for bit in cell.get("connections", {}).get(port, []))
+
+
+# What the I/O cell of one pad holds: the kind of input, output and enable register, and the
+# input delay in taps.
+def io_cell(pad, logic):
+    if logic is None:
+        return "-", "-", "-", 0
+    mode = logic["parameters"].get("MODE")
+    if mode is None:
+        raise Failure(f"I/O logic cell at {logic['attributes'].get('BEL')} has no MODE")
+    options = logic["parameters"]
+    pad_options = pad.get("parameters", {})
+    ddr = mode in DDR_MODES
+    if ddr and (connected(logic, "RXDATA0") or connected(logic, "RXDATA1")):
+        received = "ddr"
+    elif options.get("FF.INREGMODE") == "FF" and connected(logic, "INFF"):
+        received = "ff"
+    else:
+        received = "-"
+    if ddr and pad_options.get("DATAMUX_ODDR") == "IOLDO":
+        sent = "ddr"
+    elif options.get("OUTREG.OUTREGMODE") == "FF" and pad_options.get("DATAMUX_OREG") == "IOLDO":
+        sent = "ff"
+    else:
+        sent = "-"
+    if options.get("TSREG.OUTREGMODE") == "FF" and pad_options.get("TRIMUX_TSREG") == "IOLTO":
+        enable = "ff"
+    elif options.get("MTDDRX.MODE", "NONE") != "NONE" and connected(logic, "IOLTO"):
+        enable = "ddr"
+    else:
+        enable = "-"
+    try:
+        taps = int(str(options.get("DELAY.DEL_VALUE", "0")).strip() or "0", 2)
+    except ValueError:
+        raise Failure(f"cannot read the delay of the I/O logic at {logic['attributes'].get('BEL')}")
+    return received, sent, enable, taps
+
+
+def io_registers(args, check):
+    table = read_io_table(args.io_registers)
+    pins = read_pins(args.lpf)
+    packed = load_json(args.packed)
+    modules = packed.get("modules")
+    if not isinstance(modules, dict) or len(modules) != 1:
+        raise Failure(f"{args.packed} does not hold exactly one module")
+    top = next(iter(modules.values()))
+    cells, ports = top.get("cells"), top.get("ports")
+    if not isinstance(cells, dict) or not isinstance(ports, dict):
+        raise Failure(f"{args.packed} has no cells or ports")
+
+    # Pads by the bit of their port, I/O logic by site
+    pad_of_bit = {}
+    logic_at = {}
+    for name, cell in cells.items():
+        if cell.get("type") == "TRELLIS_IO":
+            bits = cell.get("connections", {}).get("B", [])
+            if len(bits) != 1:
+                raise Failure(f"{args.packed}: pad {name} has no pin")
+            pad_of_bit[bits[0]] = cell
+        elif cell.get("type") in ("IOLOGIC", "SIOLOGIC"):
+            site = cell.get("attributes", {}).get("BEL", "")
+            found = re.match(r"^(X\d+/Y\d+)/S?IOLOGIC([A-D])$", site)
+            if not found:
+                raise Failure(f"{args.packed}: I/O logic {name} at unknown site '{site}'")
+            logic_at[found.groups()] = cell
+
+    # Every located port must be in the table, and every row must match a port.
+    results = {port: [] for port in table}
+    for port, index, site in pins:
+        if port not in table:
+            check.error(f"{port}[{index}] at {site} is not in {args.io_registers}")
+            continue
+        if port not in ports or index >= len(ports[port].get("bits", [])):
+            raise Failure(f"{args.packed} has no port bit {port}[{index}]")
+        pad = pad_of_bit.get(ports[port]["bits"][index])
+        if pad is None:
+            raise Failure(f"{args.packed}: no pad on {port}[{index}]")
+        found = re.match(r"^(X\d+/Y\d+)/PIO([A-D])$", pad.get("attributes", {}).get("BEL", ""))
+        if not found:
+            raise Failure(f"{args.packed}: the pad of {port}[{index}] is not placed at a PIO site")
+        results[port].append((index, io_cell(pad, logic_at.get(found.groups()))))
+
+    lines = ["", f"I/O registers and input delays against {args.io_registers}",
+             f"{'port':16} {'pins':>4}  {'input':>6} {'output':>6} {'enable':>6}  {'delay':14} result"]
+    names = ("input register", "output register", "enable register")
+    for port, (*kinds, delay) in table.items():
+        found = sorted(results[port])
+        if not found:
+            check.error(f"{port} of {args.io_registers} is not in {args.lpf}")
+            continue
+        faults = 0
+        for column, (kind, name) in enumerate(zip(kinds, names)):
+            if kind == "-":
+                continue
+            wrong = [index for index, cell in found if cell[column] == "-" or (kind != "reg" and cell[column] != kind)]
+            if wrong:
+                faults += 1
+                built = sorted({cell[column] for index, cell in found if index in wrong})
+                check.error(f"{port}: {name} ({kind}) not in the I/O cell on {len(wrong)} of {len(found)} pins "
+                            f"({', '.join(built)} found)")
+        if delay != "-":
+            wrong = [(index, cell[3]) for index, cell in found
+                     if (cell[3] == 0 if delay == "USER_DEFINED" else cell[3] != DELAY_TAPS[delay])]
+            if wrong:
+                faults += 1
+                taps = sorted({taps for _, taps in wrong})
+                check.error(f"{port}: input delay {delay} missing on {len(wrong)} of {len(found)} pins "
+                            f"({', '.join(map(str, taps))} taps found)")
+        lines.append(f"{port:16} {len(found):4d}  {kinds[0]:>6} {kinds[1]:>6} {kinds[2]:>6}  "
+                     f"{delay:14} {'PASS' if not faults else 'FAIL'}")
+    return lines
 
 
 def pack(args, check):
@@ -157,6 +311,7 @@ def pack(args, check):
     print(f"nextpnr warnings    {len(warnings)}")
     for line in warnings:
         print(f"  {line}")
+    print("\n".join(io_registers(args, check)))
 
 
 # PLACE AND ROUTE
@@ -383,6 +538,9 @@ def main():
     pack_args.add_argument("report")
     pack_args.add_argument("log")
     pack_args.add_argument("--clocks", default="flow/clocks.txt")
+    pack_args.add_argument("--packed", help="packed netlist, by default packed.json beside the report")
+    pack_args.add_argument("--lpf", default="constraints/canopy_nf.lpf")
+    pack_args.add_argument("--io-registers", default="flow/io_registers.txt")
     ooc_args = stages.add_parser("ooc")
     ooc_args.add_argument("directory")
     ooc_args.add_argument("lpf")
@@ -392,6 +550,8 @@ def main():
     pnr_args.add_argument("--clocks", default="flow/clocks.txt")
     pnr_args.add_argument("--crossings", default="flow/crossings.txt")
     args = parser.parse_args()
+    if args.stage == "pack" and args.packed is None:
+        args.packed = os.path.join(os.path.dirname(args.report), "packed.json")
 
     check = Checker()
     try:

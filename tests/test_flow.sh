@@ -127,14 +127,75 @@ expect missing_clock_list fail "cannot read" pnr "$out/good" --clocks "$out/bad_
 expect synth_good pass "" synth "$cases/synth_stat.json" "$cases/synth_warnings.txt"
 expect synth_wrong_top fail "no statistics for the top other_top" \
   synth "$cases/synth_stat.json" "$cases/synth_warnings.txt" --top other_top
-expect pack_good pass "" pack "$cases/pack_good/report.json" "$cases/pack_good/nextpnr.log"
+
+# The I/O register check reads a netlist that the flow's own scripts synthesize and pack
+# from a small design, one pad of each kind, so that it sees what nextpnr really writes.
+io_case=tests/cases/flow/io_registers
+io=$out/io
+if ! { TMPDIR=/tmp flow/synth.sh "$io" io_top "$io_case/io_top.sv" &&
+       flow/pack.sh "$io/io_top.json" "$io/pack" "$io_case/io_top.lpf"; } > "$io.log" 2>&1; then
+  fail "the I/O register case did not synthesize and pack"
+  sed 's/^/    /' "$io.log" | tail -20
+fi
+io_options=(--packed "$io/pack/packed.json" --lpf "$io_case/io_top.lpf" --io-registers "$io_case/io_registers.txt")
+
+expect pack_good pass "" pack "$cases/pack_good/report.json" "$cases/pack_good/nextpnr.log" "${io_options[@]}"
 grep -v "'core_clk'" "$cases/pack_good/nextpnr.log" > "$out/pack_unconstrained_input.log"
 expect pack_unconstrained fail "clock core_clk is not constrained" \
-  pack "$cases/pack_good/report.json" "$out/pack_unconstrained_input.log"
+  pack "$cases/pack_good/report.json" "$out/pack_unconstrained_input.log" "${io_options[@]}"
 sed "s/'sram_clk' to 133.33/'sram_clk' to 12.00/" "$cases/pack_good/nextpnr.log" > "$out/pack_default_input.log"
 expect pack_default fail "clock sram_clk constrained to 12 MHz, expected 133.333 MHz" \
-  pack "$cases/pack_good/report.json" "$out/pack_default_input.log"
-expect pack_missing fail "missing, packing did not finish" pack "$out/no_such_report.json" "$cases/seed_good/nextpnr.log"
+  pack "$cases/pack_good/report.json" "$out/pack_default_input.log" "${io_options[@]}"
+expect pack_missing fail "missing, packing did not finish" pack "$out/no_such_report.json" "$cases/seed_good/nextpnr.log" \
+  "${io_options[@]}"
+
+# I/O REGISTERS
+io_pack=(pack "$io/pack/report.json" "$io/pack/nextpnr.log" --clocks "$io_case/clocks.txt")
+expect io_good pass "" "${io_pack[@]}" "${io_options[@]}"
+
+# A table that asks for an I/O register where the design has a fabric flip-flop (lamp_n).
+sed 's/^lamp_n .*/lamp_n      -      ff      -       -/' "$io_case/io_registers.txt" > "$out/io_fabric.txt"
+expect io_fabric fail "lamp_n: output register (ff) not in the I/O cell on 1 of 1 pins" \
+  "${io_pack[@]}" "${io_options[@]}" --io-registers "$out/io_fabric.txt"
+sed 's/^rx_data .*/rx_data     ff     -       -       SCLK_CENTERED/' "$io_case/io_registers.txt" > "$out/io_kind.txt"
+expect io_kind fail "rx_data: input register (ff) not in the I/O cell on 1 of 1 pins (ddr found)" \
+  "${io_pack[@]}" "${io_options[@]}" --io-registers "$out/io_kind.txt"
+
+# Netlists edited as nextpnr would leave them: a register left in the fabric has no I/O
+# logic at its pad, and a DELAYG whose numeric DEL_VALUE replaced its mode has 0 taps.
+edit_packed() {
+  local name=$1 edit=$2
+  python3 - "$io/pack/packed.json" "$out/$name.json" "$edit" <<'PY'
+import json, sys
+source, target, edit = sys.argv[1:]
+packed = json.load(open(source))
+cells = next(iter(packed["modules"].values()))["cells"]
+exec(edit)
+json.dump(packed, open(target, "w"))
+PY
+}
+edit_packed io_no_logic "
+pad = next(c for c in cells.values() if c['type'] == 'TRELLIS_IO' and c['attributes']['LOC'] == 'R7')
+site = pad['attributes']['BEL'].replace('PIO', 'IOLOGIC')
+del cells[next(n for n, c in cells.items() if c['attributes'].get('BEL') == site)]"
+expect io_no_logic fail "bus: input register (ff) not in the I/O cell on 1 of 2 pins" \
+  "${io_pack[@]}" "${io_options[@]}" --packed "$out/io_no_logic.json"
+edit_packed io_zero_taps "
+for cell in cells.values():
+    if cell['type'] == 'IOLOGIC' and int(cell['parameters'].get('DELAY.DEL_VALUE', '0'), 2) == 59:
+        cell['parameters']['DELAY.DEL_VALUE'] = '0' * 32"
+expect io_zero_taps fail "ready_n: input delay SCLK_ZEROHOLD missing on 1 of 1 pins (0 taps found)" \
+  "${io_pack[@]}" "${io_options[@]}" --packed "$out/io_zero_taps.json"
+
+# Every located port must have a row, and every row a port.
+grep -v '^lamp_n' "$io_case/io_registers.txt" > "$out/io_unlisted.txt"
+expect io_unlisted fail "lamp_n[0] at AH30 is not in" "${io_pack[@]}" "${io_options[@]}" --io-registers "$out/io_unlisted.txt"
+{ cat "$io_case/io_registers.txt"; echo "spare  -  -  -  -"; } > "$out/io_extra_row.txt"
+expect io_extra_row fail "spare of $out/io_extra_row.txt is not in" \
+  "${io_pack[@]}" "${io_options[@]}" --io-registers "$out/io_extra_row.txt"
+{ cat "$io_case/io_registers.txt"; echo "spare  ff  -  -"; } > "$out/io_short_row.txt"
+expect io_short_row fail "expected 5 fields" "${io_pack[@]}" "${io_options[@]}" --io-registers "$out/io_short_row.txt"
+expect io_missing fail "cannot read" "${io_pack[@]}" "${io_options[@]}" --packed "$out/no_such_packed.json"
 
 # STAMPS
 # A stamp must keep its date across a touch, change with an edit, and refuse a missing input.
