@@ -30,6 +30,21 @@ module ODDRX1F (input D0, input D1, input SCLK, input RST, output Q);
   assign Q = rise_data ^ fall_data;
 endmodule
 
+// I/O registers become plain flip-flops.
+module IFS1P3BX (input PD, input D, input SP, input SCLK, output reg Q);
+  parameter GSR = "ENABLED";
+  always @(posedge SCLK or posedge PD)
+    if (PD) Q <= 1'b1;
+    else if (SP) Q <= D;
+endmodule
+
+module OFS1P3BX (input PD, input D, input SP, input SCLK, output reg Q);
+  parameter GSR = "ENABLED";
+  always @(posedge SCLK or posedge PD)
+    if (PD) Q <= 1'b1;
+    else if (SP) Q <= D;
+endmodule
+
 // The pad is read as an input, and the output data and enable are mixed into what is read
 // so that the logic driving them is timed too.
 module BB (input I, input T, output O, inout B);

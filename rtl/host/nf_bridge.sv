@@ -10,15 +10,14 @@ module nf_bridge
   /* verilator lint_on SYNCASYNCNET */
 
   // USB FIFO pins, host_clk
-  input  logic [7:0]             usb_d_in,
-  output logic [7:0]             usb_d_out,
-  output logic                   usb_d_oe,
+  inout  wire  [7:0]             usb_d,
   input  logic                   usb_rxf_n,
   input  logic                   usb_txe_n,
   output logic                   usb_rd_n,
   output logic                   usb_wr_n,
   output logic                   usb_oe_n,
   output logic                   usb_siwu_n,
+  output logic                   link_strobe,
 
   // register bus master, core_clk
   output logic                   bus_req,
@@ -85,26 +84,25 @@ module nf_bridge
   logic       tx_idle;
 
   nf_usb_port usb_port (
-    .clk        (host_clk),
-    .rst        (host_rst),
-    .usb_d_in   (usb_d_in),
-    .usb_d_out  (usb_d_out),
-    .usb_d_oe   (usb_d_oe),
-    .usb_rxf_n  (usb_rxf_n),
-    .usb_txe_n  (usb_txe_n),
-    .usb_rd_n   (usb_rd_n),
-    .usb_wr_n   (usb_wr_n),
-    .usb_oe_n   (usb_oe_n),
-    .usb_siwu_n (usb_siwu_n),
-    .rx_enable  (rx_enable),
-    .rx_valid   (rx_valid),
-    .rx_ready   (rx_ready),
-    .rx_data    (rx_data),
-    .tx_valid   (tx_valid),
-    .tx_ready   (tx_ready),
-    .tx_data    (tx_data),
-    .tx_end     (tx_end),
-    .tx_idle    (tx_idle)
+    .clk         (host_clk),
+    .rst         (host_rst),
+    .usb_d       (usb_d),
+    .usb_rxf_n   (usb_rxf_n),
+    .usb_txe_n   (usb_txe_n),
+    .usb_rd_n    (usb_rd_n),
+    .usb_wr_n    (usb_wr_n),
+    .usb_oe_n    (usb_oe_n),
+    .usb_siwu_n  (usb_siwu_n),
+    .link_strobe (link_strobe),
+    .rx_enable   (rx_enable),
+    .rx_valid    (rx_valid),
+    .rx_ready    (rx_ready),
+    .rx_data     (rx_data),
+    .tx_valid    (tx_valid),
+    .tx_ready    (tx_ready),
+    .tx_data     (tx_data),
+    .tx_end      (tx_end),
+    .tx_idle     (tx_idle)
   );
 
   // CROSSINGS INTO THE HOST DOMAIN

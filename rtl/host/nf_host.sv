@@ -83,13 +83,8 @@ module nf_host
   output logic              host_active
 );
 
-  // USB DATA PINS
-  logic [7:0] usb_d_out;
-  logic       usb_d_oe;
-
-  assign usb_d = usb_d_oe ? usb_d_out : 8'bz;
-
   // BRIDGE
+  logic              link_strobe;
   logic              bus_req;
   logic              bus_we;
   logic [REG_AW-1:0] bus_addr;
@@ -105,15 +100,14 @@ module nf_host
     .host_rst    (host_rst),
     .core_clk    (core_clk),
     .core_rst    (core_rst),
-    .usb_d_in    (usb_d),
-    .usb_d_out   (usb_d_out),
-    .usb_d_oe    (usb_d_oe),
+    .usb_d       (usb_d),
     .usb_rxf_n   (usb_rxf_n),
     .usb_txe_n   (usb_txe_n),
     .usb_rd_n    (usb_rd_n),
     .usb_wr_n    (usb_wr_n),
     .usb_oe_n    (usb_oe_n),
     .usb_siwu_n  (usb_siwu_n),
+    .link_strobe (link_strobe),
     .bus_req     (bus_req),
     .bus_we      (bus_we),
     .bus_addr    (bus_addr),
@@ -279,13 +273,15 @@ module nf_host
   );
 
   // HOST ACTIVITY
-  // The LED stays lit for 2^22 host cycles (70 ms) after the last strobe on the link.
+  // The LED stays lit for 2^22 host cycles (70 ms) after the last strobe on the link. The
+  // strobe comes from the bridge's own copy of RD# and WR#, because a register in an I/O cell
+  // can drive its pad alone.
   logic [21:0] activity;
 
   always_ff @(posedge host_clk or posedge host_rst) begin
-    if (host_rst)                   activity <= '0;
-    else if (!usb_rd_n || !usb_wr_n) activity <= '1;
-    else if (activity != '0)         activity <= activity - 1'b1;
+    if (host_rst)            activity <= '0;
+    else if (link_strobe)    activity <= '1;
+    else if (activity != '0) activity <= activity - 1'b1;
   end
 
   assign host_active = activity != '0;

@@ -1,4 +1,4 @@
-// Simulation models of the ECP5 I/O primitives that the MAC instantiates.
+// Simulation models of the ECP5 I/O primitives that the MAC, the SRAM controllers and the bridge instantiate.
 
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off MULTITOP */
@@ -87,15 +87,57 @@ endmodule
 
 // DELAYG is modelled without delay. The testbench drives receive data centred on RXC, the
 // way the PHY does with its receive clock delay enabled.
+// DEL_VALUE has no type, because the bridge gives it as the string "DELAY0" and the MAC as a
+// number.
 module DELAYG #(
   parameter string DEL_MODE  = "USER_DEFINED",
-  parameter int    DEL_VALUE = 0
+  parameter        DEL_VALUE = 0
 ) (
   input  logic A,
   output logic Z
 );
 
   assign Z = A;
+
+endmodule
+
+// The I/O flip-flops load D on a rising SCLK while SP is high, and PD sets them at once.
+// They start set, as after configuration.
+module IFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic PD,
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  output logic Q
+);
+
+  initial Q = 1'b1;
+
+  always @(posedge SCLK or posedge PD) begin
+    if (PD)      Q <= 1'b1;
+    else if (SP) Q <= D;
+  end
+
+endmodule
+
+module OFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic PD,
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  output logic Q
+);
+
+  initial Q = 1'b1;
+
+  always @(posedge SCLK or posedge PD) begin
+    if (PD)      Q <= 1'b1;
+    else if (SP) Q <= D;
+  end
 
 endmodule
 

@@ -171,7 +171,8 @@ buffer-ci:
 .PHONY: host-ci
 
 HOST_RTL := $(ROOT)/rtl/common/nf_pkg.sv $(ROOT)/rtl/conn/nf_conn_pkg.sv \
-            $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/common/*.sv)) $(wildcard $(ROOT)/rtl/host/*.sv)
+            $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/common/*.sv)) $(wildcard $(ROOT)/rtl/host/*.sv) \
+            $(ROOT)/tb/sim/ecp5_io_sim.sv $(ROOT)/tb/sim/ecp5_pad_sim.sv
 
 $(BUILD)/host/Vtb_host: host/tb_host.sv $(HOST_RTL)
 	@mkdir -p $(dir $@)
