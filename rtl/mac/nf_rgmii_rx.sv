@@ -17,11 +17,13 @@ module nf_rgmii_rx (
   assign pin = {rgmii_rx_ctl, rgmii_rxd};
 
   // The PHY runs with its receive clock delay on, so data is centred on RXC at the pins.
-  // SCLK_CENTERED removes the global clock insertion delay from the capture window.
+  // SCLK_CENTERED removes the global clock insertion delay from the capture window. nextpnr
+  // puts a numeric DEL_VALUE in place of the mode's own delay, so the value is given as the
+  // string that leaves the mode in force.
   for (genvar i = 0; i < 5; i++) begin : lane
     DELAYG #(
       .DEL_MODE  ("SCLK_CENTERED"),
-      .DEL_VALUE (0)
+      .DEL_VALUE ("DELAY0")
     ) input_delay (
       .A (pin[i]),
       .Z (delayed[i])
