@@ -37,9 +37,10 @@ Targets
      - ``tests/test_pins.sh`` and ``scripts/check_pins.py --top rtl/top/canopy_nf.sv``
      - the pin file, its bad cases or the top's port header disagree (:doc:`pins`)
    * - ``flow-test``
-     - ``tests/test_flow.sh``, the report checker on the cases in ``tests/cases/flow``,
-       ``tests/test_ram_address.sh`` and ``tests/test_sync_check.sh``
-     - a good case fails or a bad case passes
+     - ``tests/test_flow.sh``, the report checker on the cases in ``tests/cases/flow``, one
+       of them synthesized and packed on the spot, ``tests/test_ram_address.sh`` and
+       ``tests/test_sync_check.sh``
+     - a good case fails, a bad case passes, or a case does not build
    * - ``synth``
      - ``flow/synth.sh``, writes ``build/synth/canopy_nf.json``, ``utilization.txt`` and
        ``units.txt``, the LUTs and block RAMs of each unit against the requirements' table,
@@ -47,9 +48,11 @@ Targets
      - Yosys stops, generic cells remain, the design exceeds the device, or a synchronizer
        breaks the crossing rules
    * - ``pack``
-     - ``flow/pack.sh``, ``nextpnr-ecp5 --pack-only`` with both LPF files
-     - nextpnr reports an error, a utilization entry is missing or over the device, or a
-       clock of ``flow/clocks.txt`` is not constrained at its frequency
+     - ``flow/pack.sh``, ``nextpnr-ecp5 --pack-only`` with both LPF files, writing
+       ``build/pack/packed.json``
+     - nextpnr reports an error, a utilization entry is missing or over the device, a
+       clock of ``flow/clocks.txt`` is not constrained at its frequency, or a pad's I/O
+       cell lacks a register or input delay of ``flow/io_registers.txt``
    * - ``pnr-full``
      - ``flow/pnr.sh`` (static placer, router2) on the committed seed and three others side by side, the report
        checker, then ``ecppack`` on the committed seed
@@ -88,8 +91,10 @@ Synthesis
 ---------
 
 ``read_slang`` takes the ECP5 primitives from Yosys's black-box library
-(``cells_bb.v``) and the I/O buffers that the library lacks from ``flow/ecp5_io_cells.v``,
-so that an instance of ``BB`` elaborates. ``synth_ecp5`` then maps ``BB`` to ``TRELLIS_IO``.
+(``cells_bb.v``) and the I/O buffers and I/O registers that the library lacks from
+``flow/ecp5_io_cells.v``, so that an instance of ``BB`` or ``IFS1P3BX`` elaborates.
+``synth_ecp5`` then maps ``BB`` to ``TRELLIS_IO``, and ``IFS1P3BX`` and ``OFS1P3BX`` to
+``TRELLIS_FF`` with the ``syn_useioff`` attribute.
 The RTL must pass ``read_slang`` without any relaxing option, so a name used before its
 declaration is an error here even where Verilator accepts it.
 
@@ -213,6 +218,34 @@ nextpnr reports each clock net it constrains and compares them with ``flow/clock
 fail on a clock that is missing or constrained to another frequency, and ``pnr-full`` also
 on a clock that the list does not hold.
 
+I/O registers
+-------------
+
+The interface budgets of :doc:`pins` take the registers next to the pins, and the input
+delays, to sit in the pins' I/O cells. nextpnr puts a register there only when the netlist
+asks for it (``IDDRX1F``, ``ODDRX1F``, or a flip-flop with ``syn_useioff`` such as
+``IFS1P3BX``) and the register is the pad's only load or driver. It stops with an error
+when such a register cannot go there. A plain flip-flop stays in the fabric without a word,
+and nothing times its path to the pad, so ``pack`` checks the packed netlist.
+
+- ``flow/io_registers.txt`` has a row for each port of the pin file, with the input, output
+  and enable register that its budget assumes (``ff`` for ``IFS1P3BX`` or ``OFS1P3BX``,
+  ``ddr`` for ``IDDRX1F`` or ``ODDRX1F``, ``reg`` for either, ``-`` for none) and the mode
+  of its input delay. A located port without a row fails, and so does a row without a port.
+- ``flow/report.py pack`` finds each port's pad in ``build/pack/packed.json``, reads the
+  I/O logic at the pad's site and prints one line a row. Each register or delay that is
+  missing is an error that names the port and the number of pins.
+- A delay mode counts by the taps that nextpnr programs for it: 39 for ``SCLK_CENTERED``,
+  59 for ``SCLK_ZEROHOLD`` and more than 0 for ``USER_DEFINED``. A DELAYG whose numeric
+  ``DEL_VALUE`` took the place of its mode (:doc:`pins`, Interface timing) shows 0 taps.
+
+``tests/test_flow.sh`` synthesizes and packs ``tests/cases/flow/io_registers/io_top.sv``, ten
+pads that cover every kind the check tells apart, with ``flow/synth.sh`` and
+``flow/pack.sh``. The check must pass on the result and fail on a table that asks for an I/O
+register where the design has a fabric one, on a DDR cell asked for as a flip-flop, on a pad
+whose I/O logic is removed, on delays set to 0 taps, and on a port without a row or a row
+without a port.
+
 Place and route
 ---------------
 
@@ -245,9 +278,9 @@ Out of context
 ``--out-of-context``, each clock constrained a third above its target by a generated LPF.
 The synthesis steps are those of the whole design.
 Because such a unit has no pins, nextpnr runs with ``--lpf-allow-unconstrained`` here only.
-The I/O primitives (``DELAYG``, ``IDDRX1F``, ``ODDRX1F``, ``BB``, ``OB``) can only be placed
-at a pin, so ``flow/ooc_cells.v`` replaces them with fabric flops and wires before
-synthesis, and tristate drivers become plain logic. The stand-ins keep the logic on both
+The I/O primitives (``DELAYG``, ``IDDRX1F``, ``ODDRX1F``, ``IFS1P3BX``, ``OFS1P3BX``, ``BB``,
+``OB``) can only be placed at a pin, so ``flow/ooc_cells.v`` replaces them with fabric flops
+and wires before synthesis, and tristate drivers become plain logic. The stand-ins keep the logic on both
 sides, so the unit's own paths are timed, but the I/O cells' own timing is not.
 
 First results
@@ -421,3 +454,6 @@ Unchecked
   asynchronously by design and is driven by the OR of two resets in some places.
 - nextpnr does not time the I/O against external figures. The interface budgets are hand
   calculations in :doc:`pins`.
+- The I/O register check reads what nextpnr will configure, and takes the taps of each
+  delay mode from nextpnr. It does not check that the silicon's delay for those taps is
+  the one the budget assumes.

@@ -69,9 +69,11 @@ Bridge
 Pins
 ~~~~
 
-Every USB pin is registered in both directions, as the timing budget of :doc:`pins`
-assumes. The FIFO therefore sees ``usb_rd_n`` and ``usb_wr_n`` a cycle after the bridge
-decides them, and the bridge sees ``usb_rxf_n`` and ``usb_txe_n`` a cycle late.
+Every USB pin is registered in its I/O cell in both directions, as the timing budget of
+:doc:`pins` assumes. The FIFO therefore sees ``usb_rd_n`` and ``usb_wr_n`` a cycle after the
+bridge decides them, and the bridge sees ``usb_rxf_n`` and ``usb_txe_n`` a cycle late. The
+activity LED is driven from the bridge's fabric copy of RD# and WR#, because an I/O register
+can have no load but its pad.
 
 - A byte counts as read when ``usb_rd_n`` was low in a cycle in which ``usb_rxf_n`` was low.
   Both are registered together, so no byte is lost or read twice.

@@ -174,8 +174,29 @@ Interface timing
 
 Every figure marked *assumed* must be replaced by the data-sheet figure of the fitted part,
 and the margin recomputed, before the board is released. We could not reach the I/O timing
-tables of the ECP5 family data sheet, so every FPGA figure below is assumed. All SRAM, bridge
-and RGMII outputs and inputs are registered in the I/O cell (IDDRX1F and ODDRX1F for RGMII).
+tables of the ECP5 family data sheet, so every FPGA figure below is assumed.
+
+The budgets take every register next to an SRAM, bridge or RGMII pin to sit in the pin's I/O
+cell, with the data delay that each names. The table gives what is built there.
+``flow/io_registers.txt`` holds the same port by port, and ``make pack`` fails when a pad's
+I/O logic in the packed netlist lacks one of them (:doc:`flow`).
+
+============== ================== =================== ================== ================
+Pins           Input register     Output register     Enable register    Input delay
+============== ================== =================== ================== ================
+RGMII receive  IDDRX1F                                                   ``SCLK_CENTERED``
+RGMII transmit                    ODDRX1F
+SRAM           IDDRX1F (DQ)       ODDRX1F             fabric (DQ)        none
+USB bridge     IFS1P3BX           OFS1P3BX            OFS1P3BX (D)       ``SCLK_ZEROHOLD``
+============== ================== =================== ================== ================
+
+The SRAM row departs from its budget at the DQ pins (see the open points). MDIO, MDC, the
+PHY resets, the relays and the LEDs have no budget and no I/O register.
+
+nextpnr-ecp5 0.11 programs a DELAYG with a numeric ``DEL_VALUE`` in place of the taps of its
+``DEL_MODE``, and ``read_slang`` always passes the default value 0. Every DELAYG therefore
+gives ``DEL_VALUE`` as the string ``"DELAY0"``, with which nextpnr keeps the taps of the
+mode.
 
 FPGA figures, speed grade 8:
 
@@ -221,13 +242,13 @@ margin, PCLK ports               0.58 ns    0.58 ns
 
 A DELAYG is needed on every ``rgmii_rxd`` and ``rgmii_rx_ctl`` input. Without it the data
 reaches the IDDRX1F almost at once while the clock comes through the primary network 2.0 to
-3.0 ns later, and the hold margin becomes 1.1 - 2.0 = -0.9 ns at best. The ports on PCLK
-inputs (slice A) use ``DEL_MODE=SCLK_CENTERED``, the mode in which the centered figures above
-are specified. The ports on GR_PCLK inputs (slice B) carry up to 1.0 ns more clock delay,
-which exceeds the 0.58 ns hold margin. They use ``DEL_MODE=USER_DEFINED`` with a
-``DEL_VALUE`` that adds the GR_PCLK excess to the data. That excess is not in any figure we
-could find, and nextpnr does not report it, so slice B's receive timing stays open until it
-is measured or found in the data sheet.
+3.0 ns later, and the hold margin becomes 1.1 - 2.0 = -0.9 ns at best. Every port uses
+``DEL_MODE=SCLK_CENTERED``, the mode in which the centered figures above are specified. The
+ports on GR_PCLK inputs (slice B) carry up to 1.0 ns more clock delay, which exceeds the
+0.58 ns hold margin. They need a ``USER_DEFINED`` delay that adds the GR_PCLK excess to the
+data. That excess is not in any figure we could find, and nextpnr does not report it, so
+slice B keeps ``SCLK_CENTERED`` and its receive timing stays open until the excess is
+measured or found in the data sheet.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -326,6 +347,14 @@ output hold    0.2 + 2.0 + 0.1 - 0                        2.30 ns
 The inputs need the zero-hold data delay (DELAYG ``DEL_MODE=SCLK_ZEROHOLD``). Without it
 the input register's hold requirement of 2.7 ns against 0.90 ns available fails by 1.8 ns.
 
+Every bridge input (D, RXF# and TXE#) passes its DELAYG into an IFS1P3BX, and every output
+(D, RD#, WR#, OE# and SIWU#) leaves an OFS1P3BX, all clocked by ``usb_clk`` and preset by
+``host_rst``. Each D pad has an enable register of its own, because nextpnr packs a
+tristate register only when it drives a single pad. The bus is therefore taken and released
+with the clock-to-pad figures above. The registers load the next state of the port logic, which
+keeps a fabric copy of the levels it holds or reads, so the pins change in the same cycles
+as :doc:`host` describes.
+
 Open points
 -----------
 
@@ -334,6 +363,9 @@ Open points
 - Slice B's receive clocks enter on GR_PCLK inputs, whose extra delay is not specified in
   any figure we found. Its ``DEL_VALUE`` must be set from a measurement or a data-sheet
   figure, or slice B's RGMII receive may fail hold.
+- The SRAM DQ output enable is a fabric flip-flop and the DQ inputs have no DELAYG, so the
+  turnaround and read-capture rows of the SRAM budget do not describe what is built. Both
+  are known misses of ``make pack``.
 - The SRAM read capture has about 0.4 ns on each side and rests on assumed FPGA figures.
 - Idle beats at bus turnarounds raise the worst SRAM demand to 107 M beats/s against the
   93.3 M beats/s planning figure.

@@ -25,8 +25,9 @@ File                            Contents
                                 and byte protocol, record ordering, DPI entry points
 ``tb/models/tb_frames.cpp``     frame builders (TCP, UDP, ICMP, IPv6, ARP, VLAN, malformed)
                                 and the Ethernet CRC
-``tb/sim/*.sv``                 primitive models (IDDRX1F, ODDRX1F, DELAYG, EHXPLLL, OSCG)
-                                and the SRAM pair model, shared with the flow
+``tb/sim/*.sv``                 primitive models (IDDRX1F, ODDRX1F, IFS1P3BX, OFS1P3BX,
+                                DELAYG, EHXPLLL, OSCG) and the SRAM pair model, shared with
+                                the flow
 ``tb/Makefile``                 build and the ``ci``, ``full``, ``list`` and ``run`` targets
 ``tb/known_failures.txt``       CI tests expected to fail, one a line with its reason
 ==============================  ==============================================================

@@ -179,3 +179,6 @@ Every missed target, failing check and part not built stands here.
     - words of the dispatcher's copy memories that were never written hold unknown values in
       a four-state simulation, kept from the compares only by their valid bits, which the
       four-state run sees only at the pins.
+14. The SRAM DQ pins miss two points of their budget, and `make pack` lists both as known
+    misses: each DQ output enable is a fabric flip-flop, and the DQ inputs have no DELAYG
+    (`runs/io_registers`).
