@@ -60,8 +60,20 @@ The LED now reads the port's fabric copy of the two strobes. The RGMII DELAYGs t
 | `TRELLIS_COMB`, `TRELLIS_FF` | 63,263, 55,305 | 63,276, 55,294 |
 
 `bridge_protocol`, `reg_decoder`, `reset_host_traffic`, `reset_host_first_access` and
-`top_smoke` print the same summary lines on both RTLs, down to the simulated end time, and
-the host unit bench passes.
+`top_smoke` print the same summary lines on both RTLs, down to the simulated end time. On
+`3f4bb22` the whole CI set of the top-level testbench passed (59 of 59), so did the 10 unit
+targets, `make flow-test`, `make pins` and `make bugs` (7 of 7 live rows caught). The
+netlist smoke test ran `top_smoke` on the new netlist, with the I/O registers simulated as
+`TRELLIS_FF` and the eight `usb_d` pads paired with the RTL's:
+
+```
+cell check: PASS  200000 cycles, results changed in 200000
+TEST top_smoke PASS  sent 368  transmitted 137  exceptions 2  errors 0  time 1825.3 us
+[netlist] compared 917381 changes of the RTL's pins, 0 mismatches, 0 notes
+```
+
+`nf_host` out of context, with fabric stand-ins for the new primitives, meets a third above
+its clocks: `core_clk` 141.04 MHz against 133.33 and `host_clk` 114.55 MHz against 80.
 
 ## Not checked
 
@@ -71,5 +83,4 @@ the host unit bench passes.
   route and `ecppack`, so the packer's limit named in the SRAM controller no longer holds.
 - The design was only packed, not routed, so no bridge path was timed by nextpnr, and the
   taps of each delay mode are nextpnr's figures, not measured ones.
-- The netlist smoke test was not run on the new netlist. Its conversion step pairs the
-  eight new `BB` pads of `usb_d` with the RTL's.
+- Only `top_smoke` ran on the netlist, and the whole `make ci` was not run in one piece.
