@@ -213,6 +213,10 @@ Only four kinds of crossing are used:
      - ``wd_clk``, every domain
      - reset synchronizer
      - asynchronous assertion, synchronized release
+   * - transmit reset request
+     - ``wd_clk``, ``core_clk``
+     - level
+     - ``tx_hold``, which closes the transmit FIFOs before ``tx_rst`` asserts
    * - reset flags and flush acknowledgments
      - between neighbours, and into ``wd_clk``
      - level
@@ -291,6 +295,16 @@ The synchronized ``core_rst`` and ``tx_rst`` leave the controller through a ``DC
 reach their flip-flops on primary clock lines, because they fan out to about 19,000 and 3,300
 flip-flops. The buffer adds a global network's delay to the release, which the synchronous
 release covers like any other clock-to-flip-flop path of its domain.
+
+The transmit reset is ordered behind the core side of the transmit FIFOs (``nf_reset_ordered``).
+Its request first passes a two-flop synchronizer in ``core_clk``, whose output ``tx_hold``
+closes the write ports of all eight transmit FIFOs, and ``tx_rst`` asserts from the request
+and ``tx_hold`` together, a few nanoseconds after the ports have closed. ``tx_hold`` falls
+two or three core cycles after the request, while the FIFOs' own handshake keeps the ports
+closed until the read sides are flushed and running. A core reset sets ``tx_hold``, because
+the ports are closed anyway while the core is in reset, so ``tx_rst`` then follows its request
+directly, even with the core clock stopped. The core clock comes from the other PLL, so a
+lost transmit PLL closes the ports like the command does.
 
 .. list-table::
    :header-rows: 1

@@ -53,7 +53,8 @@ A transfer can still complete on the far side in the two or three cycles that th
 takes to cross. That transfer is flushed with the rest. A side whose clock has stopped
 keeps its request up, because the request flop is set asynchronously by the reset, so the
 far side stays flushed until the clock returns and the reset ends. The transmit FIFO
-``nf_mac_tx_fifo`` carries its own copy of this handshake.
+``nf_mac_tx_fifo`` carries its own copy of this handshake, and its write port is closed by
+``tx_hold`` before a transmit reset asserts, so it takes no word in that window (see Resets).
 
 Receive path
 ------------
@@ -219,7 +220,8 @@ Receive domain     ``rx_reset`` or a lost clock. The receive MAC and the FIFO wr
                    with an abort word and counted in ``RX_ABORT``. Frames that arrive
                    during the reset are not seen. Counters, configuration and the
                    transmit path are untouched.
-Transmit domain    The transmit MAC resets, and a frame on the wire stops short, so its
+Transmit domain    ``tx_ready`` falls with ``tx_hold``, before ``tx_rst`` asserts. The
+                   transmit MAC resets, and a frame on the wire stops short, so its
                    receiver sees a bad frame. The transmit FIFO flushes and ``tx_ready``
                    stays low until the handshake ends. Words of the cut frame written
                    later carry no start and are dropped. Counters count at the stream, so
@@ -233,10 +235,14 @@ Core domain        Counters and ``CONFIG`` return to their reset values, and the
 =================  ======================================================================
 
 ``rx_reset`` must be asserted at power-up together with the other resets. Neither stream
-port takes a transfer while the core domain is in reset. A reset of the receive or transmit
-domain reaches the port through a two-flop synchronizer, so a transfer can still complete
-in the next two or three core cycles. On the transmit side that word is flushed with the
-rest of the FIFO, and on the receive side its frame is then closed with an abort word.
+port takes a transfer while the core domain is in reset. The transmit port also closes on
+``tx_hold``, a core-side level that must rise before ``tx_rst`` asserts and stay high for at
+least four core cycles, by which time the FIFO's own handshake keeps the port closed until
+the read side runs again. The reset controller forms both from one request
+(``nf_reset_ordered``), so the port never takes a word while the transmit domain is in
+reset. A receive-domain reset reaches the port through a two-flop synchronizer, so the
+receive stream can still hand on words already in the FIFO in the next two or three core
+cycles, and the frame is then closed with an abort word.
 
 Interface
 ---------
@@ -284,6 +290,10 @@ Interface
      - in
      - 1
      - transmit-domain reset, released synchronously to ``tx_clk``
+   * - ``tx_hold``
+     - in
+     - 1
+     - core-side level, closes ``tx_ready``; high from before ``tx_rst`` asserts
    * - ``core_clk``
      - in
      - 1

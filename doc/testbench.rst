@@ -160,6 +160,7 @@ Checks
   test planted for the port, and is 0 elsewhere. ``TX_FRAMES`` and ``TX_BYTES`` of a port are left
   out after its link changed or a reset removed its queue. ``RX_ABORT`` may exceed the model by
   the number of disturbed frames that the slice never saw.
+- No port's ``tx_ready`` is high at a core edge while ``tx_rst`` is high.
 - Nothing is left over: no sent frame unseen, no record in flight, no expected frame or
   exception missing, no command unanswered, no model error.
 - Unknown values on the transmit pins, the USB strobes and data, and the control outputs fail

@@ -122,6 +122,8 @@ frames with ``tx_gap_short`` low and high, and the counters are read after each 
 With transmit disabled, eight frames of 2,040 bytes, each followed by 64 one-word frames,
 make ``TX_BYTES`` grow at its fastest (5,820 bytes in 64 cycles), which its 13 low bits in
 the counter bank must carry. The phase fails with 12.
+The transmit reset is requested through ``nf_reset_ordered``, as in the chip, and
+``tx_ready`` must be low at every core edge at which ``core_rst`` or ``tx_rst`` is high.
 A counter read must be answered within 67 cycles and every other access after one, writes
 to counter offsets included, and such writes must change no counter. Every received end
 word, abort words included, must carry zero bytes beyond its byte count.

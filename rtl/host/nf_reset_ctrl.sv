@@ -24,6 +24,7 @@ module nf_reset_ctrl (
   output logic        core_rst,
   output logic        host_rst,
   output logic        tx_rst,
+  output logic        tx_hold,            // core side, the transmit FIFOs' write ports closed
   output logic [1:0]  sram_rst
 );
 
@@ -187,10 +188,15 @@ module nf_reset_ctrl (
     .rst_out (host_rst)
   );
 
-  nf_reset_sync tx_sync (
-    .clk     (tx_clk),
-    .rst_in  (reset_request[TX]),
-    .rst_out (tx_rst)
+  // The transmit reset asserts only after the core has closed its ports to the transmit
+  // FIFOs, so no word is taken while the read side is in reset.
+  nf_reset_ordered tx_order (
+    .near_clk  (core_clk),
+    .near_rst  (core_rst),
+    .far_clk   (tx_clk),
+    .request   (reset_request[TX]),
+    .near_hold (tx_hold),
+    .far_rst   (tx_rst)
   );
 
   nf_reset_sync sram_a_sync (

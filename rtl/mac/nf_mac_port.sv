@@ -15,6 +15,7 @@ module nf_mac_port
   input  logic              rx_reset,          // asynchronous, resets the receive domain
   input  logic              tx_clk,
   input  logic              tx_rst,
+  input  logic              tx_hold,           // core side, tx_rst may assert only while high
   input  logic              core_clk,
   input  logic              core_rst,
 
@@ -350,6 +351,7 @@ module nf_mac_port
   // The FIFO holds 32 words, and a frame starts only when its last word is in it or 16 of its
   // words are, which gives the egress 16 words of wire time to catch up before an underrun.
   logic        tx_take;
+  logic        tx_fifo_ready;
   logic        tx_on;
   logic        gap_short;
   logic        txq_valid;
@@ -360,8 +362,11 @@ module nf_mac_port
   logic        txd_en;
 
   // The FIFO writes the port's own transfers, the ones the counters count, so the two agree
-  // even while a testbench forces tx_ready, which reaches no signal inside the FIFO.
-  assign tx_take = tx_valid && tx_ready;
+  // even while a testbench forces tx_ready, which reaches no signal inside the FIFO. The port
+  // closes on the hold, before the transmit reset asserts, because the FIFO's own handshake
+  // would close it only once the reset has crossed back.
+  assign tx_ready = tx_fifo_ready && !tx_hold;
+  assign tx_take  = tx_valid && tx_ready;
 
   nf_mac_tx_fifo #(
     .WIDTH       (70),
@@ -372,7 +377,7 @@ module nf_mac_port
     .wr_clk         (core_clk),
     .wr_rst         (core_rst),
     .wr_valid       (tx_take),
-    .wr_ready       (tx_ready),
+    .wr_ready       (tx_fifo_ready),
     .wr_data        ({tx_status[0], tx_bytes, tx_eop, tx_sop, tx_data}),
     .rd_clk         (tx_clk),
     .rd_rst         (tx_rst),

@@ -11,6 +11,7 @@ module nf_slice
   input  logic              sram_rst,
   input  logic              tx_clk,
   input  logic              tx_rst,
+  input  logic              tx_hold,         // a transmit reset is requested, core side
   input  logic [3:0]        rx_rst,          // asynchronous, one per port
 
   input  logic [3:0]        rgmii_rxc,
@@ -155,6 +156,7 @@ module nf_slice
       .rx_reset        (rx_rst[lport]),
       .tx_clk          (tx_clk),
       .tx_rst          (tx_rst),
+      .tx_hold         (tx_hold),
       .core_clk        (core_clk),
       .core_rst        (core_rst),
       .rx_valid        (rx_valid[lport]),

@@ -72,6 +72,7 @@ module canopy_nf (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        tx_rst;
   logic        tx_rst_local;
+  logic        tx_hold;
   logic [1:0]  sram_rst;
   logic        core_rst;
   logic        core_rst_local;
@@ -107,6 +108,7 @@ module canopy_nf (
     .core_rst        (core_rst_local),
     .host_rst        (host_rst),
     .tx_rst          (tx_rst_local),
+    .tx_hold         (tx_hold),
     .sram_rst        (sram_rst)
   );
 
@@ -256,6 +258,7 @@ module canopy_nf (
     .sram_rst         (sram_rst[0]),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
+    .tx_hold          (tx_hold),
     .rx_rst           (reset_request[3:0]),
 
     .rgmii_rxc        (rgmii_rxc[3:0]),
@@ -323,6 +326,7 @@ module canopy_nf (
     .sram_rst         (sram_rst[1]),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
+    .tx_hold          (tx_hold),
     .rx_rst           (reset_request[7:4]),
 
     .rgmii_rxc        (rgmii_rxc[7:4]),

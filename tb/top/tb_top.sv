@@ -462,6 +462,15 @@ module tb_top;
   always @(posedge sram_rst[0]) tb_sram_reset_event(0);
   always @(posedge sram_rst[1]) tb_sram_reset_event(1);
 
+  // No transmit FIFO takes a word while the transmit domain is in reset.
+  always @(posedge core_clk) begin
+    if (tx_rst && |{dut.slice_a.port[0].mac.tx_ready, dut.slice_a.port[1].mac.tx_ready,
+                    dut.slice_a.port[2].mac.tx_ready, dut.slice_a.port[3].mac.tx_ready,
+                    dut.slice_b.port[0].mac.tx_ready, dut.slice_b.port[1].mac.tx_ready,
+                    dut.slice_b.port[2].mac.tx_ready, dut.slice_b.port[3].mac.tx_ready})
+      tb_fail("a transmit FIFO ready while the transmit domain is in reset");
+  end
+
   // Control outputs must never be unknown once the watchdog domain runs.
   always @(posedge dut.wd_clk) begin
     if (!dut.wd_rst && $isunknown({relay, led_status_n, led_port_n, phy_reset_n, mdc}))

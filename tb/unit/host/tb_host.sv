@@ -75,6 +75,7 @@ module tb_host;
     .core_rst        (core_rst),
     .host_rst        (host_rst),
     .tx_rst          (tx_rst),
+    .tx_hold         (),
     .sram_rst        (sram_rst)
   );
 

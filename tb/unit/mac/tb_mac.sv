@@ -24,11 +24,30 @@ module tb_mac;
   end
 
   // RESETS
-  // tx_rst and core_rst change 1 ns after an edge of their clock, as from the output flop of
-  // a reset synchronizer, so that checks sampled on the edge never race them.
-  logic rx_reset = 1'b1;
-  logic tx_rst   = 1'b1;
-  logic core_rst = 1'b1;
+  // core_rst changes 1 ns after an edge of its clock, as from the output flop of a reset
+  // synchronizer, so that checks sampled on the edge never race it. The transmit reset is
+  // requested as by the reset controller and ordered by the controller's own module.
+  logic rx_reset   = 1'b1;
+  logic tx_request = 1'b1;
+  logic tx_hold;
+  logic tx_rst;
+  logic core_rst   = 1'b1;
+
+  nf_reset_ordered tx_order (
+    .near_clk  (core_clk),
+    .near_rst  (core_rst),
+    .far_clk   (tx_clk),
+    .request   (tx_request),
+    .near_hold (tx_hold),
+    .far_rst   (tx_rst)
+  );
+
+  // The request comes from the watchdog clock, unrelated to both edges.
+  task automatic tx_reset_pulse(input int cycles);
+    #3.3 tx_request = 1'b1;
+    repeat (cycles) @(posedge tx_clk);
+    #3.3 tx_request = 1'b0;
+  endtask
 
   // UNIT
   logic [3:0]  rgmii_rxd = '0;
@@ -295,14 +314,8 @@ module tb_mac;
     rx_count(frame, bad_fcs, 1'b0, length > 1518 ? 1518 : length);
   endtask
 
-  // A transmit reset reaches the write side through a two-flop synchronizer, so tx_ready may
-  // stay high for two core edges after tx_rst rises.
-  logic [1:0] tx_rst_seen = '0;
-
   always @(posedge core_clk) begin
-    if (core_rst && tx_ready) fail("tx_ready high while the core domain is in reset");
-    if (tx_rst && &tx_rst_seen && tx_ready) fail("tx_ready high two core cycles into a transmit reset");
-    tx_rst_seen <= {tx_rst_seen[0], tx_rst};
+    if ((core_rst || tx_rst) && tx_ready) fail("tx_ready high while a side of the transmit FIFO is in reset");
   end
 
   // TRANSMIT SIDE
@@ -619,7 +632,8 @@ module tb_mac;
     // POWER-UP
     repeat (10) @(posedge core_clk);
     rx_reset = 1'b0;
-    @(posedge tx_clk) #1 tx_rst = 1'b0;
+    tx_request = 1'b0;
+    wait (!tx_rst);
     @(posedge core_clk) #1 core_rst = 1'b0;
     repeat (100) @(posedge core_clk);
     reg_access(1'b0, 8'h30, 0, value);
@@ -730,9 +744,7 @@ module tb_mac;
         wait (tx_wire_active);
         repeat (300) @(posedge tx_clk);
         tx_cut_expected = 1'b1;
-        #1 tx_rst = 1'b1;
-        repeat (4) @(posedge tx_clk);
-        #1 tx_rst = 1'b0;
+        tx_reset_pulse(16);
       end
     join
     @(posedge core_clk);
@@ -743,11 +755,9 @@ module tb_mac;
     check_counters("transmit reset");
 
     // TRANSMIT-DOMAIN RESET WHILE IDLE, A FRAME OFFERED IN THE FIRST CYCLE AFTER
-    // tx_ready is high going in, so the check on it sees the whole synchronizer delay.
+    // tx_ready is high going in, so the check on it sees the port close ahead of the reset.
     if (!tx_ready) fail("tx_ready low before the idle transmit reset");
-    @(posedge tx_clk) #1 tx_rst = 1'b1;
-    repeat (4) @(posedge tx_clk);
-    #1 tx_rst = 1'b0;
+    tx_reset_pulse(16);
     random_frame(frame, 61);
     tx_send(frame, 1'b0, 1'b1);
     wait_tx_drained("idle transmit reset");
