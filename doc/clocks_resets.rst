@@ -130,6 +130,11 @@ Only four kinds of crossing are used:
      - ``core_clk``, ``tx_clk``
      - level
      - sampled at the start of each gap
+   * - transmit frame counts, per port
+     - ``tx_clk``, ``core_clk``
+     - level
+     - frames started and finished by the transmitter, Gray-coded, kept through a
+       transmit reset
    * - MAC receive and transmit enables, per port
      - ``core_clk``, ``rx_clk[p]`` and ``tx_clk``
      - level
@@ -378,8 +383,9 @@ Reset of one domain
      - the parser drops its partial frame (``RX_ABORT``), the other ports go on
    * - ``tx_clk``
      - all eight transmitters, frames on the wire are cut short
-     - a frame partly written to a transmit FIFO is lost and counted in ``TX_ABORT``.
-       Queued frames wait and are sent after the release.
+     - the transmit FIFOs close before the reset and flush. Every frame that a port has
+       taken, in part or whole, and not finished on the wire is lost and counted in
+       ``TX_ABORT``. Queued frames wait and are sent after the release.
    * - ``sram_clk``, one slice
      - SRAM controller, engine, walk queue, holding buffer
      - records with open lookups are dropped (``DROP_LOOKUP``, ``CT_LOST``). After the

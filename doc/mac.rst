@@ -224,8 +224,8 @@ Transmit domain    ``tx_ready`` falls with ``tx_hold``, before ``tx_rst`` assert
                    transmit MAC resets, and a frame on the wire stops short, so its
                    receiver sees a bad frame. The transmit FIFO flushes and ``tx_ready``
                    stays low until the handshake ends. Words of the cut frame written
-                   later carry no start and are dropped. Counters count at the stream, so
-                   the cut frame is counted in ``TX_FRAMES``.
+                   later carry no start and are dropped. The frames lost count in
+                   ``TX_ABORT`` (below), and in ``TX_FRAMES`` and ``TX_BYTES`` as taken.
 Core domain        Counters and ``CONFIG`` return to their reset values, and the clock
                    watch restarts. Both FIFOs flush. A received frame with words already
                    in the FIFO is lost, because the receive MAC finds its FIFO refusing
@@ -237,12 +237,44 @@ Core domain        Counters and ``CONFIG`` return to their reset values, and the
 ``rx_reset`` must be asserted at power-up together with the other resets. Neither stream
 port takes a transfer while the core domain is in reset. The transmit port also closes on
 ``tx_hold``, a core-side level that must rise before ``tx_rst`` asserts and stay high for at
-least four core cycles, by which time the FIFO's own handshake keeps the port closed until
+least five core cycles, by which time the FIFO's own handshake keeps the port closed until
 the read side runs again. The reset controller forms both from one request
 (``nf_reset_ordered``), so the port never takes a word while the transmit domain is in
 reset. A receive-domain reset reaches the port through a two-flop synchronizer, so the
 receive stream can still hand on words already in the FIFO in the next two or three core
 cycles, and the frame is then closed with an abort word.
+
+Frames cut by a transmit reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmit reset adds to ``TX_ABORT`` every frame whose start word the port has taken since
+the last core reset and that the transmitter has not finished when the reset asserts:
+
+* the frame on the wire, which stops short
+* the frames held whole in the transmit FIFO, which are flushed before they start
+* a frame of which the port has taken only the first words. Its other words are taken after
+  the release and dropped.
+
+A frame is finished when the output DDR takes its last FCS byte, or, with transmit disabled,
+when the transmitter has discarded it. Frames still in the egress queue are sent after the
+release and do not count. Every frame counted here is also in ``TX_FRAMES`` and
+``TX_BYTES``, which count at the stream, and a frame taken with ``tx_status[0]`` and then
+lost to a transmit reset counts twice.
+
+The transmit domain is in reset when the frames are cut, so the count is taken on the core
+side. The transmitter keeps two Gray counts of 6 bits, frames started (start word taken)
+and frames finished, which no reset clears, and the port counts the start words it takes
+(``opened``). At the fourth core edge after ``tx_hold`` rises the transmitter's counts have
+stopped and crossed, and the port adds ``opened`` less the finished count to ``TX_ABORT``
+in one step and sets ``opened`` to the started count. In the second ``tx_clk`` cycle after
+the release the transmitter sets its finished count to its started count, which closes the
+cut frame. The reset controller holds a request for at least 16 ``wd_clk`` cycles, far
+above the five core cycles that the count needs.
+
+When the transmit FIFO's flush after a core reset ends, the port sets ``opened`` to the
+started count, because the flushed frames never start. A frame that the transmitter holds
+at that moment was taken before the core reset. It is marked stale and left out of a count
+until it finishes.
 
 Interface
 ---------
@@ -293,7 +325,8 @@ Interface
    * - ``tx_hold``
      - in
      - 1
-     - core-side level, closes ``tx_ready``; high from before ``tx_rst`` asserts
+     - core-side level, closes ``tx_ready``; high from before ``tx_rst`` asserts, for at
+       least five core cycles
    * - ``core_clk``
      - in
      - 1
@@ -364,7 +397,8 @@ Offset  Name             Access  Contents
 0x18    RX_NO_CELL       RO      ``rx_no_cell`` pulses
 0x20    TX_FRAMES        RO      frames taken from the transmit stream
 0x24    TX_BYTES         RO      bytes sent, zero padding included and FCS excluded
-0x28    TX_ABORT         RO      frames taken with ``tx_status[0]`` set
+0x28    TX_ABORT         RO      frames taken with ``tx_status[0]`` set, and frames cut by a
+                                 transmit reset (see Resets)
 0x30    CONFIG           RW      [0] receive enable, [1] transmit enable, [2] link up; reset 0x7
 0x34    PORT_STATUS      RO      [0] receive clock active, [1] receive domain in reset
 ======  ===============  ======  ============================================================
@@ -377,7 +411,8 @@ Counters
 --------
 
 The port registers its counting events (word taken with its byte count, frame end with its
-status, transmit frame end with its padded length and abort bit) and turns them into one
+status, transmit frame end with its padded length and abort bit, frames cut by a transmit
+reset) and turns them into one
 increment for each counter, ``count_step``, indexed by word offset. The slice's
 ``nf_mac_counters`` adds the increments of its four ports in one ``nf_counter_bank``, the
 same bank that holds the slice statistics (:doc:`host`). Slot ``16 lport + offset`` holds
@@ -401,11 +436,12 @@ Offset        Counter                           Most a cycle  Low bits
 0x18          ``RX_NO_CELL``                    1             6
 0x20          ``TX_FRAMES``                     1             6
 0x24          ``TX_BYTES``                      2,047         13
-0x28          ``TX_ABORT``                      1             6
+0x28          ``TX_ABORT``                      33            7
 ============  ================================  ============  ==========
 
 ``RX_ABORT`` can gain 2 in one cycle, when an abort word and a frame dropped whole by the
-receive domain arrive together. ``TX_BYTES`` adds a frame's whole padded length at its end,
+receive domain arrive together. ``TX_ABORT`` gains up to 33 at a transmit reset (32 one-word
+frames in the FIFO and one in the transmitter) and then at most one a cycle, 96 in a round. ``TX_BYTES`` adds a frame's whole padded length at its end,
 which the 11-bit length limits to 2,047. The stream takes at most one word a cycle, and a
 frame of w words adds at most the larger of 60 and 8w bytes, so after the first frame end in
 a round the counter gains at most 60 bytes a cycle. A round of 64 cycles therefore adds at
@@ -432,6 +468,7 @@ receive words               rx to core          ``nf_async_fifo``, 512 x 72
 transmit words              core to tx          ``nf_mac_tx_fifo``, 32 x 70
 transmit frame ends         core to tx          Gray counter beside the write pointer in
                                                 ``nf_mac_tx_fifo``
+frames started, finished    tx to core          Gray counts through ``nf_sync``
 FIFO reset requests         both ways           ``nf_sync`` inside each FIFO
 frame lost                  rx to core          ``nf_pulse_sync``
 clock activity              rx to core          ``nf_sync``

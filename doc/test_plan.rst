@@ -267,6 +267,11 @@ Top-level tests
      - a parity bit flipped in the buffer (forced)
      - frame sent with a bad FCS, ``TX_ABORT``
      - CI
+   * - ``tx_reset_abort``
+     - transmit reset
+     - command 0x04 for the transmit domain 3 us into a 1,518-byte frame
+     - frame cut with a bad FCS, ``TX_ABORT`` 1
+     - CI
    * - ``ecc_errors``
      - SRAM ECC
      - single and double-bit errors injected by the SRAM model

@@ -157,7 +157,8 @@ Checks
 - At the end every MAC and slice counter and the bridge counters equal the model, and
   ``RECORDS = FORWARDED + TO_HOST + DROPS[1] + ... + DROPS[15]`` in each slice. The ECC counts
   are left out, as :doc:`test_plan` says. ``TX_ABORT`` must equal the parity errors that the
-  test planted for the port, and is 0 elsewhere. ``TX_FRAMES`` and ``TX_BYTES`` of a port are left
+  test planted for the port, and elsewhere the frames that were still expected on the port
+  when ``tx_rst`` rose and never arrived whole. ``TX_FRAMES`` and ``TX_BYTES`` of a port are left
   out after its link changed or a reset removed its queue. ``RX_ABORT`` may exceed the model by
   the number of disturbed frames that the slice never saw.
 - No port's ``tx_ready`` is high at a core edge while ``tx_rst`` is high.
@@ -323,6 +324,11 @@ reset alone: ``reset_rx_*`` takes the eight receive domains one after another an
      - the parity bit of byte 6 flipped in the stored first word of port 0's first frame
        (egress rewrites bytes 0 to 5 of that word, and their parity with them)
      - that frame leaves port 1 with a bad FCS and every byte intact, ``TX_ABORT`` 1
+   * - ``tx_reset_abort``
+     - transmit reset
+     - a 1,518-byte frame from port 0 to port 1, and command 0x04 for the transmit domain
+       3 us after the frame starts on port 1
+     - the frame is cut on the wire, ``TX_ABORT`` of port 1 reads 1
    * - ``ecc_errors``
      - ECC
      - two sessions, then a single error in a state word of one entry and a double error in

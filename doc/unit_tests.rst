@@ -124,6 +124,10 @@ make ``TX_BYTES`` grow at its fastest (5,820 bytes in 64 cycles), which its 13 l
 the counter bank must carry. The phase fails with 12.
 The transmit reset is requested through ``nf_reset_ordered``, as in the chip, and
 ``tx_ready`` must be low at every core edge at which ``core_rst`` or ``tx_rst`` is high.
+Transmit resets cut a frame whose end is still to be taken, and, with ``tx_clk`` stopped as
+by a lost PLL, a frame on the wire with a whole frame behind it in the FIFO. A further one
+follows a core reset that cut a frame being discarded with transmit disabled. ``TX_ABORT``
+must count exactly the frames lost, 1, 2 and 0.
 A counter read must be answered within 67 cycles and every other access after one, writes
 to counter offsets included, and such writes must change no counter. Every received end
 word, abort words included, must carry zero bytes beyond its byte count.

@@ -41,7 +41,8 @@ CI_TESTS := top_smoke line_rate_stall rx_errors class_actions path_config_errors
             watchdog_port_stall watchdog_ingress_stall core_pll_unlock power_up_sequence \
             injection_order injection_short exception_token_bucket bridge_protocol reg_decoder \
             table_write_race host_delete_race host_delete_open_lookups l2_learn_host_race \
-            counter_read_race queue_cap_lower mdio_transactions parity_abort ecc_errors $(CASE_TESTS)
+            counter_read_race queue_cap_lower mdio_transactions parity_abort tx_reset_abort \
+            ecc_errors $(CASE_TESTS)
 # The longest tests start first, so that four processes finish close together.
 LONG_TESTS := reset_sram_traffic case_reset_clears_recent case_reset_invalidates_table \
               sram_reset_torn_insert reset_core_traffic reset_core_first_access core_pll_unlock

@@ -14,11 +14,12 @@ module nf_mac_counters
 
   // LOW-ORDER WIDTHS, by word offset
   // The scan visits every counter once in 64 cycles. In that time a frame or error counter
-  // gains at most 64, RX_ABORT 128 (an abort word and a lost frame in one cycle), RX_BYTES
-  // 512 (8 a cycle) and TX_BYTES 5,827, so 6, 7, 9 and 13 low bits carry at most once. A
+  // gains at most 64, RX_ABORT 128 (an abort word and a lost frame in one cycle), TX_ABORT
+  // 96 (33 frames cut by a transmit reset, then one a cycle), RX_BYTES 512 (8 a cycle) and
+  // TX_BYTES 5,827, so 6, 7, 9 and 13 low bits carry at most once. A
   // frame end adds up to 2,047 bytes, but the stream takes at most a word a cycle, so every
   // later end in the same 64 cycles adds at most 60 bytes for each word of its frame.
-  localparam int PORT_WIDTHS [16] = '{6, 9, 6, 6, 6, 7, 6, 0, 6, 13, 6, 0, 0, 0, 0, 0};
+  localparam int PORT_WIDTHS [16] = '{6, 9, 6, 6, 6, 7, 6, 0, 6, 13, 7, 0, 0, 0, 0, 0};
   localparam int SLOTS            = 16 * PORTS_PER_SLICE;
 
   typedef int widths_t [SLOTS];

@@ -360,6 +360,8 @@ module nf_mac_port
   logic        txq_frame_ready;
   logic [7:0]  txd_byte;
   logic        txd_en;
+  logic [5:0]  started_gray;
+  logic [5:0]  finished_gray;
 
   // The FIFO writes the port's own transfers, the ones the counters count, so the two agree
   // even while a testbench forces tx_ready, which reaches no signal inside the FIFO. The port
@@ -395,20 +397,22 @@ module nf_mac_port
   );
 
   nf_mac_tx mac_tx (
-    .clk         (tx_clk),
-    .rst         (tx_rst),
-    .enable      (tx_on),
-    .gap_short   (gap_short),
-    .word_valid  (txq_valid),
-    .word_ready  (txq_ready),
-    .word_data   (txq_word[63:0]),
-    .word_sop    (txq_word[64]),
-    .word_eop    (txq_word[65]),
-    .word_bytes  (txq_word[68:66]),
-    .word_abort  (txq_word[69]),
-    .frame_ready (txq_frame_ready),
-    .tx_data     (txd_byte),
-    .tx_en       (txd_en)
+    .clk           (tx_clk),
+    .rst           (tx_rst),
+    .enable        (tx_on),
+    .gap_short     (gap_short),
+    .word_valid    (txq_valid),
+    .word_ready    (txq_ready),
+    .word_data     (txq_word[63:0]),
+    .word_sop      (txq_word[64]),
+    .word_eop      (txq_word[65]),
+    .word_bytes    (txq_word[68:66]),
+    .word_abort    (txq_word[69]),
+    .frame_ready   (txq_frame_ready),
+    .tx_data       (txd_byte),
+    .tx_en         (txd_en),
+    .started_gray  (started_gray),
+    .finished_gray (finished_gray)
   );
 
   nf_rgmii_tx rgmii_out (
@@ -419,6 +423,71 @@ module nf_mac_port
     .rgmii_txd    (rgmii_txd),
     .rgmii_tx_ctl (rgmii_tx_ctl)
   );
+
+  // FRAMES CUT BY A TRANSMIT RESET
+  // Every frame whose start the port took and that the transmitter has not finished is lost
+  // to a transmit reset. The count is taken in the fourth cycle of the hold, when the
+  // transmitter's counts have been frozen by the reset and have crossed. Frames taken before
+  // a core reset are left out: the flush after it drops those still in the FIFO, and a frame
+  // still in the transmitter then (stale) is not counted when a transmit reset cuts it.
+  logic [5:0] started_sync, finished_sync;
+  logic [5:0] started_count, finished_count;
+  logic [5:0] opened;                            // frames whose start word the port took
+  logic [5:0] stale_started;
+  logic       stale;
+  logic       core_flush;                        // the FIFO's flush after a core reset
+  logic [2:0] hold_cycles;
+  logic       cut_event;
+  logic [5:0] cut_frames;
+
+  nf_sync #(.WIDTH(12)) frame_count_sync (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .async_in ({started_gray, finished_gray}),
+    .sync_out ({started_sync, finished_sync})
+  );
+
+  function automatic logic [5:0] from_gray(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int i = 4; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  assign started_count  = from_gray(started_sync);
+  assign finished_count = from_gray(finished_sync);
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      opened        <= '0;
+      stale_started <= '0;
+      stale         <= 1'b0;
+      core_flush    <= 1'b1;
+      hold_cycles   <= '0;
+      cut_event     <= 1'b0;
+      cut_frames    <= '0;
+    end else begin
+      cut_event <= 1'b0;
+
+      if (!tx_hold)                    hold_cycles <= '0;
+      else if (hold_cycles != 3'd4)    hold_cycles <= hold_cycles + 1'b1;
+
+      if (core_flush) begin
+        core_flush    <= !tx_fifo_ready;
+        opened        <= started_count;
+        stale_started <= started_count;
+        stale         <= started_count != finished_count;
+      end else if (tx_hold && hold_cycles == 3'd3) begin
+        cut_event  <= 1'b1;
+        cut_frames <= opened - finished_count - 6'(stale && finished_count != stale_started);
+        opened     <= started_count;
+        stale      <= 1'b0;
+      end else begin
+        if (tx_take && tx_sop)                 opened <= opened + 1'b1;
+        if (finished_count == stale_started)   stale  <= 1'b0;
+      end
+    end
+  end
 
   // COUNTERS
   // The counting events are registered, to keep the stream handshakes out of the carry
@@ -481,7 +550,7 @@ module nf_mac_port
     count_step[6]  = 11'(rx_no_cell);
     count_step[8]  = 11'(tx_end_event);
     count_step[9]  = tx_end_total;
-    count_step[10] = 11'(tx_end_abort);
+    count_step[10] = 11'(tx_end_abort) + (cut_event ? 11'(cut_frames) : 11'd0);
   end
 
   // REGISTER WINDOW

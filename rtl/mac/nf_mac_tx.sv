@@ -15,7 +15,10 @@ module nf_mac_tx (
   input  logic        frame_ready,       // the FIFO holds the head frame's end or enough of its words
 
   output logic [7:0]  tx_data,
-  output logic        tx_en
+  output logic        tx_en,
+
+  output logic [5:0]  started_gray,      // frames whose start word was taken
+  output logic [5:0]  finished_gray      // frames sent to their last FCS byte or discarded
 );
 
   localparam int          MIN_PAYLOAD   = 60;
@@ -29,6 +32,14 @@ module nf_mac_tx (
     next = crc ^ {24'd0, data};
     for (int i = 0; i < 8; i++) next = next[0] ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
     return next;
+  endfunction
+
+  function automatic logic [5:0] gray_step(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int i = 4; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
+    binary = binary + 1'b1;
+    return binary ^ (binary >> 1);
   endfunction
 
   // FRAME SEQUENCE
@@ -47,6 +58,7 @@ module nf_mac_tx (
   logic        start;
   logic [7:0]  next_byte;
   logic [7:0]  crc_byte;
+  logic        fcs_done;          // the output DDR takes the last FCS byte at the next edge
 
   assign available = word_valid;
   assign start     = available && word_sop && enable && frame_ready;
@@ -81,9 +93,11 @@ module nf_mac_tx (
       crc       <= '1;
       tx_data   <= '0;
       tx_en     <= 1'b0;
+      fcs_done  <= 1'b0;
     end else begin
-      tx_en   <= 1'b0;
-      tx_data <= '0;
+      tx_en    <= 1'b0;
+      tx_data  <= '0;
+      fcs_done <= state == FCS && step == 3'd3;
 
       case (state)
         // words ahead of a start of frame are the tail of a frame cut by a reset
@@ -170,5 +184,40 @@ module nf_mac_tx (
       endcase
     end
   end
+
+  // FRAME COUNTS
+  // The core compares these counts with the frames that its port took, to count the frames
+  // that a reset of this domain cuts. The reset leaves them alone, and the second cycle after
+  // the release sets the finished count to the started count, so the cut frame is closed only
+  // once the core has counted it. A frame is finished when the output DDR takes its last FCS
+  // byte. Each count steps in Gray code from its own register, so a reset that asserts at
+  // an edge leaves either the old or the new value.
+  /* verilator lint_off PROCASSINIT */  // counts that no reset may touch
+  logic [5:0] started  = '0;
+  logic [5:0] finished = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       frame_start;
+  logic       frame_end;
+  logic [1:0] released;
+
+  assign frame_start = state == IDLE && word_ready && word_sop;
+  assign frame_end   = fcs_done ||
+                       (frame_start && !enable && word_eop) ||
+                       (state == DRAIN && available && (word_eop || word_sop));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) released <= '0;
+    else     released <= {released[0], 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) started <= gray_step(started);
+
+    if (released == 2'b01) finished <= started;
+    else if (frame_end)    finished <= gray_step(finished);
+  end
+
+  assign started_gray  = started;
+  assign finished_gray = finished;
 
 endmodule

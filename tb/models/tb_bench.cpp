@@ -142,6 +142,7 @@ struct Expect {
   int code = 0;               // exception code of a host frame
   double rx_end = 0;
   bool optional = false;
+  bool tx_reset_seen = false;  // still expected when a transmit reset asserted
 };
 
 struct PhyTx {
@@ -159,6 +160,7 @@ struct PhyTx {
   std::deque<Expect> expect;
   uint64_t frames = 0;
   uint64_t aborted = 0;
+  uint64_t reset_lost = 0;     // frames expected at a transmit reset and skipped since
 };
 
 struct InFlight {
@@ -914,6 +916,7 @@ static void finish_tx_frame(int port) {
       bench.error("port %d transmit: %zu frames that the model sends are missing before this one "
                   "(first from port %d, %s)",
                   port, missing, t.expect.front().in_port, describe(t.expect.front().bytes).c_str());
+    for (size_t i = 0; i < k; i++) t.reset_lost += t.expect[i].tx_reset_seen;
     Expect e = t.expect[k];
     t.expect.erase(t.expect.begin(), t.expect.begin() + long(k) + 1);
     if (latency_check && e.rx_end > 0 && e.rx_end > t.released && t.prev_end <= e.rx_end && !t.disturbed &&
@@ -934,12 +937,15 @@ static void finish_tx_frame(int port) {
 }
 
 // A transmit-domain reset may cut the frame on the wire and lose the one partly written to
-// the transmit FIFO, so the first two frames still expected become optional.
+// the transmit FIFO, so the first two frames still expected become optional. Every frame
+// still expected is marked, because one that never arrives was lost to the reset and
+// counts in TX_ABORT, while frames still queued are sent after the release.
 void tb_tx_reset(int on) {
   for (int p = 0; p < 8; p++) {
     PhyTx& t = bench.tx[p];
     if (on) {
       for (size_t i = 0; i < t.expect.size() && i < 2; i++) t.expect[i].optional = true;
+      for (auto& e : t.expect) e.tx_reset_seen = true;
       t.seen_frame = false;
     } else {
       t.released = bench.now;
@@ -997,7 +1003,11 @@ void tb_core_reset() {
     r.arrived.clear();
     r.stored.clear();
     r.stream.open = false;
-    for (auto& e : bench.tx[p].expect) e.optional = true;
+    bench.tx[p].reset_lost = 0;
+    for (auto& e : bench.tx[p].expect) {
+      e.optional = true;
+      e.tx_reset_seen = false;
+    }
     bench.tx[p].counters_void = true;
   }
   bench.injections.clear();
@@ -1554,9 +1564,13 @@ int tb_counter_check(int addr, int value) {
   if (window >= 0x08 && window <= 0x0F) {
     int p = int(window & 7);
     if ((offset == 0x20 || offset == 0x24) && bench.tx[p].counters_void) return 0;
-    if (offset == 0x28)
+    if (offset == 0x28) {
+      // Frames lost to a transmit reset that no later frame passed are still in the list.
+      uint64_t lost = bench.tx[p].reset_lost;
+      for (auto& e : bench.tx[p].expect) lost += e.tx_reset_seen;
       want = uint32_t(bench.tx[p].aborts_planted >= 0 ? bench.tx[p].aborts_planted
-                                                      : bench.tx[p].allow_abort ? v : 0);
+                                                      : bench.tx[p].allow_abort ? v : lost);
+    }
     if (offset == 0x14 && v >= want && v <= want + bench.rx[p].unseen) return 0;
   }
   if ((window & 0xF) == 0x7 && (offset == 0x0064 || offset == 0x0068)) return 0;

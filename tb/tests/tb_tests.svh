@@ -1471,6 +1471,23 @@ task automatic test_parity_abort();
   if (tb_tx_aborted(1) != 1) tb_fail($sformatf("parity_abort: %0d frames aborted on port 1", tb_tx_aborted(1)));
 endtask
 
+// A transmit reset by command 3 us into a 1,518-byte frame on port 1: the frame is cut on the
+// wire and counted in TX_ABORT.
+task automatic test_tx_reset_abort();
+  int unsigned value;
+  standard_setup();
+  tb_tx_disturb(1, 1);
+  tb_send_udp(0, host_mac(1, 1), host_mac(0, 1), -1, 32'h0A000001, 32'h0A000002, 7500, 53, 1476, 12);
+  @(posedge rgmii_tx_ctl[1]);
+  #3us;
+  reset_domains(1 << 8);
+  wait_phys_idle(100);
+  #5us;
+  tb_tx_disturb(1, 0);
+  reg_read(32'h090028, value);
+  if (value != 1) tb_fail($sformatf("tx_reset_abort: TX_ABORT of port 1 reads %0d, expected 1", value));
+endtask
+
 // Single and double ECC errors in live entries.
 task automatic test_ecc_errors();
   int way_single, way_double;
@@ -1568,6 +1585,7 @@ task automatic run_test(input string name);
     "counter_read_race":           test_counter_read_race();
     "queue_cap_lower":             test_queue_cap_lower();
     "mdio_transactions":           test_mdio_transactions();
+    "tx_reset_abort":              test_tx_reset_abort();
     "parity_abort":                test_parity_abort();
     "ecc_errors":                  test_ecc_errors();
     "shared_bucket_inserts":       test_shared_bucket_inserts();

@@ -14,7 +14,9 @@ module tb_mac;
   bit   rxc_running = 1'b1;
 
   always #5.0 core_clk = !core_clk;
-  always #4.0004 tx_clk = !tx_clk;
+  bit   tx_running = 1'b1;
+
+  always #4.0004 if (tx_running) tx_clk = !tx_clk;
   initial begin
     #1.7;
     forever begin
@@ -737,6 +739,8 @@ module tb_mac;
     check_counters("receive reset");
 
     // TRANSMIT-DOMAIN RESET IN MID-FRAME, A FRAME OFFERED IN THE FIRST CYCLE AFTER
+    // The frame is cut on the wire while its end is still to be taken. Its tail is taken after
+    // the release and dropped, and the frame counts in TX_FRAMES and TX_ABORT.
     random_frame(frame, 1400);
     fork
       tx_send(frame, 1'b0, 1'b0);
@@ -747,12 +751,44 @@ module tb_mac;
         tx_reset_pulse(16);
       end
     join
+    tx_abort_expected++;
     @(posedge core_clk);
     random_frame(frame, 90);
     tx_send(frame, 1'b0, 1'b1);
     wait_tx_drained("transmit reset");
     if (tx_short_cut != 1) fail($sformatf("%0d frames cut by the transmit reset seen on the wire, expected 1", tx_short_cut));
     check_counters("transmit reset");
+
+    // TRANSMIT PLL LOST WITH WHOLE FRAMES QUEUED
+    // Three frames of 100 bytes are taken whole. The first leaves, then tx_clk stops in the
+    // second frame's data and the reset is requested. The second frame is cut on the wire and
+    // the third is flushed from the FIFO, and both count in TX_ABORT.
+    begin
+      int seen_before;
+      seen_before = tx_seen;
+      random_frame(frame, 100);
+      tx_send(frame, 1'b0, 1'b1);
+      random_frame(frame, 100);
+      tx_send(frame, 1'b0, 1'b0);
+      random_frame(frame, 100);
+      tx_send(frame, 1'b0, 1'b0);
+      wait (tx_seen == seen_before + 1);
+      wait (tx_wire_active);
+      repeat (40) @(posedge tx_clk);
+      if (tx_words.size() != 0) fail("frames still offered when the transmit PLL is lost");
+      tx_cut_expected = 1'b1;
+      #3.3 tx_running = 1'b0;
+      #300 tx_request = 1'b1;
+      #1000 tx_running = 1'b1;
+      repeat (16) @(posedge tx_clk);
+      #3.3 tx_request = 1'b0;
+      tx_abort_expected += 2;
+    end
+    random_frame(frame, 70);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("transmit PLL lost");
+    if (tx_short_cut != 2) fail($sformatf("%0d frames cut by transmit resets seen on the wire, expected 2", tx_short_cut));
+    check_counters("transmit PLL lost");
 
     // TRANSMIT-DOMAIN RESET WHILE IDLE, A FRAME OFFERED IN THE FIRST CYCLE AFTER
     // tx_ready is high going in, so the check on it sees the port close ahead of the reset.
@@ -873,7 +909,7 @@ module tb_mac;
     tx_send(frame, 1'b0, 1'b1);
     wait_tx_drained("core reset during a frame");
     tx_pace = 0;
-    if (tx_short_cut != 2) fail($sformatf("%0d frames cut by resets seen on the wire, expected 2", tx_short_cut));
+    if (tx_short_cut != 3) fail($sformatf("%0d frames cut by resets seen on the wire, expected 3", tx_short_cut));
     check_counters("core reset during a frame");
 
     random_frame(frame, 500);
@@ -890,8 +926,29 @@ module tb_mac;
     tx_send(frame, 1'b0, 1'b1);
     wait_tx_drained("core reset during a preamble");
     tx_pace = 0;
-    if (tx_short_cut != 3) fail($sformatf("%0d frames cut by resets seen on the wire, expected 3", tx_short_cut));
+    if (tx_short_cut != 4) fail($sformatf("%0d frames cut by resets seen on the wire, expected 4", tx_short_cut));
     check_counters("core reset during a preamble");
+
+    // CORE RESET IN A DRAIN, THEN A TRANSMIT RESET
+    // With transmit disabled, a core reset cuts a frame that the transmitter is discarding,
+    // and the transmitter keeps draining it until the next start. A transmit reset then cuts
+    // that frame, which was taken before the core reset and must not count in TX_ABORT.
+    reg_access(1'b1, 8'h30, 32'h5, value);
+    repeat (20) @(posedge core_clk);
+    random_frame(frame, 1000);
+    fork
+      tx_send(frame, 1'b0, 1'b0);
+      begin
+        wait (tx_words.size() > 0 && tx_words.size() < 80);
+        core_reset_pulse();
+      end
+    join
+    repeat (60) @(posedge core_clk);
+    tx_reset_pulse(16);
+    random_frame(frame, 70);
+    tx_send(frame, 1'b0, 1'b1);
+    wait_tx_drained("transmit reset after a core reset");
+    check_counters("transmit reset after a core reset");
 
     // CORE-DOMAIN RESET IN MID-TRAFFIC, A TRANSFER IN THE FIRST CYCLE AFTER
     fork
