@@ -368,6 +368,41 @@ This holds once the domain's clock runs. Between configuration and the first edg
 and WE# are low and the DQ pins are driven. The forwarded SRAM clocks come from the same
 registers and stay low meanwhile, so the SRAMs see no edge and no access takes place.
 
+Inside the chip the transmit FIFOs meet the rule through the ordered transmit reset above.
+Four write ports do not meet it yet. Each learns of the far side's reset only through its
+FIFO's handshake, whose request crosses a two-flop synchronizer, so the port can still take
+a transfer in the first two or three of its own cycles after the far reset has asserted.
+What it takes is flushed with the rest of the FIFO. This is a known issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - Port
+     - Far reset
+     - Taken in reset, at most
+     - Outcome
+   * - receive FIFO write side, per port
+     - ``core_clk``
+     - two or three words
+     - part of a frame that the core reset loses anyway
+   * - engine lookup and command FIFOs, per slice
+     - ``sram_clk`` of the slice
+     - one lookup, two command beats
+     - the lookup's record is dropped with ``DROP_LOOKUP``, the command is discarded by the
+       restart
+   * - exception FIFO write side
+     - ``host_clk``
+     - two or three words
+     - part of a frame that the flush drops
+   * - injection FIFO write side
+     - ``core_clk``
+     - two or three entries
+     - the injection is refused with 0xC3
+
+The engine ports take one lookup because the core-side restart closes them one cycle after
+the SRAM reset asserts.
+
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 

@@ -50,7 +50,9 @@ a full four-phase handshake, and the first transfer after a reset of either side
 both ends empty and the pointers equal, however short the reset was.
 
 A transfer can still complete on the far side in the two or three cycles that the request
-takes to cross. That transfer is flushed with the rest. A side whose clock has stopped
+takes to cross. That transfer is flushed with the rest. For the receive FIFO at a core
+reset this breaks the rule that no port takes a transfer while the logic behind it is in
+reset, and it is listed as a known issue in Clocks and resets (Handshake). A side whose clock has stopped
 keeps its request up, because the request flop is set asynchronously by the reset, so the
 far side stays flushed until the clock returns and the reset ends. The transmit FIFO
 ``nf_mac_tx_fifo`` carries its own copy of this handshake, and its write port is closed by
