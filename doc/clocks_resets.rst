@@ -301,15 +301,16 @@ reach their flip-flops on primary clock lines, because they fan out to about 19,
 flip-flops. The buffer adds a global network's delay to the release, which the synchronous
 release covers like any other clock-to-flip-flop path of its domain.
 
-The transmit reset is ordered behind the core side of the transmit FIFOs (``nf_reset_ordered``).
-Its request first passes a two-flop synchronizer in ``core_clk``, whose output ``tx_hold``
-closes the write ports of all eight transmit FIFOs, and ``tx_rst`` asserts from the request
-and ``tx_hold`` together, a few nanoseconds after the ports have closed. ``tx_hold`` falls
-two or three core cycles after the request, while the FIFOs' own handshake keeps the ports
-closed until the read sides are flushed and running. A core reset sets ``tx_hold``, because
-the ports are closed anyway while the core is in reset, so ``tx_rst`` then follows its request
-directly, even with the core clock stopped. The core clock comes from the other PLL, so a
-lost transmit PLL closes the ports like the command does.
+The transmit reset is ordered behind the core side of the transmit FIFOs
+(``nf_reset_ordered``). Its request first passes a two-flop synchronizer in ``core_clk``,
+whose output ``tx_hold`` closes the write ports of all eight transmit FIFOs, and ``tx_rst``
+asserts from the request and ``tx_hold`` together, a few nanoseconds after the ports have
+closed. ``tx_hold`` falls two or three core cycles after the request, while the FIFOs' own
+handshake keeps the ports closed until the read sides are flushed and running. A core reset
+sets ``tx_hold``, because the ports are closed anyway while the core is in reset, so
+``tx_rst`` then follows its request directly, even with the core clock stopped. The core
+clock comes from the other PLL, so a lost transmit PLL closes the ports like the command
+does.
 
 .. list-table::
    :header-rows: 1

@@ -52,11 +52,12 @@ both ends empty and the pointers equal, however short the reset was.
 A transfer can still complete on the far side in the two or three cycles that the request
 takes to cross. That transfer is flushed with the rest. For the receive FIFO at a core
 reset this breaks the rule that no port takes a transfer while the logic behind it is in
-reset, and it is listed as a known issue in Clocks and resets (Handshake). A side whose clock has stopped
-keeps its request up, because the request flop is set asynchronously by the reset, so the
-far side stays flushed until the clock returns and the reset ends. The transmit FIFO
-``nf_mac_tx_fifo`` carries its own copy of this handshake, and its write port is closed by
-``tx_hold`` before a transmit reset asserts, so it takes no word in that window (see Resets).
+reset, and it is listed as a known issue in Clocks and resets (Handshake). A side whose
+clock has stopped keeps its request up, because the request flop is set asynchronously by
+the reset, so the far side stays flushed until the clock returns and the reset ends. The
+transmit FIFO ``nf_mac_tx_fifo`` carries its own copy of this handshake, and its write port
+is closed by ``tx_hold`` before a transmit reset asserts, so it takes no word in that
+window (see Resets).
 
 Receive path
 ------------
@@ -414,12 +415,11 @@ Counters
 
 The port registers its counting events (word taken with its byte count, frame end with its
 status, transmit frame end with its padded length and abort bit, frames cut by a transmit
-reset) and turns them into one
-increment for each counter, ``count_step``, indexed by word offset. The slice's
-``nf_mac_counters`` adds the increments of its four ports in one ``nf_counter_bank``, the
-same bank that holds the slice statistics (:doc:`host`). Slot ``16 lport + offset`` holds
-the counter at that word offset of local port ``lport``, so the bank has 64 slots, 40 of
-them counters, and its RAM of 64 words of 32 bits fits one DP16KD.
+reset) and turns them into one increment for each counter, ``count_step``, indexed by word
+offset. The slice's ``nf_mac_counters`` adds the increments of its four ports in one
+``nf_counter_bank``, the same bank that holds the slice statistics (:doc:`host`). Slot
+``16 lport + offset`` holds the counter at that word offset of local port ``lport``, so the
+bank has 64 slots, 40 of them counters, and its RAM of 64 words of 32 bits fits one DP16KD.
 
 Each counter keeps its low bits in a short counter of flip-flops and the rest in the RAM,
 where its low bits stay zero. A carry out of the low bits is held in a flag. A scan visits
@@ -442,12 +442,13 @@ Offset        Counter                           Most a cycle  Low bits
 ============  ================================  ============  ==========
 
 ``RX_ABORT`` can gain 2 in one cycle, when an abort word and a frame dropped whole by the
-receive domain arrive together. ``TX_ABORT`` gains up to 33 at a transmit reset (32 one-word
-frames in the FIFO and one in the transmitter) and then at most one a cycle, 96 in a round. ``TX_BYTES`` adds a frame's whole padded length at its end,
-which the 11-bit length limits to 2,047. The stream takes at most one word a cycle, and a
-frame of w words adds at most the larger of 60 and 8w bytes, so after the first frame end in
-a round the counter gains at most 60 bytes a cycle. A round of 64 cycles therefore adds at
-most 2,047 + 63 x 60 = 5,827, and 13 low bits (8,192) carry at most once.
+receive domain arrive together. ``TX_ABORT`` gains up to 33 at a transmit reset (32
+one-word frames in the FIFO and one in the transmitter) and then at most one a cycle, 96 in
+a round. ``TX_BYTES`` adds a frame's whole padded length at its end, which the 11-bit
+length limits to 2,047. The stream takes at most one word a cycle, and a frame of w words
+adds at most the larger of 60 and 8w bytes, so after the first frame end in a round the
+counter gains at most 60 bytes a cycle. A round of 64 cycles therefore adds at most
+2,047 + 63 x 60 = 5,827, and 13 low bits (8,192) carry at most once.
 
 A counter read is passed to the bank with its port and offset (``count_read``). The bank
 waits for the scan to reach the slot and answers with the RAM word being written back and

@@ -427,9 +427,11 @@ module nf_mac_port
   // FRAMES CUT BY A TRANSMIT RESET
   // Every frame whose start the port took and that the transmitter has not finished is lost
   // to a transmit reset. The count is taken in the fourth cycle of the hold, when the
-  // transmitter's counts have been frozen by the reset and have crossed. Frames taken before
-  // a core reset are left out: the flush after it drops those still in the FIFO, and a frame
-  // still in the transmitter then (stale) is not counted when a transmit reset cuts it.
+  // transmitter's counts have been frozen by the reset and have crossed. The port has been
+  // closed since the hold rose, so no abort end is counted in the same cycle. Frames taken
+  // before a core reset are left out: the flush after it drops those still in the FIFO, and
+  // a frame still in the transmitter then (stale) is not counted when a transmit reset cuts
+  // it.
   logic [5:0] started_sync, finished_sync;
   logic [5:0] started_count, finished_count;
   logic [5:0] opened;                            // frames whose start word the port took
@@ -550,7 +552,7 @@ module nf_mac_port
     count_step[6]  = 11'(rx_no_cell);
     count_step[8]  = 11'(tx_end_event);
     count_step[9]  = tx_end_total;
-    count_step[10] = 11'(tx_end_abort) + (cut_event ? 11'(cut_frames) : 11'd0);
+    count_step[10] = cut_event ? 11'(cut_frames) : 11'(tx_end_abort);
   end
 
   // REGISTER WINDOW
