@@ -150,3 +150,28 @@ Three of the six start at a block RAM output without its output register, whose 
 output is 4.1 to 4.3 ns of the budget. The others are mostly routing of a wide enable. The
 MAC port and the classifier passed in the earlier flow, so part of the loss is the flow's
 own cost (synchronous resets in logic, no wide-LUT muxes), which the placed design pays too.
+
+## MAC port with the ordered transmit reset and the cut-frame count
+
+The port gained `tx_hold` on its transmit stream and the count of frames cut by a transmit
+reset: two 6-bit Gray counts in the transmitter, their synchronizer and the core-side
+compare that feeds `TX_ABORT`. We ran `flow/ooc_unit.sh` on the port alone, one seed, on
+the sources before the change (`d90c23c`), on the first version (`801abff`) and on the
+landed one (`bb122cc`, the cut count selected into the step instead of added).
+
+| Figure | d90c23c | 801abff | bb122cc |
+| --- | --- | --- | --- |
+| LUTs | 778 | 879 | 878 |
+| Flip-flops | 795 | 858 | 858 |
+| Block RAMs | 4 | 4 | 4 |
+| `core_clk` (target 133.3) | 114.4 MHz | 121.0 MHz | 121.4 MHz |
+| `tx_clk` (target 166.7) | 169.3 MHz | 163.5 MHz | 178.7 MHz |
+| `rgmii_rxc` (target 166.7) | 196.1 MHz | 196.7 MHz | 162.9 MHz |
+
+The change costs about 100 LUTs and 63 flip-flops a port, 800 LUTs over the eight. The clock
+figures move with the placement alone. At `801abff` the `tx_clk` path ran from the FIFO's
+read-side reset handshake through the transmitter's `word_ready` to the block RAM's read
+enable, six LUTs and 4.39 ns of routing, the same kind of path as before the change. A trial
+with the transmitter's start and discard events registered reached 165.6 MHz and was not
+kept. At `bb122cc` the receive path, which the change does not touch, fell to 162.9 MHz
+with 4.66 of its 6.14 ns in routing. Every clock still meets its real frequency.
