@@ -236,7 +236,8 @@ Top-level tests
      - ``CT_HOST_CMD`` delete of an idle flow, and of a flow with frames in flight
      - the idle flow's next record misses, the busy flow's records each hit or miss, no
        stall
-     - CI
+     - CI, idle flow only. The delete of a busy flow is not written, because the model has
+       no way yet to accept either outcome for its records.
    * - ``host_delete_open_lookups``
      - concurrency
      - ``CT_HOST_CMD`` delete written while other flows' lookups are open
