@@ -218,10 +218,14 @@ Only four kinds of crossing are used:
      - ``wd_clk``, every domain
      - reset synchronizer
      - asynchronous assertion, synchronized release
-   * - transmit reset request
-     - ``wd_clk``, ``core_clk``
+   * - reset requests of the core, host, transmit and SRAM domains
+     - ``wd_clk``, each domain that writes into the reset domain
      - level
-     - ``tx_hold``, which closes the transmit FIFOs before ``tx_rst`` asserts
+     - holds that close the write ports before the reset asserts, see Resets
+   * - holds
+     - each writing domain, the reset domain
+     - reset synchronizer
+     - gate the reset's asynchronous assertion
    * - reset flags and flush acknowledgments
      - between neighbours, and into ``wd_clk``
      - level
@@ -301,16 +305,50 @@ reach their flip-flops on primary clock lines, because they fan out to about 19,
 flip-flops. The buffer adds a global network's delay to the release, which the synchronous
 release covers like any other clock-to-flip-flop path of its domain.
 
-The transmit reset is ordered behind the core side of the transmit FIFOs
-(``nf_reset_ordered``). Its request first passes a two-flop synchronizer in ``core_clk``,
-whose output ``tx_hold`` closes the write ports of all eight transmit FIFOs, and ``tx_rst``
-asserts from the request and ``tx_hold`` together, a few nanoseconds after the ports have
-closed. ``tx_hold`` falls two or three core cycles after the request, while the FIFOs' own
-handshake keeps the ports closed until the read sides are flushed and running. A core reset
-sets ``tx_hold``, because the ports are closed anyway while the core is in reset, so
-``tx_rst`` then follows its request directly, even with the core clock stopped. The core
-clock comes from the other PLL, so a lost transmit PLL closes the ports like the command
-does.
+The reset of every domain that others write into is ordered behind its writers
+(``nf_reset_ordered``). The request first passes a two-flop synchronizer in each writing
+clock, whose output (a hold) closes that writer's ports into the domain, and the reset
+asserts from the request and every hold together, a few nanoseconds after the last port
+has closed. A hold falls two or three of its cycles after the request, while the FIFOs' own
+handshakes keep the ports closed until the far sides are flushed and running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - Reset
+     - Writers
+     - Hold
+     - Ports closed
+   * - ``core_rst``
+     - ``host_clk``, ``rx_clk[p]``
+     - ``core_hold`` in the bridge and in each MAC port
+     - injection FIFO, receive FIFOs
+   * - ``host_rst``
+     - ``core_clk``
+     - ``host_hold``
+     - exception FIFO
+   * - ``tx_rst``
+     - ``core_clk``
+     - ``tx_hold``
+     - transmit FIFOs
+   * - ``sram_rst``, per slice
+     - ``core_clk``
+     - ``sram_hold``
+     - engine lookup and command FIFOs
+
+A writer's own reset sets its hold, because its ports are closed anyway while it is in
+reset. A writer in reset therefore never holds a reset back, and neither does one whose
+clock loss has been seen, since a lost clock resets its domain. The one exception is
+``host_hold``, which the core reset does not set, because the core reset waits on the
+bridge's ``core_hold``, which the host reset sets, and the two asynchronous sets would form
+a loop. A clock that stops before its loss is seen would still hold the reset back, so the
+controller also lets the reset assert once its request has been up for two ``wd_clk``
+cycles (at least 687 ns). A running writer raises its hold within three of its cycles
+(50 ns at 60 MHz), long before that, and a stopped clock takes no transfer. This bound
+covers ``host_hold`` with the core clock stopped. It matters most for the core reset after
+a core PLL unlock, because the receive clocks are watched from the core, so with the core
+clock stopped the loss of a receive clock would never be seen.
 
 .. list-table::
    :header-rows: 1
@@ -369,40 +407,11 @@ This holds once the domain's clock runs. Between configuration and the first edg
 and WE# are low and the DQ pins are driven. The forwarded SRAM clocks come from the same
 registers and stay low meanwhile, so the SRAMs see no edge and no access takes place.
 
-Inside the chip the transmit FIFOs meet the rule through the ordered transmit reset above.
-Four write ports do not meet it yet. Each learns of the far side's reset only through its
-FIFO's handshake, whose request crosses a two-flop synchronizer, so the port can still take
-a transfer in the first two or three of its own cycles after the far reset has asserted.
-What it takes is flushed with the rest of the FIFO. This is a known issue.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 24 30
-
-   * - Port
-     - Far reset
-     - Taken in reset, at most
-     - Outcome
-   * - receive FIFO write side, per port
-     - ``core_clk``
-     - two or three words
-     - part of a frame that the core reset loses anyway
-   * - engine lookup and command FIFOs, per slice
-     - ``sram_clk`` of the slice
-     - one lookup, two command beats
-     - the lookup's record is dropped with ``DROP_LOOKUP``, the command is discarded by the
-       restart
-   * - exception FIFO write side
-     - ``host_clk``
-     - two or three words
-     - part of a frame that the flush drops
-   * - injection FIFO write side
-     - ``core_clk``
-     - two or three entries
-     - the injection is refused with 0xC3
-
-The engine ports take one lookup because the core-side restart closes them one cycle after
-the SRAM reset asserts.
+Inside the chip every write port into a domain is closed by its hold before the domain's
+reset asserts (see Resets), so the FIFO handshake above only has to flush. One case is left
+open. A writer clock that stops without its loss being seen, and runs again while the far
+domain is still in reset, raises its hold only at its second edge, so it can take a transfer
+at its first two edges, which the flush then drops. This is a known issue.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~

@@ -261,6 +261,10 @@ valid/ready pair that transfers when both are high.
      - in
      - 1
      - SRAM clock and its reset (active high, released synchronously)
+   * - ``sram_hold``
+     - in
+     - 1
+     - core side, closes the lookup and command FIFOs; high from before ``sram_rst`` asserts
    * - ``lookup_valid``, ``lookup_ready``
      - in, out
      - 1

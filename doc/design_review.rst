@@ -222,3 +222,6 @@ have not been through a review:
 - a cancel close keeps a zero mask but no longer zero words, and the upper key halves of an
   engine hit come from the record's own key, which every match mode requires to be equal
   (:doc:`fwlb`)
+- the core, host, transmit and SRAM resets assert only once every domain that writes into
+  them holds its ports closed, or two ``wd_clk`` cycles after the request, so the core reset
+  waits on the bridge and on all eight receive clocks (:doc:`clocks_resets`)

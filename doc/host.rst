@@ -330,6 +330,11 @@ Ports
      - in
      - 1 each
      - domain resets from ``nf_reset_ctrl``
+   * - ``host_hold``, ``core_hold``
+     - in
+     - 1 each
+     - from ``nf_reset_ctrl``, close the exception FIFO (``core_clk``) and the injection
+       FIFO (``host_clk``) before the far side's reset asserts
    * - ``usb_d``
      - inout
      - 8
@@ -470,6 +475,18 @@ Ports
      - out
      - 1, 1, 1, 2
      - resets released in their own clocks
+   * - ``tx_hold``, ``sram_hold``, ``host_hold``
+     - out
+     - 1, 2, 1
+     - ``core_clk``, the core's write ports into the domain closed
+   * - ``core_hold``
+     - out
+     - 1
+     - ``host_clk``, the injection FIFO's write port closed
+   * - ``rx_core_hold``
+     - in
+     - 8
+     - from the MAC ports, each receive FIFO's write port closed
 
 ``nf_slice_stats``
 ~~~~~~~~~~~~~~~~~~
@@ -682,12 +699,16 @@ simulated time. It stops with a non-zero status at the first 20 failures, at a t
   its cause is present
 - a stopped transmit clock with busy queues, released after 14 µs, and still released 8,000
   cycles after link-down has emptied the queues and the host has re-armed
-- relay outputs low while the watchdog domain is in reset and during a core reset.
+- relay outputs low while the watchdog domain is in reset and during a core reset
+- a host reset that asserts while the exception FIFO takes a frame word every cycle, and
+  eight core resets by PLL unlock during injected frames of 1,518 bytes, with checks that
+  the exception FIFO takes no word while ``host_rst`` is high and the injection FIFO no
+  entry while ``core_rst`` is high.
 
 The testbench was seen to fail on a copy of the RTL with the engine counters' low part cut
 to 6 bits, and on a copy whose re-arm cleared a release while its cause was present.
 
-Not covered: a reset in the middle of an exception message or an injected frame, a counter
+Not covered: a reset in the middle of an exception message, a counter
 wrapping at 2^32, the ``exc_rate_load`` pulse and the host activity LED, and a four-state
 run. The first access after a reset of a receive, transmit or SRAM domain lies in those
 domains' own units. Here only the controller's reset requests are checked.

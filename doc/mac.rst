@@ -50,14 +50,12 @@ a full four-phase handshake, and the first transfer after a reset of either side
 both ends empty and the pointers equal, however short the reset was.
 
 A transfer can still complete on the far side in the two or three cycles that the request
-takes to cross. That transfer is flushed with the rest. For the receive FIFO at a core
-reset this breaks the rule that no port takes a transfer while the logic behind it is in
-reset, and it is listed as a known issue in Clocks and resets (Handshake). A side whose
-clock has stopped keeps its request up, because the request flop is set asynchronously by
-the reset, so the far side stays flushed until the clock returns and the reset ends. The
-transmit FIFO ``nf_mac_tx_fifo`` carries its own copy of this handshake, and its write port
-is closed by ``tx_hold`` before a transmit reset asserts, so it takes no word in that
-window (see Resets).
+takes to cross. That transfer is flushed with the rest. A side whose clock has stopped keeps
+its request up, because the request flop is set asynchronously by the reset, so the far
+side stays flushed until the clock returns and the reset ends. The transmit FIFO
+``nf_mac_tx_fifo`` carries its own copy of this handshake. The write ports of both FIFOs are
+closed by a hold before the read side's reset asserts (``core_hold`` for the receive FIFO,
+``tx_hold`` for the transmit FIFO), so neither takes a word in that window (see Resets).
 
 Receive path
 ------------
@@ -238,7 +236,11 @@ Core domain        Counters and ``CONFIG`` return to their reset values, and the
 =================  ======================================================================
 
 ``rx_reset`` must be asserted at power-up together with the other resets. Neither stream
-port takes a transfer while the core domain is in reset. The transmit port also closes on
+port takes a transfer while the core domain is in reset. The receive FIFO's write side
+closes on ``core_hold``, which the port forms from the core reset request (``core_request``)
+in a two-flop synchronizer on ``rgmii_rxc``, set by the receive reset. The core reset must
+assert only while ``core_hold`` is high, and the reset controller waits for it from all
+eight ports, for two ``wd_clk`` cycles at most (see Clocks and resets). The transmit port also closes on
 ``tx_hold``, a core-side level that must rise before ``tx_rst`` asserts and stay high for at
 least five core cycles, by which time the FIFO's own handshake keeps the port closed until
 the read side runs again. The reset controller forms both from one request
@@ -338,6 +340,14 @@ Interface
      - in
      - 1
      - core-domain reset, released synchronously to ``core_clk``
+   * - ``core_request``
+     - in
+     - 1
+     - asynchronous, a core reset is requested
+   * - ``core_hold``
+     - out
+     - 1
+     - receive side, the receive FIFO's write port closed; set by the receive reset
    * - ``rx_*``
      - out
      -

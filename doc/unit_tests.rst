@@ -75,7 +75,9 @@ We check the following:
 * after power-up and after an SRAM-domain reset, that ``lookup_ready`` stays low until the
   invalidation ends, that this takes at least 209,714 SRAM cycles with exactly 209,714
   writes and no read, that every key word 1 then reads zero, and that the lookup offered
-  in the first cycle after ``table_reset`` falls is accepted.
+  in the first cycle after ``table_reset`` falls is accepted;
+* that neither the lookup FIFO nor the command FIFO takes a word while the engine is in
+  reset. The SRAM-domain reset is requested through ``nf_reset_ordered``, as in the chip.
 
 The table is filled to 45% (48% in the long run) through the SRAM model before traffic, so
 walks and queue-full failures occur. The arrival tick starts at 0xFF00 and crosses the
@@ -123,7 +125,9 @@ With transmit disabled, eight frames of 2,040 bytes, each followed by 64 one-wor
 make ``TX_BYTES`` grow at its fastest (5,820 bytes in 64 cycles), which its 13 low bits in
 the counter bank must carry. The phase fails with 12.
 The transmit reset is requested through ``nf_reset_ordered``, as in the chip, and
-``tx_ready`` must be low at every core edge at which ``core_rst`` or ``tx_rst`` is high.
+``tx_ready`` must be low at every core edge at which ``core_rst`` or ``tx_rst`` is high. The
+core reset asserts only once the port's ``core_hold`` is high, and the receive FIFO must take
+no word at an ``rgmii_rxc`` edge at which ``core_rst`` is high.
 Transmit resets cut a frame whose end is still to be taken, and, with ``tx_clk`` stopped as
 by a lost PLL, a frame on the wire with a whole frame behind it in the FIFO. A further one
 follows a core reset that cut a frame being discarded with transmit disabled. ``TX_ABORT``

@@ -4,6 +4,8 @@ module nf_reset_ordered (
   input  logic near_rst,
   input  logic far_clk,
   input  logic request,           // asynchronous, active high
+  input  logic other_holds,       // asynchronous, holds formed by other near sides, all high
+  input  logic overdue,           // asynchronous, the request has been up for two wd_clk cycles
   output logic near_hold,         // near side, ports to the far domain closed
   output logic far_rst
 );
@@ -19,10 +21,13 @@ module nf_reset_ordered (
     .sync_out (near_hold)
   );
 
-  // The hold falls only after the request has fallen, so the gate never pulses high.
+  // A running near clock raises its hold within three of its cycles, long before the request
+  // is overdue. A near clock that has not done so by then has stopped and takes no transfer,
+  // so the far reset stops waiting for it. Every hold falls only after the request has fallen,
+  // so the gate never pulses high.
   nf_reset_sync far_sync (
     .clk     (far_clk),
-    .rst_in  (request && near_hold),
+    .rst_in  (request && ((near_hold && other_holds) || overdue)),
     .rst_out (far_rst)
   );
 

@@ -7,6 +7,7 @@ module nf_conn_core_if
   input  logic                   core_rst,
   input  logic                   sram_clk,
   input  logic                   sram_rst,
+  input  logic                   sram_hold,           // core side, sram_rst may assert only while high
 
   // dispatcher
   input  logic                   lookup_valid,
@@ -171,7 +172,7 @@ module nf_conn_core_if
   assign lost_pending = restarting && restart_held && responded != issued;
   assign table_reset  = restarting;
   assign table_ready  = status_core.ready;
-  assign lookup_ready = !restarting && !host_pending && !host_sent && fifo_lookup_ready &&
+  assign lookup_ready = !restarting && !sram_hold && !host_pending && !host_sent && fifo_lookup_ready &&
                         5'(issued - finished_core) < 5'(CT_CREDITS);
   assign lookup_fire  = lookup_valid && lookup_ready;
   assign lookup_tag   = issued[3:0];
@@ -290,11 +291,17 @@ module nf_conn_core_if
     endcase
   end
 
+  // Both write ports close on the hold, before an SRAM-domain reset asserts, because the
+  // restart closes them only in the cycles after the reset has asserted.
+  logic command_fifo_ready;
+
+  assign command_beat_ready = command_fifo_ready && !sram_hold;
+
   nf_async_fifo #(.WIDTH(64), .DEPTH_LOG2(7)) command_fifo (
     .wr_clk   (core_clk),
     .wr_rst   (core_rst),
-    .wr_valid (command_busy),
-    .wr_ready (command_beat_ready),
+    .wr_valid (command_busy && !sram_hold),
+    .wr_ready (command_fifo_ready),
     .wr_data  (command_beat),
     .rd_clk   (sram_clk),
     .rd_rst   (sram_side_rst),

@@ -7,6 +7,7 @@ module nf_conn_unit
   input  logic                 core_rst,
   input  logic                 sram_clk,
   input  logic                 sram_rst,
+  input  logic                 sram_hold,        // core side, an SRAM-domain reset is requested
 
   input  logic                 lookup_valid,
   output logic                 lookup_ready,
@@ -64,6 +65,7 @@ module nf_conn_unit
     .core_rst             (core_rst),
     .sram_clk             (sram_clk),
     .sram_rst             (sram_rst),
+    .sram_hold            (sram_hold),
     .lookup_valid         (lookup_valid),
     .lookup_ready         (lookup_ready),
     .lookup               (lookup),

@@ -8,6 +8,8 @@ module nf_bridge
   input  logic                   core_clk,
   input  logic                   core_rst,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                   host_hold,      // core_clk, the exception FIFO's write port closed
+  input  logic                   core_hold,      // host_clk, the injection FIFO's write port closed
 
   // USB FIFO pins, host_clk
   inout  wire  [7:0]             usb_d,
@@ -139,16 +141,21 @@ module nf_bridge
   // [34] marking the last and [33:32] its byte count less one.
   logic        inj_wr_valid;
   logic        inj_wr_ready;
+  logic        inj_fifo_ready;
   logic [35:0] inj_wr_data;
   logic        inj_rd_valid;
   logic        inj_rd_ready;
   logic [35:0] inj_rd_data;
 
+  // The port closes on the hold, before a core reset asserts, because the FIFO's own
+  // handshake would close it only once the reset has crossed back.
+  assign inj_wr_ready = inj_fifo_ready && !core_hold;
+
   nf_async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) inject_fifo (
     .wr_clk   (host_clk),
     .wr_rst   (host_rst),
-    .wr_valid (inj_wr_valid),
-    .wr_ready (inj_wr_ready),
+    .wr_valid (inj_wr_valid && !core_hold),
+    .wr_ready (inj_fifo_ready),
     .wr_data  (inj_wr_data),
     .rd_clk   (core_clk),
     .rd_rst   (core_rst),
@@ -161,7 +168,9 @@ module nf_bridge
   // Both slices share one FIFO, whose write side runs on core_clk. A slice that shows a
   // first word is given the FIFO from the next cycle until its last word has been taken,
   // and the slices take turns when both wait. A word of a slice without the FIFO that is
-  // not a first word is taken and dropped, as the FIFO itself does outside a frame.
+  // not a first word is taken and dropped, as the FIFO itself does outside a frame. The
+  // FIFO is offered nothing while host_hold is up, so it takes no word once a host reset is
+  // about to assert.
   logic [1:0]  writer;                  // one-hot, the slice that owns the write side
   logic        writer_turn;
   logic        writer_slice;
@@ -196,7 +205,7 @@ module nf_bridge
   nf_exc_fifo exception_fifo (
     .wr_clk     (core_clk),
     .wr_rst     (core_rst),
-    .wr_valid   ((exc_valid & writer) != '0),
+    .wr_valid   ((exc_valid & writer) != '0 && !host_hold),
     .wr_ready   (fifo_ready),
     .wr_data    (exc_data[writer_slice]),
     .wr_sop     (exc_sop[writer_slice]),

@@ -8,6 +8,8 @@ module nf_host
   input  logic              core_clk,
   input  logic              core_rst,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic              host_hold,          // core_clk, a host reset is requested
+  input  logic              core_hold,          // host_clk, a core reset is requested
   input  logic              wd_clk,
   input  logic              wd_rst,
   input  logic              tx_clk,
@@ -100,6 +102,8 @@ module nf_host
     .host_rst    (host_rst),
     .core_clk    (core_clk),
     .core_rst    (core_rst),
+    .host_hold   (host_hold),
+    .core_hold   (core_hold),
     .usb_d       (usb_d),
     .usb_rxf_n   (usb_rxf_n),
     .usb_txe_n   (usb_txe_n),

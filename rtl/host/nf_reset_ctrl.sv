@@ -25,7 +25,11 @@ module nf_reset_ctrl (
   output logic        host_rst,
   output logic        tx_rst,
   output logic        tx_hold,            // core side, the transmit FIFOs' write ports closed
-  output logic [1:0]  sram_rst
+  output logic [1:0]  sram_rst,
+  output logic [1:0]  sram_hold,          // core side, the engine FIFOs' write ports closed
+  output logic        host_hold,          // core side, the exception FIFO's write port closed
+  output logic        core_hold,          // host side, the injection FIFO's write port closed
+  input  logic [7:0]  rx_core_hold        // receive side of each port, its FIFO's write port closed
 );
 
   localparam int TX     = 8;
@@ -41,6 +45,8 @@ module nf_reset_ctrl (
   logic       power_rst = 1'b1;
   logic       ack = 1'b0;
   logic [12:0] request = '1;
+  logic [HOST:TX] request_seen = '1;
+  logic [HOST:TX] overdue = '1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
@@ -116,25 +122,34 @@ module nf_reset_ctrl (
   logic             mark;
   logic [12:0][1:0] quiet;
   logic [12:0]      cause;
+  logic [12:0]      release_now;
 
-  assign cause = clock_cause | command_cause;
-  assign mark  = period == 4'd15;
+  assign cause       = clock_cause | command_cause;
+  assign mark        = period == 4'd15;
 
+  always_comb begin
+    for (int d = 0; d < 13; d++) release_now[d] = !cause[d] && quiet[d][1] && flushed[d] && release_gate[d];
+  end
+
+  // A request is overdue once it has been up for two cycles, and it stops being overdue at
+  // the edge that drops it, so a request raised again at the next edge never finds it set.
   always_ff @(posedge clk or posedge power_rst) begin
     if (power_rst) begin
-      period  <= '0;
-      quiet   <= '0;
-      request <= '1;
+      period       <= '0;
+      quiet        <= '0;
+      request      <= '1;
+      request_seen <= '1;
+      overdue      <= '1;
     end else begin
-      period <= period + 1'b1;
+      period       <= period + 1'b1;
+      request_seen <= request[HOST:TX];
+      overdue      <= request[HOST:TX] & request_seen & ~release_now[HOST:TX];
       for (int d = 0; d < 13; d++) begin
         if (cause[d])                    quiet[d] <= '0;
         else if (mark && !quiet[d][1])   quiet[d] <= quiet[d] + 1'b1;
 
-        if (cause[d])
-          request[d] <= 1'b1;
-        else if (quiet[d][1] && flushed[d] && release_gate[d])
-          request[d] <= 1'b0;
+        if (cause[d])            request[d] <= 1'b1;
+        else if (release_now[d]) request[d] <= 1'b0;
       end
     end
   end
@@ -176,39 +191,66 @@ module nf_reset_ctrl (
   assign reset_request = request;
 
   // DOMAIN SYNCHRONIZERS
-  nf_reset_sync core_sync (
-    .clk     (core_clk),
-    .rst_in  (reset_request[CORE]),
-    .rst_out (core_rst)
+  // Each reset asserts only after every neighbour that writes into the domain has closed its
+  // ports to it, so no FIFO takes a transfer while its read side is in reset. The core waits
+  // for the bridge and the eight receive sides, whose holds are formed in the ports.
+  nf_reset_ordered core_order (
+    .near_clk    (host_clk),
+    .near_rst    (host_rst),
+    .far_clk     (core_clk),
+    .request     (reset_request[CORE]),
+    .other_holds (&rx_core_hold),
+    .overdue     (overdue[CORE]),
+    .near_hold   (core_hold),
+    .far_rst     (core_rst)
   );
 
-  nf_reset_sync host_sync (
-    .clk     (host_clk),
-    .rst_in  (reset_request[HOST]),
-    .rst_out (host_rst)
+  // The core's hold for the host reset is not set by the core reset, because the core reset
+  // waits on the bridge's hold, which the host reset sets, and the two asynchronous sets
+  // would close a loop. A stopped core clock then holds the host reset back for two wd_clk
+  // cycles at most.
+  nf_reset_ordered host_order (
+    .near_clk    (core_clk),
+    .near_rst    (1'b0),
+    .far_clk     (host_clk),
+    .request     (reset_request[HOST]),
+    .other_holds (1'b1),
+    .overdue     (overdue[HOST]),
+    .near_hold   (host_hold),
+    .far_rst     (host_rst)
   );
 
-  // The transmit reset asserts only after the core has closed its ports to the transmit
-  // FIFOs, so no word is taken while the read side is in reset.
   nf_reset_ordered tx_order (
-    .near_clk  (core_clk),
-    .near_rst  (core_rst),
-    .far_clk   (tx_clk),
-    .request   (reset_request[TX]),
-    .near_hold (tx_hold),
-    .far_rst   (tx_rst)
+    .near_clk    (core_clk),
+    .near_rst    (core_rst),
+    .far_clk     (tx_clk),
+    .request     (reset_request[TX]),
+    .other_holds (1'b1),
+    .overdue     (overdue[TX]),
+    .near_hold   (tx_hold),
+    .far_rst     (tx_rst)
   );
 
-  nf_reset_sync sram_a_sync (
-    .clk     (sram_clk),
-    .rst_in  (reset_request[SRAM_A]),
-    .rst_out (sram_rst[0])
+  nf_reset_ordered sram_a_order (
+    .near_clk    (core_clk),
+    .near_rst    (core_rst),
+    .far_clk     (sram_clk),
+    .request     (reset_request[SRAM_A]),
+    .other_holds (1'b1),
+    .overdue     (overdue[SRAM_A]),
+    .near_hold   (sram_hold[0]),
+    .far_rst     (sram_rst[0])
   );
 
-  nf_reset_sync sram_b_sync (
-    .clk     (sram_clk),
-    .rst_in  (reset_request[SRAM_B]),
-    .rst_out (sram_rst[1])
+  nf_reset_ordered sram_b_order (
+    .near_clk    (core_clk),
+    .near_rst    (core_rst),
+    .far_clk     (sram_clk),
+    .request     (reset_request[SRAM_B]),
+    .other_holds (1'b1),
+    .overdue     (overdue[SRAM_B]),
+    .near_hold   (sram_hold[1]),
+    .far_rst     (sram_rst[1])
   );
 
 endmodule

@@ -18,6 +18,8 @@ module nf_mac_port
   input  logic              tx_hold,           // core side, tx_rst may assert only while high
   input  logic              core_clk,
   input  logic              core_rst,
+  input  logic              core_request,      // asynchronous, core_rst may assert only once core_hold is high
+  output logic              core_hold,         // receive side, the receive FIFO's write port closed
 
   output logic              rx_valid,
   input  logic              rx_ready,
@@ -165,10 +167,24 @@ module nf_mac_port
   always_ff @(posedge rgmii_rxc) rx_activity <= rx_activity + 1'b1;
 
   // RECEIVE CROSSING
+  // The write port closes on core_hold, before a core reset asserts, because the FIFO's own
+  // handshake would close it only once the reset has crossed back. The hold is set by the
+  // receive reset, so a port whose clock is lost does not hold the core reset back once
+  // the loss is seen.
+  logic        write_ready;
   logic        fifo_valid;
   logic        fifo_ready;
   logic [71:0] fifo_word;
   logic        lost_core;
+
+  nf_sync #(.RESET_VALUE(1'b1)) core_hold_stage (
+    .clk      (rgmii_rxc),
+    .rst      (rx_rst),
+    .async_in (core_request),
+    .sync_out (core_hold)
+  );
+
+  assign mac_ready = write_ready && !core_hold;
 
   nf_async_fifo #(
     .WIDTH           (72),
@@ -177,8 +193,8 @@ module nf_mac_port
   ) rx_fifo (
     .wr_clk   (rgmii_rxc),
     .wr_rst   (rx_rst),
-    .wr_valid (mac_valid),
-    .wr_ready (mac_ready),
+    .wr_valid (mac_valid && !core_hold),
+    .wr_ready (write_ready),
     .wr_data  (rx_pack(mac_data, mac_sop, mac_eop, mac_bytes, mac_status)),
     .rd_clk   (core_clk),
     .rd_rst   (core_rst),

@@ -9,6 +9,9 @@ module nf_slice
   input  logic              core_rst,
   input  logic              sram_clk,
   input  logic              sram_rst,
+  input  logic              sram_hold,       // an SRAM-domain reset is requested, core side
+  input  logic              core_request,    // asynchronous, a core reset is requested
+  output logic [3:0]        rx_core_hold,    // receive side of each port, its FIFO closed for a core reset
   input  logic              tx_clk,
   input  logic              tx_rst,
   input  logic              tx_hold,         // a transmit reset is requested, core side
@@ -159,6 +162,8 @@ module nf_slice
       .tx_hold         (tx_hold),
       .core_clk        (core_clk),
       .core_rst        (core_rst),
+      .core_request    (core_request),
+      .core_hold       (rx_core_hold[lport]),
       .rx_valid        (rx_valid[lport]),
       .rx_ready        (rx_ready[lport]),
       .rx_data         (rx_data[lport]),
@@ -482,6 +487,7 @@ module nf_slice
     .core_rst      (core_rst),
     .sram_clk      (sram_clk),
     .sram_rst      (sram_rst),
+    .sram_hold     (sram_hold),
     .lookup_valid  (lookup_valid),
     .lookup_ready  (lookup_ready),
     .lookup        (lookup),

@@ -67,13 +67,17 @@ module canopy_nf (
 
   // RESETS
   logic        wd_rst;
-  /* verilator lint_off UNUSEDSIGNAL */  // bits 12:8 reach their domains through the controller's own synchronizers
-  logic [12:0] reset_request;               // [7:0] receive domains, asynchronous
+  /* verilator lint_off UNUSEDSIGNAL */  // bits 12, 10:8 reach their domains through the controller's own synchronizers
+  logic [12:0] reset_request;               // [7:0] receive domains, [11] core, asynchronous
   /* verilator lint_on UNUSEDSIGNAL */
   logic        tx_rst;
   logic        tx_rst_local;
   logic        tx_hold;
   logic [1:0]  sram_rst;
+  logic [1:0]  sram_hold;
+  logic        host_hold;
+  logic        core_hold;
+  logic [7:0]  rx_core_hold;
   logic        core_rst;
   logic        core_rst_local;
   logic        host_rst;
@@ -86,7 +90,8 @@ module canopy_nf (
   logic        reset_ack;
 
   // Every crossing flushes both of its ends through its own reset handshake, so no domain
-  // waits on a neighbour here.
+  // waits on a neighbour to be released. A reset asserts only once the neighbours that write
+  // into its domain hold their ports closed.
   nf_reset_ctrl reset_ctrl (
     .clk             (wd_clk),
     .wd_rst          (wd_rst),
@@ -109,7 +114,11 @@ module canopy_nf (
     .host_rst        (host_rst),
     .tx_rst          (tx_rst_local),
     .tx_hold         (tx_hold),
-    .sram_rst        (sram_rst)
+    .sram_rst        (sram_rst),
+    .sram_hold       (sram_hold),
+    .host_hold       (host_hold),
+    .core_hold       (core_hold),
+    .rx_core_hold    (rx_core_hold)
   );
 
   // RESET BUFFERS
@@ -179,6 +188,8 @@ module canopy_nf (
     .host_rst         (host_rst),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .host_hold        (host_hold),
+    .core_hold        (core_hold),
     .wd_clk           (wd_clk),
     .wd_rst           (wd_rst),
     .tx_clk           (tx_clk),
@@ -256,6 +267,9 @@ module canopy_nf (
     .core_rst         (core_rst),
     .sram_clk         (sram_clk),
     .sram_rst         (sram_rst[0]),
+    .sram_hold        (sram_hold[0]),
+    .core_request     (reset_request[11]),
+    .rx_core_hold     (rx_core_hold[3:0]),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
     .tx_hold          (tx_hold),
@@ -324,6 +338,9 @@ module canopy_nf (
     .core_rst         (core_rst),
     .sram_clk         (sram_clk),
     .sram_rst         (sram_rst[1]),
+    .sram_hold        (sram_hold[1]),
+    .core_request     (reset_request[11]),
+    .rx_core_hold     (rx_core_hold[7:4]),
     .tx_clk           (tx_clk),
     .tx_rst           (tx_rst),
     .tx_hold          (tx_hold),

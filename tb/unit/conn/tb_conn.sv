@@ -16,9 +16,24 @@ module tb_conn;
   end
 
   // RESETS
+  // The SRAM-domain reset is requested as by the reset controller and ordered by the
+  // controller's own module.
   logic core_rst = 1'b1;
-  logic sram_rst = 1'b1;
+  logic sram_request = 1'b1;
+  logic sram_hold;
+  logic sram_rst;
   bit   sram_reset_request;
+
+  nf_reset_ordered sram_order (
+    .near_clk    (core_clk),
+    .near_rst    (core_rst),
+    .far_clk     (sram_clk),
+    .request     (sram_request),
+    .other_holds (1'b1),
+    .overdue     (1'b0),
+    .near_hold   (sram_hold),
+    .far_rst     (sram_rst)
+  );
 
   initial begin
     repeat (8) @(posedge core_clk);
@@ -28,7 +43,7 @@ module tb_conn;
   int sram_start = 10;
   always @(posedge sram_clk) begin
     if (sram_start != 0) sram_start <= sram_start - 1;
-    sram_rst <= sram_start != 0 || sram_reset_request;
+    sram_request <= sram_start != 0 || sram_reset_request;
   end
 
   // UNIT
@@ -49,7 +64,7 @@ module tb_conn;
   logic [1:0]  sram_clk_out;
 
   nf_conn_unit dut (
-    .core_clk, .core_rst, .sram_clk, .sram_rst,
+    .core_clk, .core_rst, .sram_clk, .sram_rst, .sram_hold,
     .lookup_valid, .lookup_ready, .lookup, .lookup_tag,
     .resp_valid, .resp_ready, .resp, .close_valid, .close_ready, .close,
     .table_reset, .table_ready,
@@ -119,6 +134,11 @@ module tb_conn;
       end
       if (dut.engine.access_valid && !dut.engine.access_write) read_addresses.push_back(int'(dut.engine.access_address));
     end
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.engine_rst && (dut.core_if.lookup_fifo.write || dut.core_if.command_fifo.write))
+      $fatal(1, "tb_conn: FAIL, an engine FIFO took a word while the engine is in reset");
   end
 
   // CHECKER, ONE CALL A CORE CYCLE

@@ -45,6 +45,8 @@ module tb_host;
   logic        host_rst;
   logic        tx_rst;
   logic [1:0]  sram_rst;
+  logic        host_hold;
+  logic        core_hold;
   logic [12:0] reset_request;
   logic        core_alive;
   logic        tx_alive;
@@ -76,8 +78,23 @@ module tb_host;
     .host_rst        (host_rst),
     .tx_rst          (tx_rst),
     .tx_hold         (),
-    .sram_rst        (sram_rst)
+    .sram_rst        (sram_rst),
+    .sram_hold       (),
+    .host_hold       (host_hold),
+    .core_hold       (core_hold),
+    .rx_core_hold    ('1)
   );
+
+  // Neither FIFO between the core and the bridge takes a transfer while its far side is in reset.
+  always @(posedge core_clk) begin
+    if (host_rst && dut.bridge.exception_fifo.wr_valid && dut.bridge.exception_fifo.wr_ready)
+      fail("the exception FIFO took a word while the host domain is in reset");
+  end
+
+  always @(posedge host_clk) begin
+    if (core_rst && dut.bridge.inject_fifo.write)
+      fail("the injection FIFO took an entry while the core domain is in reset");
+  end
 
   // HOST UNIT
   wire  [7:0]        usb_d;
@@ -134,6 +151,8 @@ module tb_host;
     .host_rst         (host_rst),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .host_hold        (host_hold),
+    .core_hold        (core_hold),
     .wd_clk           (wd_clk),
     .wd_rst           (wd_rst),
     .tx_clk           (tx_clk),
@@ -949,6 +968,21 @@ module tb_host;
     check_read(24'h020008, 32'd4, "INJECTED counts accepted frames");
     check_read(24'h020000, 32'h0000_0300, "BRIDGE_STATUS after a length error");
 
+    // HOST RESET DURING AN EXCEPTION FRAME
+    // A frame of 190 words starts as the controller takes a host reset command, which raises
+    // the request a watchdog cycle (41 core cycles) later, so the reset asserts while the FIFO
+    // takes a word every cycle. The frame is lost whole, and the next frame goes through.
+    send('{8'h04, 8'h10, 8'h00});
+    wait (reset_ctrl.command_cause[12]);
+    send_exception(0, 1518, 3'd3, 1'b0, 47);
+    expect_answer("reset command during an exception frame", 8'h84);
+    wait_core(100);
+    if (exc_message.size() != 0) fail("exception frame cut by a host reset made a message");
+    fork
+      send_exception(1, 90, 3'd6, 1'b1, 48);
+    join_none
+    expect_exception("exception frame after a host reset", 90, 3'd6, 1'b1, 48);
+
     // STATISTICS
     // Every input at full rate, then random events with reads during traffic, then the
     // exact values once the events stop.
@@ -1181,6 +1215,24 @@ module tb_host;
 
     send('{8'h04, 8'h00, 8'h00});
     expect_answer("empty reset mask", 8'h84);
+
+    // CORE RESET DURING AN INJECTION
+    // The core PLL unlocks while a frame of 1,518 bytes streams in. The reset asserts at a
+    // watchdog edge, whose phase against the entry writes moves from one round to the next,
+    // so eight rounds place it next to an entry write. Every injection is refused.
+    for (int round = 0; round < 8; round++) begin
+      fork
+        inject(round, 1518, 60 + round, 8'hC3, $sformatf("injection %0d cut by a core reset", round));
+        begin
+          wait (dut.bridge.inject_fifo.write);
+          repeat (50 + 7 * round) @(posedge host_clk);
+          core_pll_locked = 1'b0;
+          wait (core_rst);
+          core_pll_locked = 1'b1;
+          wait (!core_rst);
+        end
+      join
+    end
 
     // END
     wait_core(100);

@@ -26,25 +26,35 @@ module tb_mac;
   end
 
   // RESETS
-  // core_rst changes 1 ns after an edge of its clock, as from the output flop of a reset
-  // synchronizer, so that checks sampled on the edge never race it. The transmit reset is
-  // requested as by the reset controller and ordered by the controller's own module.
-  logic rx_reset   = 1'b1;
-  logic tx_request = 1'b1;
+  // The transmit and core resets are requested as by the reset controller. The transmit
+  // reset is ordered by the controller's own module, and the core reset waits for the
+  // port's receive side to hold its FIFO closed.
+  logic rx_reset     = 1'b1;
+  logic tx_request   = 1'b1;
   logic tx_hold;
   logic tx_rst;
-  logic core_rst   = 1'b1;
+  logic core_request = 1'b1;
+  logic core_hold;
+  logic core_rst;
+
+  nf_reset_sync core_sync (
+    .clk     (core_clk),
+    .rst_in  (core_request && core_hold),
+    .rst_out (core_rst)
+  );
 
   nf_reset_ordered tx_order (
     .near_clk  (core_clk),
     .near_rst  (core_rst),
     .far_clk   (tx_clk),
-    .request   (tx_request),
-    .near_hold (tx_hold),
-    .far_rst   (tx_rst)
+    .request     (tx_request),
+    .other_holds (1'b1),
+    .overdue     (1'b0),
+    .near_hold   (tx_hold),
+    .far_rst     (tx_rst)
   );
 
-  // The request comes from the watchdog clock, unrelated to both edges.
+  // Requests come from the watchdog clock, unrelated to every edge.
   task automatic tx_reset_pulse(input int cycles);
     #3.3 tx_request = 1'b1;
     repeat (cycles) @(posedge tx_clk);
@@ -318,6 +328,10 @@ module tb_mac;
 
   always @(posedge core_clk) begin
     if ((core_rst || tx_rst) && tx_ready) fail("tx_ready high while a side of the transmit FIFO is in reset");
+  end
+
+  always @(posedge rgmii_rxc) begin
+    if (core_rst && dut.rx_fifo.write) fail("the receive FIFO took a word while the core domain is in reset");
   end
 
   // TRANSMIT SIDE
@@ -609,9 +623,11 @@ module tb_mac;
   end
 
   task automatic core_reset_pulse();
-    @(posedge core_clk) #1 core_rst = 1'b1;
+    #3.3 core_request = 1'b1;
+    wait (core_rst);
     repeat (3) @(posedge core_clk);
-    #1 core_rst = 1'b0;
+    #3.3 core_request = 1'b0;
+    wait (!core_rst);
     rx_frames_expected = 0; rx_bytes_expected = 0; rx_fcs_expected = 0; rx_runt_expected = 0;
     rx_oversize_expected = 0; rx_abort_expected = 0; no_cell_pulses = 0;
     tx_frames_expected = 0; tx_bytes_expected = 0; tx_abort_expected = 0;
@@ -636,7 +652,8 @@ module tb_mac;
     rx_reset = 1'b0;
     tx_request = 1'b0;
     wait (!tx_rst);
-    @(posedge core_clk) #1 core_rst = 1'b0;
+    core_request = 1'b0;
+    wait (!core_rst);
     repeat (100) @(posedge core_clk);
     reg_access(1'b0, 8'h30, 0, value);
     if (value != 32'h7) fail($sformatf("CONFIG reads %h after reset, expected 7", value));
@@ -962,16 +979,20 @@ module tb_mac;
         rx_hold = 1'b1;
         repeat (20) @(posedge core_clk);
         if (!rx_valid) fail("no word waiting at the port when the core reset asserts");
-        #1 core_rst = 1'b1;
+        #3.3 core_request = 1'b1;
+        wait (core_rst);
         rx_expected = {};
         repeat (5) @(posedge core_clk);
-        #1 core_rst = 1'b0;
+        #3.3 core_request = 1'b0;
+        wait (!core_rst);
         rx_hold = 1'b0;
       end
       begin
         // The read request is raised in the last reset cycle, so the first edge out of reset
-        // samples it.
-        repeat (304) @(posedge core_clk);
+        // samples it. The synchronizer releases at the third edge after the request falls.
+        wait (core_request);
+        @(negedge core_request);
+        repeat (2) @(posedge core_clk);
         #2 reg_access(1'b0, 8'h30, 0, value);
         if (value != 32'h7) fail($sformatf("CONFIG reads %h in the first cycle after the core reset", value));
       end

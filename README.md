@@ -159,17 +159,9 @@ Every missed target, failing check and part not built stands here.
 12. Records that the classifier does not act on pass through several register stages (three
     cycles in the slot since the record FIFO moved to block RAM), not the one that
     `doc/datapath.rst` gives.
-13. Four internal write ports still take a transfer in the first two or three cycles after
-    the reset of the far side asserts, which the specification forbids: the receive FIFOs
-    (from the receive MAC, at a core reset), the engine's lookup and command FIFOs (one
-    lookup and two command beats, at an SRAM-domain reset), the exception FIFO (from the
-    slices, at a host reset) and the injection FIFO (from the bridge, at a core reset). Each
-    learns of the far reset only through its FIFO handshake's synchronizer. What is taken is
-    flushed, and the outcome is as for the reset itself (Clocks and resets, Handshake). The
-    transmit FIFOs avoid it because the transmit reset is ordered behind a core-side hold.
-    The same ordering for the core reset needs a hold in every neighbour domain, some of
-    whose clocks can stop, and has not been built. Only the receive FIFO case was seen in a
-    simulation (a probe in the MAC unit testbench); the other three follow from the RTL.
+13. A writer clock that stops before its loss is seen, and runs again while the domain it
+    writes into is still in reset, can take a transfer at its first two edges, because its
+    hold rises only at its second edge. The flush drops it (Clocks and resets, Handshake).
 14. Weaknesses found during the area pass and not yet covered by a test:
     - the recent-write buffer of the firewall-balancer is addressed by sequential tags mod
       16, and a record whose lookup was lost pushes no place, so with two or more lost
