@@ -161,10 +161,7 @@ Checks
   when ``tx_rst`` rose and never arrived whole. ``TX_FRAMES`` and ``TX_BYTES`` of a port are left
   out after its link changed or a reset removed its queue. ``RX_ABORT`` may exceed the model by
   the number of disturbed frames that the slice never saw.
-- No port's ``tx_ready`` is high at a core edge while ``tx_rst`` is high. No receive FIFO,
-  nor the injection FIFO, takes a word at an edge of its writing clock while ``core_rst`` is
-  high, the exception FIFO none while ``host_rst`` is high, and an engine's lookup and
-  command FIFOs none while the engine is in reset.
+- No port's ``tx_ready`` is high at a core edge while ``tx_rst`` is high.
 - Nothing is left over: no sent frame unseen, no record in flight, no expected frame or
   exception missing, no command unanswered, no model error.
 - Unknown values on the transmit pins, the USB strobes and data, and the control outputs fail

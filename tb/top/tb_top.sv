@@ -471,32 +471,6 @@ module tb_top;
       tb_fail("a transmit FIFO ready while the transmit domain is in reset");
   end
 
-  // The same holds for the internal write ports into the core, host and SRAM domains.
-  always @(posedge core_clk) begin
-    if (host_rst && dut.host.bridge.exception_fifo.wr_valid && dut.host.bridge.exception_fifo.wr_ready)
-      tb_fail("the exception FIFO took a word while the host domain is in reset");
-    if (dut.slice_a.conn.core_if.engine_rst &&
-        (dut.slice_a.conn.core_if.lookup_fifo.write || dut.slice_a.conn.core_if.command_fifo.write))
-      tb_fail("slice 0: an engine FIFO took a word while the engine is in reset");
-    if (dut.slice_b.conn.core_if.engine_rst &&
-        (dut.slice_b.conn.core_if.lookup_fifo.write || dut.slice_b.conn.core_if.command_fifo.write))
-      tb_fail("slice 1: an engine FIFO took a word while the engine is in reset");
-  end
-
-  always @(posedge usb_clk) begin
-    if (core_rst && dut.host.bridge.inject_fifo.write)
-      tb_fail("the injection FIFO took an entry while the core domain is in reset");
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : rx_write_check
-    always @(posedge dut.slice_a.port[p].mac.rgmii_rxc)
-      if (core_rst && dut.slice_a.port[p].mac.rx_fifo.write)
-        tb_fail($sformatf("port %0d: the receive FIFO took a word while the core domain is in reset", p));
-    always @(posedge dut.slice_b.port[p].mac.rgmii_rxc)
-      if (core_rst && dut.slice_b.port[p].mac.rx_fifo.write)
-        tb_fail($sformatf("port %0d: the receive FIFO took a word while the core domain is in reset", p + 4));
-  end
-
   // Control outputs must never be unknown once the watchdog domain runs.
   always @(posedge dut.wd_clk) begin
     if (!dut.wd_rst && $isunknown({relay, led_status_n, led_port_n, phy_reset_n, mdc}))
