@@ -703,7 +703,10 @@ simulated time. It stops with a non-zero status at the first 20 failures, at a t
 - a host reset that asserts while the exception FIFO takes a frame word every cycle, and
   eight core resets by PLL unlock during injected frames of 1,518 bytes, with checks that
   the exception FIFO takes no word while ``host_rst`` is high and the injection FIFO no
-  entry while ``core_rst`` is high.
+  entry while ``core_rst`` is high
+- a core reset with one receive side's hold held low, which must assert one to three
+  ``wd_clk`` cycles after its request, and a host reset with the core clock stopped, which
+  must assert within three.
 
 The testbench was seen to fail on a copy of the RTL with the engine counters' low part cut
 to 6 bits, and on a copy whose re-arm cleared a release while its cause was present.

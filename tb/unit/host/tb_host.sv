@@ -55,6 +55,7 @@ module tb_host;
   logic        reset_ack;
   logic [12:0] reset_mask;
   logic [7:0]  rx_clock_active = 8'hFF;
+  logic [7:0]  rx_core_hold    = 8'hFF;
 
   nf_reset_ctrl reset_ctrl (
     .clk             (wd_clk),
@@ -82,7 +83,7 @@ module tb_host;
     .sram_hold       (),
     .host_hold       (host_hold),
     .core_hold       (core_hold),
-    .rx_core_hold    ('1)
+    .rx_core_hold    (rx_core_hold)
   );
 
   // Neither FIFO between the core and the bridge takes a transfer while its far side is in reset.
@@ -1233,6 +1234,47 @@ module tb_host;
         end
       join
     end
+
+    // CORE RESET WITH A RECEIVE SIDE'S HOLD LOW
+    // A receive side whose clock stopped unseen never raises its hold. The core reset must
+    // wait for it, but for no more than the two watchdog cycles after which it is overdue.
+    rx_core_hold[5] = 1'b0;
+    fork
+      reset_domain(11);
+      begin
+        realtime requested;
+        wait (reset_request[11]);
+        requested = $realtime;
+        wait (core_rst);
+        if ($realtime - requested < WD_PERIOD)
+          fail("core reset asserted while a receive side's hold was low");
+        else if ($realtime - requested > 3 * WD_PERIOD)
+          fail($sformatf("core reset asserted %0.0f ns after its request", $realtime - requested));
+        else
+          pass("core reset asserted two watchdog cycles after its request, a receive hold low");
+      end
+    join
+    rx_core_hold[5] = 1'b1;
+
+    // HOST RESET WITH THE CORE CLOCK STOPPED
+    // The core cannot raise host_hold, so the host reset asserts once its request is overdue.
+    core_run = 1'b0;
+    wait_wd(4);
+    send('{8'h04, 8'h10, 8'h00});
+    begin
+      realtime requested;
+      wait (reset_request[12]);
+      requested = $realtime;
+      wait (host_rst);
+      if ($realtime - requested > 3 * WD_PERIOD)
+        fail($sformatf("host reset asserted %0.0f ns after its request, core clock stopped", $realtime - requested));
+      else
+        pass("host reset asserted with the core clock stopped");
+    end
+    core_run = 1'b1;
+    expect_answer("reset command with the core clock stopped", 8'h84);
+    wait (!core_rst);
+    wait_core(20);
 
     // END
     wait_core(100);
