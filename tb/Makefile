@@ -56,6 +56,9 @@ KNOWN_FAILURES := $(CURDIR)/known_failures.txt
 # Wall-clock limit of one test, seconds
 TEST_TIMEOUT ?= 900
 
+# Corner of the SRAM interface budget that the SRAM pair models apply, slow or fast
+SRAM_CORNER ?= slow
+
 SIM := $(BUILD)/obj/Vtb_top
 
 .PHONY: all ci full list build run known clean FORCE
@@ -97,7 +100,8 @@ define run_set
 	@rm -f $(BUILD)/logs/results.txt $(foreach t,$(1),$(BUILD)/logs/$(t).log)
 	@start=$$(date +%s); \
 	$(SIM) +tests=$(subst $(space),$(comma),$(strip $(1))) +jobs=$(JOBS) +logdir=$(BUILD)/logs \
-	  +timeout_s=$(TEST_TIMEOUT) +case_dir=$(CASE_DIR) > $(BUILD)/logs/power_up.log 2>&1 || \
+	  +timeout_s=$(TEST_TIMEOUT) +case_dir=$(CASE_DIR) +sram_corner=$(SRAM_CORNER) \
+	  > $(BUILD)/logs/power_up.log 2>&1 || \
 	  echo "tb: the power-up run failed, see $(BUILD)/logs/power_up.log"; \
 	passed=0; \
 	for t in $(1); do \
@@ -203,7 +207,8 @@ netlist-smoke: $(NETLIST_SIM)
 	for t in $(NETLIST_TESTS); do \
 	  log=$(NETLIST_BUILD)/logs/$$t.log; \
 	  start=$$(date +%s); \
-	  timeout $(NETLIST_TIMEOUT) $(NETLIST_SIM) +test=$$t +case_dir=$(CASE_DIR) > $$log 2>&1 || true; \
+	  timeout $(NETLIST_TIMEOUT) $(NETLIST_SIM) +test=$$t +case_dir=$(CASE_DIR) +sram_corner=$(SRAM_CORNER) \
+	    > $$log 2>&1 || true; \
 	  line=$$(grep -s -m1 "^TEST $$t " $$log || true); \
 	  summary=$$(grep -s -m1 "^\[netlist\] compared" $$log || true); \
 	  echo "$${line:-TEST $$t FAIL  no result line (crash, time-out or no run)}" | cut -c1-400; \

@@ -85,10 +85,10 @@ module ODDRX1F #(
 
 endmodule
 
-// DELAYG is modelled without delay. The testbench drives receive data centred on RXC, the
-// way the PHY does with its receive clock delay enabled.
-// DEL_VALUE has no type, because the bridge gives it as the string "DELAY0" and the MAC as a
-// number.
+// DELAYG in USER_DEFINED mode delays by DEL_VALUE steps of 25 ps, the step that the
+// interface budget assumes. The other modes are modelled without delay, and the testbench
+// drives receive data centred on RXC, the way the PHY does with its receive clock delay on.
+// DEL_VALUE has no type, because the RGMII and bridge inputs give it as the string "DELAY0".
 module DELAYG #(
   parameter string DEL_MODE  = "USER_DEFINED",
   parameter        DEL_VALUE = 0
@@ -97,7 +97,13 @@ module DELAYG #(
   output logic Z
 );
 
-  assign Z = A;
+  localparam realtime STEP = 0.025;
+
+  if (DEL_MODE == "USER_DEFINED") begin : fixed
+    assign #(STEP * DEL_VALUE) Z = A;
+  end else begin : centred
+    assign Z = A;
+  end
 
 endmodule
 

@@ -214,24 +214,29 @@ module tb_top;
   end
 
   // SRAMS
+  // The models need the state of the FPGA's DQ drivers, which the pins alone do not show.
+  wire [71:0] sram_a_drive, sram_b_drive;
+
   sram_pair sram_a (
-    .clk      (sram_a_clk),
-    .addr     (sram_a_addr),
-    .ce_n     (sram_a_ce_n),
-    .we_n     (sram_a_we_n),
-    .adv_ld_n (sram_a_adv_ld_n),
-    .oe_n     (sram_a_oe_n),
-    .dq       (sram_a_dq)
+    .clk        (sram_a_clk),
+    .addr       (sram_a_addr),
+    .ce_n       (sram_a_ce_n),
+    .we_n       (sram_a_we_n),
+    .adv_ld_n   (sram_a_adv_ld_n),
+    .oe_n       (sram_a_oe_n),
+    .fpga_drive (sram_a_drive),
+    .dq         (sram_a_dq)
   );
 
   sram_pair sram_b (
-    .clk      (sram_b_clk),
-    .addr     (sram_b_addr),
-    .ce_n     (sram_b_ce_n),
-    .we_n     (sram_b_we_n),
-    .adv_ld_n (sram_b_adv_ld_n),
-    .oe_n     (sram_b_oe_n),
-    .dq       (sram_b_dq)
+    .clk        (sram_b_clk),
+    .addr       (sram_b_addr),
+    .ce_n       (sram_b_ce_n),
+    .we_n       (sram_b_we_n),
+    .adv_ld_n   (sram_b_adv_ld_n),
+    .oe_n       (sram_b_oe_n),
+    .fpga_drive (sram_b_drive),
+    .dq         (sram_b_dq)
   );
 
   // USB BRIDGE CHIP
@@ -254,6 +259,11 @@ module tb_top;
   wire              tx_rst   = dut.tx_rst;
   wire              host_rst = dut.host_rst;
   wire [12:0]       reset_request = dut.reset_request;
+
+  for (genvar i = 0; i < 72; i++) begin : dq_drive
+    assign sram_a_drive[i] = !dut.slice_a.conn.sram_ctrl.dq_io[i].pad.T;
+    assign sram_b_drive[i] = !dut.slice_b.conn.sram_ctrl.dq_io[i].pad.T;
+  end
 
   wire              bus_req   = dut.reg_req;
   wire              bus_we    = dut.reg_we;
@@ -671,6 +681,10 @@ module tb_top;
       if (!skip_counters) check_counters();
       void'(tb_final_check());
     end
+    if (sram_a.interface_faults() != 0 || sram_b.interface_faults() != 0)
+      tb_fail($sformatf("SRAM pins: A %0d contention %0d timing, B %0d contention %0d timing",
+                        sram_a.contention, sram_a.timing_faults, sram_b.contention,
+                        sram_b.timing_faults));
     tb_summary(sent, forwarded, exceptions);
     $display("TEST %s %s  sent %0d  transmitted %0d  exceptions %0d  errors %0d  time %0.1f us%s%s",
              test_name, tb_error_count() == 0 ? "PASS" : "FAIL", sent, forwarded, exceptions,

@@ -93,16 +93,18 @@ $(BUILD)/conn/Vtb_conn $(BUILD)/conn-io/Vtb_conn: $(CONN_TB) $(CONN_RTL) $(CONN_
 	  --top-module tb_conn -Mdir $(dir $@) -o Vtb_conn > $(dir $@)build.log 2>&1 || \
 	  { tail -30 $(dir $@)build.log; exit 1; }
 
+# The long profiles run at the slow corner of the SRAM interface budget and the short I/O
+# profile at the fast one.
 conn-ci: $(BUILD)/conn/Vtb_conn
-	timeout 900 $< +profile=ci +seed=$(SEED)
+	timeout 900 $< +profile=ci +seed=$(SEED) +sram_corner=slow
 
 conn-io-ci: $(BUILD)/conn-io/Vtb_conn
-	timeout 300 $< +profile=io +seed=$(SEED)
+	timeout 300 $< +profile=io +seed=$(SEED) +sram_corner=fast
 
 conn-full: $(BUILD)/conn/Vtb_conn
 	@status=0; \
-	timeout 7200 $(BUILD)/conn/Vtb_conn +profile=full +seed=$(SEED) || status=1; \
-	timeout 300 $(BUILD)/conn/Vtb_conn +profile=io +seed=$(SEED) || status=1; \
+	timeout 7200 $(BUILD)/conn/Vtb_conn +profile=full +seed=$(SEED) +sram_corner=slow || status=1; \
+	timeout 300 $(BUILD)/conn/Vtb_conn +profile=io +seed=$(SEED) +sram_corner=fast || status=1; \
 	exit $$status
 
 # BUCKET HASH AND ECC

@@ -72,14 +72,22 @@ module tb_conn;
     .sram_dq, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_clk_out
   );
 
+  // The model needs the state of the unit's DQ drivers, which the pins alone do not show.
+  wire [71:0] sram_drive;
+
+  for (genvar i = 0; i < 72; i++) begin : dq_drive
+    assign sram_drive[i] = !dut.sram_ctrl.dq_io[i].pad.T;
+  end
+
   sram_pair sram (
-    .clk      (sram_clk_out),
-    .addr     (sram_addr),
-    .ce_n     (sram_ce_n),
-    .we_n     (sram_we_n),
-    .adv_ld_n (sram_adv_ld_n),
-    .oe_n     (sram_oe_n),
-    .dq       (sram_dq)
+    .clk        (sram_clk_out),
+    .addr       (sram_addr),
+    .ce_n       (sram_ce_n),
+    .we_n       (sram_we_n),
+    .adv_ld_n   (sram_adv_ld_n),
+    .oe_n       (sram_oe_n),
+    .fpga_drive (sram_drive),
+    .dq         (sram_dq)
   );
 
   // SRAM ACCESS FOR THE CHECKER
@@ -208,6 +216,12 @@ module tb_conn;
     reg_addr           <= next_reg_addr;
     reg_wdata          <= next_reg_wdata;
     sram_reset_request <= next_sram_reset;
+    if (status == 1)
+      $display("tb_conn: SRAM %0d reads, %0d writes, %0d turns of the bus", sram.reads, sram.writes,
+               sram.turns);
+    if (status == 1 && sram.interface_faults() != 0)
+      $fatal(1, "tb_conn: FAIL, SRAM pins: %0d contention, %0d timing", sram.contention,
+             sram.timing_faults);
     if (status == 1) $finish;
     if (status == 2) $fatal(1, "tb_conn: FAIL");
   end
