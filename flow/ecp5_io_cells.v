@@ -1,4 +1,5 @@
-// Black-box port lists of the ECP5 I/O buffers and I/O registers that read_slang needs and Yosys does not declare.
+// Black-box port lists of the ECP5 I/O buffers and I/O registers that read_slang needs and Yosys
+// does not declare.
 
 (* blackbox *)
 module BB (input I, input T, output O, inout B);
@@ -22,6 +23,16 @@ endmodule
 
 (* blackbox *)
 module IFS1P3BX (input PD, input D, input SP, input SCLK, output Q);
+  parameter GSR = "ENABLED";
+endmodule
+
+(* blackbox *)
+module IFS1P3DX (input CD, input D, input SP, input SCLK, output Q);
+  parameter GSR = "ENABLED";
+endmodule
+
+(* blackbox *)
+module OFS1P3DX (input CD, input D, input SP, input SCLK, output Q);
   parameter GSR = "ENABLED";
 endmodule
 

@@ -38,6 +38,20 @@ module IFS1P3BX (input PD, input D, input SP, input SCLK, output reg Q);
     else if (SP) Q <= D;
 endmodule
 
+module IFS1P3DX (input CD, input D, input SP, input SCLK, output reg Q);
+  parameter GSR = "ENABLED";
+  always @(posedge SCLK or posedge CD)
+    if (CD) Q <= 1'b0;
+    else if (SP) Q <= D;
+endmodule
+
+module OFS1P3DX (input CD, input D, input SP, input SCLK, output reg Q);
+  parameter GSR = "ENABLED";
+  always @(posedge SCLK or posedge CD)
+    if (CD) Q <= 1'b0;
+    else if (SP) Q <= D;
+endmodule
+
 module OFS1P3BX (input PD, input D, input SP, input SCLK, output reg Q);
   parameter GSR = "ENABLED";
   always @(posedge SCLK or posedge PD)

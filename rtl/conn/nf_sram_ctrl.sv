@@ -103,16 +103,12 @@ module nf_sram_ctrl
   end
 
   // WRITE DATA
-  // The SRAM takes write data two of its clocks after the address, so the word waits two
-  // cycles here and leaves its I/O register two cycles after the address does.
-  logic [71:0] write_word_d1, write_word_d2;
+  // The SRAM takes write data two of its clocks after the address. The address register (DDR)
+  // drives two cycles after it samples and the data register (SDR) from the edge that samples,
+  // so the word waits four cycles here and reaches the pins two cycles after the address.
+  logic [71:0] write_word_d1, write_word_d2, write_word_d3, write_word_d4;
   logic        write_d1, write_d2, write_d3, write_d4;
-  logic [71:0] dq_out;
   logic [71:0] dq_in;
-  /* verilator lint_off UNUSEDSIGNAL */  // the rising-edge sample is not needed
-  logic [71:0] dq_rise;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [71:0] dq_fall;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -131,39 +127,55 @@ module nf_sram_ctrl
   always_ff @(posedge clk) begin
     write_word_d1 <= issue_word;
     write_word_d2 <= write_word_d1;
+    write_word_d3 <= write_word_d2;
+    write_word_d4 <= write_word_d3;
   end
 
+  // DATA PINS
+  // Data, enable and capture registers sit together in each pin's I/O cell. The enable
+  // register is a preset type, so the pins float from configuration until the first write.
+  // Read data is valid around our third rising edge after its address leaves, and a fixed
+  // input delay of 16 steps (about 0.4 ns) gives that edge its hold margin.
   for (genvar i = 0; i < 72; i++) begin : dq_io
-    logic tristate;
+    logic data_out, drive_n, pin_in, pin_delayed;
 
-    // nextpnr packs no tristate register beside the DDR cells, so this one stays in the
-    // fabric next to the pad and its delay goes into the interface budget. ODDRX1F drives
-    // two cycles after it samples, so the enable is taken two stages further down.
-    always_ff @(posedge clk) tristate <= !write_d4;
-
-    ODDRX1F data_register (
+    OFS1P3DX data_register (
+      .D    (write_word_d4[i]),
+      .SP   (1'b1),
       .SCLK (clk),
-      .RST  (1'b0),
-      .D0   (write_word_d2[i]),
-      .D1   (write_word_d2[i]),
-      .Q    (dq_out[i])
+      .CD   (1'b0),
+      .Q    (data_out)
+    );
+
+    OFS1P3BX enable_register (
+      .D    (!write_d4),
+      .SP   (1'b1),
+      .SCLK (clk),
+      .PD   (1'b0),
+      .Q    (drive_n)
     );
 
     BB pad (
-      .I (dq_out[i]),
-      .T (tristate),
-      .O (dq_in[i]),
+      .I (data_out),
+      .T (drive_n),
+      .O (pin_in),
       .B (sram_dq[i])
     );
 
-    // Read data is valid at the SRAM's rising edge, which is our falling edge, so Q1 is used.
-    // Q1 holds the falling-edge sample from the rising edge that follows it.
-    IDDRX1F capture_register (
-      .D    (dq_in[i]),
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (16)
+    ) input_delay (
+      .A (pin_in),
+      .Z (pin_delayed)
+    );
+
+    IFS1P3DX capture_register (
+      .D    (pin_delayed),
+      .SP   (1'b1),
       .SCLK (clk),
-      .RST  (1'b0),
-      .Q0   (dq_rise[i]),
-      .Q1   (dq_fall[i])
+      .CD   (1'b0),
+      .Q    (dq_in[i])
     );
   end
 
@@ -189,7 +201,7 @@ module nf_sram_ctrl
     end
   end
 
-  always_ff @(posedge clk) read_word <= dq_fall;
+  always_ff @(posedge clk) read_word <= dq_in;
 
   nf_ecc72 decoder (
     .encode_data   (64'd0),

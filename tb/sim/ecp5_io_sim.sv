@@ -1,4 +1,4 @@
-// Simulation models of the ECP5 I/O primitives that the MAC, the SRAM controllers and the bridge instantiate.
+// Simulation models of the ECP5 I/O primitives that the MACs, the SRAM controllers and the bridge instantiate.
 
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off MULTITOP */
@@ -85,6 +85,76 @@ module ODDRX1F #(
 
 endmodule
 
+// The SDR I/O registers take D on the rising edge while SP is high. PD presets and CD clears
+// at once, and the global set/reset at configuration leaves each at its preset or clear value.
+module OFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q = 1'b0
+);
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+  end
+
+endmodule
+
+module OFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic PD,
+  output logic Q = 1'b1
+);
+
+  always @(posedge SCLK or posedge PD) begin
+    if (PD)      Q <= 1'b1;
+    else if (SP) Q <= D;
+  end
+
+endmodule
+
+module IFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q = 1'b0
+);
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+  end
+
+endmodule
+
+module IFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic PD,
+  output logic Q = 1'b1
+);
+
+  always @(posedge SCLK or posedge PD) begin
+    if (PD)      Q <= 1'b1;
+    else if (SP) Q <= D;
+  end
+
+endmodule
+
 // DELAYG in USER_DEFINED mode delays by DEL_VALUE steps of 25 ps, the step that the
 // interface budget assumes. The other modes are modelled without delay, and the testbench
 // drives receive data centred on RXC, the way the PHY does with its receive clock delay on.
@@ -103,46 +173,6 @@ module DELAYG #(
     assign #(STEP * DEL_VALUE) Z = A;
   end else begin : centred
     assign Z = A;
-  end
-
-endmodule
-
-// The I/O flip-flops load D on a rising SCLK while SP is high, and PD sets them at once.
-// They start set, as after configuration.
-module IFS1P3BX #(
-  parameter string GSR = "ENABLED"
-) (
-  input  logic PD,
-  input  logic D,
-  input  logic SP,
-  input  logic SCLK,
-  output logic Q
-);
-
-  initial Q = 1'b1;
-
-  always @(posedge SCLK or posedge PD) begin
-    if (PD)      Q <= 1'b1;
-    else if (SP) Q <= D;
-  end
-
-endmodule
-
-module OFS1P3BX #(
-  parameter string GSR = "ENABLED"
-) (
-  input  logic PD,
-  input  logic D,
-  input  logic SP,
-  input  logic SCLK,
-  output logic Q
-);
-
-  initial Q = 1'b1;
-
-  always @(posedge SCLK or posedge PD) begin
-    if (PD)      Q <= 1'b1;
-    else if (SP) Q <= D;
   end
 
 endmodule
