@@ -1983,6 +1983,12 @@ module nf_conn_engine
   assign snap_request  = hashed_settled && table_ready && snap_phase == SNAP_IDLE && !seq_hold_snap &&
                          !seq_bus_request;
 
+  // BUS TURNAROUND
+  // An access whose direction differs from the access of the cycle before is held back a
+  // cycle, so the bus stays idle for one beat at every change of direction, and its source
+  // keeps asking. The invalidation only writes and starts from reset, so it is never held.
+  logic pick_write, bus_turn;
+
   always_comb begin
     grant_init  = 1'b0;
     grant_snap  = 1'b0;
@@ -1997,6 +2003,20 @@ module nf_conn_engine
     else if (snap_request)                                                        grant_snap  = 1'b1;
     else if (scrub_valid && !seq_bus_request && !after_write)                     grant_scrub = 1'b1;
     else if (sweep_request && !seq_bus_request)                                   grant_sweep = 1'b1;
+
+    pick_write = grant_init || (grant_seq && burst_write) || grant_scrub || (grant_sweep && sweep_queued);
+    bus_turn   = grant_valid && pick_write != grant_write;
+    if (bus_turn) begin
+      grant_snap  = 1'b0;
+      grant_state = 1'b0;
+      grant_seq   = 1'b0;
+      grant_scrub = 1'b0;
+      grant_sweep = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(seq_state == SEQ_INIT && bus_turn)) else $error("nf_conn_engine: turnaround in the invalidation");
   end
 
   always_comb begin
