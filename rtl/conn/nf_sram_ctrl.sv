@@ -110,21 +110,14 @@ module nf_sram_ctrl
   logic        write_d1, write_d2, write_d3, write_d4;
   logic [71:0] dq_in;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_d1 <= 1'b0;
-      write_d2 <= 1'b0;
-      write_d3 <= 1'b0;
-      write_d4 <= 1'b0;
-    end else begin
-      write_d1 <= issue_write;
-      write_d2 <= write_d1;
-      write_d3 <= write_d2;
-      write_d4 <= write_d3;
-    end
-  end
-
+  // The write pipeline has no reset. A write whose command has reached the address register
+  // before a reset then still gets its data at the pins, instead of being stored from a
+  // floating bus. A reset stops new writes at the issue stage.
   always_ff @(posedge clk) begin
+    write_d1      <= issue_write;
+    write_d2      <= write_d1;
+    write_d3      <= write_d2;
+    write_d4      <= write_d3;
     write_word_d1 <= issue_word;
     write_word_d2 <= write_word_d1;
     write_word_d3 <= write_word_d2;
