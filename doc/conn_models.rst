@@ -52,8 +52,9 @@ record is dropped. The pieces that carry the protocol are all present:
 - credits, which return when a close and its displacement step have been executed.
 
 The pipeline model adds the path latency from the dispatcher to the firewall slot (4
-cycles), one-cycle hops between the units, one SRAM operation a cycle, and the
-SRAM-domain reset with its table invalidation. The message model adds the host delete.
+cycles), one-cycle hops between the units, one SRAM operation a cycle, an idle cycle at
+every change of bus direction, and the SRAM-domain reset with its table invalidation. The
+message model adds the host delete.
 
 Every run starts from a seeded table, which is any placement of up to three keys in
 their own buckets with expiry 0 or 1, and then issues three records. Seeding reaches
@@ -124,9 +125,9 @@ Results
    * - ``conn_pipe``
      - 3
      - 3
-     - 2,627,541
-     - 10,234,494
-     - 160 s
+     - 2,759,567
+     - 10,733,799
+     - 142 s
 
 Both end with no error. An earlier message model with five records a run and a
 three-valued time base did not finish in 5 minutes (over 8 million states), so we cut it
@@ -273,6 +274,13 @@ Where :doc:`conn_engine` is silent or the model differs from it, we decided as f
   returns in the cycle after it is issued, and the engine does one thing a cycle, in
   this order of priority: invalidation, the displacement step owed, a close, a read,
   the sweep.
+- An operation whose direction differs from that of the previous cycle's operation waits
+  one idle cycle, as the engine's bus turnaround does. Reads are lookups, search steps and
+  a move's read. Writes are the invalidation, a move's write, a placement, the sweep and
+  every write-back and insert, even one that is discarded or held and writes nothing, so
+  the model idles in a few cycles where the engine does not. A cancel is no operation, and
+  an SRAM-domain reset leaves the bus idle. A copy of the model with an error in place of
+  the idle cycle reaches it after 928,014 states.
 - Recent writes that no waiting record can still consult are dropped from the model's
   state. A hardware lookup that finds such a write gets the same answer as from the
   table, because every change to a key other than a recent write is either a move, a

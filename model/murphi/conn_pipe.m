@@ -80,6 +80,7 @@ type
   end;
 
   walk_phase_t : enum { W_IDLE, W_SEARCH, W_COPY_READ, W_COPY_WRITE, W_PLACE };
+  bus_t        : enum { BUS_IDLE, BUS_READ, BUS_WRITE };
 
   walk_t : record
     phase  : walk_phase_t;
@@ -98,6 +99,7 @@ var
   sram            : table_t;
   walk            : walk_t;
   owed            : boolean;     -- one displacement step due after a command
+  bus             : bus_t;       -- direction of the last cycle's SRAM operation
   invalidate      : 0..NUM_SLOTS;
   applied_arrival : time_t;
   rec             : array[tag_t] of record_t;
@@ -439,6 +441,7 @@ ruleset c0 : 0..4; c1 : 0..2; c2 : 0..2; c3 : 0..4 do
     issued := 0;
     resets := 0;
     owed := false;
+    bus := BUS_IDLE;
     invalidate := NUM_SLOTS;
     seed(0, c0, 0, 1);
     seed(1, c1, 2, 2);
@@ -599,13 +602,52 @@ begin
   count := count - 1;
 end;
 
+function step_direction(var w : walk_t) : bus_t;
+begin
+  switch w.phase
+  case W_SEARCH, W_COPY_READ:
+    return BUS_READ;
+  case W_COPY_WRITE, W_PLACE:
+    return BUS_WRITE;
+  else
+    return BUS_IDLE;
+  endswitch;
+end;
+
+-- Direction of the operation that engine_cycle picks next.
+function next_direction(sweep : sweep_t; decided : tag_t; decided_now : boolean) : bus_t;
+begin
+  if invalidate < NUM_SLOTS then return BUS_WRITE; endif;
+  if owed then return step_direction(walk); endif;
+  if count > 0 & rec[oldest].phase = R_DECIDED & !(decided_now & decided = oldest) then
+    if rec[oldest].command = CMD_CANCEL then return BUS_IDLE; endif;
+    return BUS_WRITE;
+  endif;
+  for j := 0 to CREDITS - 1 do
+    if j < count then
+      if rec[(oldest + j) % CREDITS].phase = R_ISSUED then return BUS_READ; endif;
+    endif;
+  end;
+  if sweep < NUM_SLOTS then return BUS_WRITE; endif;
+  return BUS_IDLE;
+end;
+
 -- One SRAM operation a cycle: invalidation, the displacement step owed, a command, a read,
--- and the sweep only when nothing else is waiting.
+-- and the sweep only when nothing else is waiting. An operation whose direction differs
+-- from the last cycle's waits one idle cycle.
 procedure engine_cycle(sweep : sweep_t; decided : tag_t; decided_now : boolean;
                        var busy : boolean);
 var e : entry_t;
+var direction : bus_t;
 begin
   busy := true;
+  direction := next_direction(sweep, decided, decided_now);
+  if bus != BUS_IDLE & direction != BUS_IDLE & direction != bus then
+    bus := BUS_IDLE;
+    return;
+  endif;
+  bus := direction;
+
   if invalidate < NUM_SLOTS then
     clear_entry(e);
     sram[invalidate] := e;
@@ -665,6 +707,7 @@ begin
   count := 0;
   clear_walk(walk);
   owed := false;
+  bus := BUS_IDLE;
   if BUG_NO_INVALIDATE then invalidate := NUM_SLOTS; else invalidate := 0; endif;
 
   for s : slot_t do clear_entry(ref_sram[s]); end;
