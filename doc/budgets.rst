@@ -72,16 +72,18 @@ displacement beats after each record's command, so a record costs at most 14 bea
      - 93.3 M
      -
 
-The demand uses 89% of the 70% budget. The 30% that the budget sets aside covers idle beats at
-bus turnarounds. Should the controller need one idle beat per turn, as :doc:`pins` derives
-from assumed I/O figures, a frame turns the bus at most four times, 23.8 M beats a second.
-The bus is then busy for 83.3 + 23.8 = 107 M beats a second, 80% of its cycles, and the
-useful beats still stay within the 70% figure. The background sweep uses only beats that are left idle, so it never competes
-with records. Invalidating the table after an SRAM-domain reset
-takes 209,714 writes, 1.57 ms at 133.33 MHz.
+The demand uses 89% of the 70% budget. The controller also leaves the bus idle for one beat
+at every change of direction, which the SRAM interface budget needs (:doc:`pins`). A record
+turns the bus at most six times, when the state reads of a later record split its close's
+writes, and four times otherwise, so the bus is busy for up to 83.3 + 35.7 = 119 M cycles a
+second (89% of its cycles), or 107 M (80%) with four turns. The useful beats stay within the
+70% figure and the busy cycles fit the bus, but the busy cycles exceed the 70% figure, which
+:doc:`pins` lists as open. The background sweep uses only cycles that are left idle, so it
+never competes with records. Invalidating the table after an SRAM-domain reset takes 209,714
+writes, 1.57 ms at 133.33 MHz.
 
-The 16 credits cover about 1 us from lookup issue to close at one record every 168 ns (6
-lookups) plus a burst of five records at once, 11 in all.
+The 16 credits cover about 1.2 us from lookup issue to close at one record every 168 ns (7
+lookups) plus a burst of five records at once, 12 in all.
 
 Latency
 -------
@@ -90,7 +92,7 @@ The requirement is that egress starts within 3 us of a frame's last byte wheneve
 is idle. We measure from the last FCS byte on ``rgmii_rxd`` to the first preamble nibble on
 ``rgmii_txd``. The worst case for an idle egress port is a record that finds the four other
 sources of its slice (three ports and the injection path) granted just ahead of it. The
-engine then serves four records of 14 beats before it reaches this one.
+engine then serves four records of up to 20 bus cycles before it reaches this one.
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +122,15 @@ engine then serves four records of 14 beats before it reaches this one.
      - SRAM
      - 4
      - 30
-   * - engine busy with four earlier records of 14 beats
+   * - engine busy with four earlier records of 14 beats and 6 idle beats
      - SRAM
-     - 56
-     - 420
-   * - own lookup (4 key beats, 6 cycles of read latency, compare, 3 state beats, 6 cycles)
+     - 80
+     - 600
+   * - own lookup (idle beat, 4 key beats, 6 cycles of read latency, compare, idle beat,
+       3 state beats, 6 cycles)
      - SRAM
-     - 20
-     - 150
+     - 22
+     - 165
    * - response of 6 beats and FIFO into the core
      - SRAM, core
      - 6 + 3
@@ -155,11 +158,11 @@ engine then serves four records of 14 beats before it reaches this one.
    * - total
      -
      -
-     - 1,075
+     - 1,270
 
 The classifier runs while the lookup is in flight. It adds nothing as long as its latency
-stays under the 675 ns from lookup issue to response, and its 32 cycles do. The estimate
-leaves 1.9 us of margin, so the testbench checks the requirement itself and not this
+stays under the 870 ns from lookup issue to response, and its 32 cycles do. The estimate
+leaves 1.7 us of margin, so the testbench checks the requirement itself and not this
 table.
 
 Clock offset

@@ -395,7 +395,8 @@ At the pins this means the following while the named domain is in reset:
 - ``rx_clk[p]``: the receive pins of port p are ignored
 - ``tx_clk``: ``rgmii_tx_ctl`` is low and ``rgmii_txd`` zero, and ``rgmii_txc`` keeps running
   once the PLL is locked
-- SRAM domain: CE# is high and the DQ pins are released. OE# stays low at all times,
+- SRAM domain: CE# is high and the DQ pins are released, once the data of writes sent
+  before the reset has been driven (at most five cycles). OE# stays low at all times,
   because the SRAMs drive DQ only in the read cycles that CE# starts.
 - ``host_clk``: ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and ``usb_siwu_n`` are high and
   ``usb_d`` is released
@@ -403,9 +404,10 @@ At the pins this means the following while the named domain is in reset:
   ``PHY_RESET`` returns to 0xFF.
 
 This holds once the domain's clock runs. Between configuration and the first edges of
-``sram_clk``, the SRAM pins' I/O registers keep their configuration value of zero, so CE#
-and WE# are low and the DQ pins are driven. The forwarded SRAM clocks come from the same
-registers and stay low meanwhile, so the SRAMs see no edge and no access takes place.
+``sram_clk``, the SRAM pins' I/O registers keep their configuration values. The address and
+control registers start at zero, so CE# and WE# are low, and the DQ enable registers start
+set, so the DQ pins are released. The forwarded SRAM clocks come from the same kind of
+register and stay low meanwhile, so the SRAMs see no edge and no access takes place.
 
 Inside the chip every write port into a domain is closed by its hold before the domain's
 reset asserts (see Resets), so the FIFO handshake above only has to flush. One case is left

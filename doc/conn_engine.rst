@@ -141,23 +141,27 @@ SRAM bus
 --------
 
 The SRAMs are pipelined NoBL parts. The address and control are sampled at an
-SRAM clock edge ``n``. Read data is valid at edge ``n + 2``, and write data is
-sampled at edge ``n + 2``, so a read may follow a write, and a write a read,
-without an idle cycle. Byte writes are tied active on the board, so every write
-stores a whole 72-bit word.
+SRAM clock edge ``n``. Read data is driven after edge ``n + 1`` and holds until just
+after edge ``n + 2``, and write data is sampled at edge ``n + 2``. The parts themselves
+allow a read right after a write and a write right after a read, but the FPGA's
+drivers switch on whole cycles, and both ends would drive the bus for up to 2.97 ns
+(:doc:`pins`). Byte writes are tied active on the board, so every write stores a
+whole 72-bit word.
 
-Every SRAM signal is registered in its I/O cell. Outputs use ``ODDRX1F`` with
-both data inputs equal, the data inputs use ``IDDRX1F``, and the DQ output enable
-comes from a register beside the output. One further register stage sits on each
-side between the I/O cells and the engine.
+Every SRAM signal is registered in its I/O cell. Address, control and the forwarded
+clocks use ``ODDRX1F``. Each DQ pin has an SDR output register (``OFS1P3DX``), an SDR
+tristate register (``OFS1P3BX``) and an SDR input register (``IFS1P3DX``), with a
+``DELAYG`` of 16 steps (``DEL_MODE=USER_DEFINED``, about 0.4 ns) in front of the input
+register. One further register stage sits on each side between the I/O cells and the
+engine.
 
-The schedule follows the latencies of the device's own simulation library for the
-two primitives, which ``tb/sim/ecp5_io_sim.sv`` reproduces:
+The schedule follows the latencies of the device's own simulation library for these
+primitives, which ``tb/sim/ecp5_io_sim.sv`` reproduces:
 
 - ``ODDRX1F`` samples D0 and D1 on a rising edge of its clock and drives D0 for the
   high phase that starts two rising edges later, then D1 for the low phase after it.
-- ``IDDRX1F`` samples its pin on a rising edge and on the falling edge after it, and
-  presents both samples (Q0 and Q1) on the next rising edge.
+- The SDR registers sample on a rising edge and drive or present the sample from
+  that edge on.
 
 The pins are used as follows:
 
@@ -165,22 +169,31 @@ The pins are used as follows:
   with D0 = 0 and D1 = 1. The SRAMs therefore sample on the falling edge of
   ``sram_clk``, half a cycle after the address leaves the I/O register, which
   gives address setup and hold of about 3.75 ns each.
-- Write data leaves its output register two cycles after its address. The output
-  enable comes from a fabric register, which drives in the cycle after it samples,
-  so it is taken two stages further down the write pipeline than the data, and it is
-  asserted for that one cycle.
-- Read data is captured on the falling edge of ``sram_clk`` (``IDDRX1F`` output
-  Q1), the SRAM edge at which it is valid.
+- Write data and its driver enable leave their registers two cycles after the
+  address, for one cycle. The word waits four cycles in the controller, because
+  ``ODDRX1F`` drives two edges after it samples and the SDR register at once. The
+  enable register powers up set, so the DQ pins float from configuration.
+- Read data is captured on the rising edge three cycles after its address leaves,
+  which the interface budget finds inside the data's valid window at every corner.
+- The write pipeline has no reset, so a write whose command has reached the address
+  register before a reset of the SRAM domain still drives its data, for at most five
+  cycles after the reset begins. A reset stops new accesses at the issue stage.
 
 The engine grants at most one access a cycle. The grant is registered with the source
 of its data, the data is read from that source in the next cycle, and both go to the
 access register, which carries the way, bucket, word and data. Counted from the
 access register, the controller forms the word address in its issue stage (cycle 1),
 ``ODDRX1F`` samples the address in cycle 2 and drives it from cycle 4, and the SRAMs
-sample it half a cycle later. ``IDDRX1F`` presents the read data in cycle 7, and the
-decoded and corrected word reaches the engine in cycle 9 (``CT_RD_LATENCY``), 11
-cycles after the grant. Write data is sampled by its ``ODDRX1F`` in cycle 4 and driven
-from cycle 6. The controller adds no reordering and no idle cycles.
+sample it half a cycle later. The input register samples the read data in cycle 7,
+and the decoded and corrected word reaches the engine in cycle 9 (``CT_RD_LATENCY``),
+11 cycles after the grant. Write data and its enable are sampled in cycle 6 and
+driven for that cycle. The controller adds no reordering.
+
+The arbiter leaves the bus idle for one cycle at every change of direction. An access
+whose direction differs from that of the access granted in the cycle before is held
+back a cycle, and its source keeps asking. Snapshot reads and state reads still run
+back to back, because only the first read of each group can follow a write. The
+invalidation after a reset only writes, so it is never held.
 
 The SRAM figures assumed by this schedule are a clock-to-output of at most
 4.2 ns and an output hold of at least 1.5 ns. They are assumed, not measured,
@@ -943,7 +956,8 @@ Sizes and budgets
 
 - Load: 64K connections in 209,714 entries is 31%.
 - Bus: 10 beats a frame plus 4 displacement beats is 14 beats, 83.3 M beats/s at
-  5.95 Mpps, against 93.3 M at 70% of 133.33 MHz.
+  5.95 Mpps. With the idle cycles at turnarounds a record takes up to 20 bus cycles,
+  which exceeds the 93.3 M at 70% of 133.33 MHz but fits the bus (:doc:`pins`, SRAM).
 - The core side needs one response and one close every 16.8 core cycles. A close
   crosses as 6 beats of 64 bits, written one a core cycle while the close port holds
   it, and a hit's response as 6 beats of 65 bits and a miss's as one, which at
@@ -955,22 +969,26 @@ Sizes and budgets
   entry, because reads wait while reclaims are queued. Under load the sweep gets at
   least every second cycle that no other access wants, so a pass takes at most
   209,714 x c / f cycles, where f is the share of such cycles and c is 2 for an entry
-  that is only read and about 3.7 for one that is also reclaimed. At 5.95 Mpps with 14
-  beats a record, 8.4 of every 22.4 cycles are left (f = 0.375), so a pass takes
-  1,118,475 cycles (8.39 ms), or 2,069,178 cycles (15.5 ms) reclaiming every entry.
-  The expiry compare needs a pass within 32,767 ticks, so the tick period must be at
-  least 48 core cycles (480 ns).
+  that is only read and about 3.7 for one that is also reclaimed. At 5.95 Mpps the
+  records leave 4.4 of their 22.4 cycles free when they take 18 and 2.4 when they take
+  20, and a run of sweep reads between two writes loses two of them to idle cycles. A
+  read-only pass then takes 3.9 M cycles (29 ms) with f = 2.4 / 22.4, and 23.5 M cycles
+  (176 ms) in the worst case, f = 0.4 / 22.4. The expiry compare needs a pass within
+  32,767 ticks, so the tick period must be at least 5.4 us (538 core cycles). A pass
+  that reclaims entries at that load has no bound, because each reclaim brings two
+  turnarounds of its own.
 - Walks: a search of 16 steps costs 32 beats, 8 records of budget. A walk of the
   longest chain (7 moves) costs 32 + 70 + 5 = 107 beats, 27 records. While four
   walks wait, an insert that finds both buckets taken fails.
 - Walk speed: a search step can only be read once the step before it has come back
   and was not free, so one step takes at least the read latency from the grant (11
-  cycles) plus two cycles of decision, about 13 cycles, even with the two chains
-  overlapped. Two steps a record at 5.95 Mpps would need 11.2 cycles a step, so a
-  close followed by two search steps takes 40 to 45 cycles against the 22.4 a record
-  has, and while a walk searches at full line rate the credits hold the dispatcher
-  back. In the unit testbench at 45% load the engine starts a close every 21 cycles
-  on average (median 13, 90th percentile 45).
+  cycles) plus two cycles of decision, about 13 cycles, and one more when its read
+  follows a write, even with the two chains overlapped. Two steps a record at 5.95
+  Mpps would need 11.2 cycles a step, so a close followed by two search steps takes
+  40 to 45 cycles against the 22.4 a record has, and while a walk searches at full
+  line rate the credits hold the dispatcher back. In the unit testbench's ``conn-ci`` run at 45% load the bus changes direction
+  21,368 times for 13,315 lookups, 1.6 times a record against the six of the worst
+  case.
 
 Changes from the first engine
 -----------------------------

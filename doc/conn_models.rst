@@ -121,13 +121,13 @@ Results
      - 3
      - 1,505,496
      - 3,518,647
-     - 65 s
+     - 55 s
    * - ``conn_pipe``
      - 3
      - 3
      - 2,759,567
      - 10,733,799
-     - 142 s
+     - 147 s
 
 Both end with no error. An earlier message model with five records a run and a
 three-valued time base did not finish in 5 minutes (over 8 million states), so we cut it

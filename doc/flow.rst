@@ -278,9 +278,9 @@ Out of context
 ``--out-of-context``, each clock constrained a third above its target by a generated LPF.
 The synthesis steps are those of the whole design.
 Because such a unit has no pins, nextpnr runs with ``--lpf-allow-unconstrained`` here only.
-The I/O primitives (``DELAYG``, ``IDDRX1F``, ``ODDRX1F``, ``IFS1P3BX``, ``OFS1P3BX``, ``BB``,
-``OB``) can only be placed at a pin, so ``flow/ooc_cells.v`` replaces them with fabric flops
-and wires before synthesis, and tristate drivers become plain logic. The stand-ins keep the logic on both
+The I/O primitives (``DELAYG``, ``IDDRX1F``, ``ODDRX1F``, the SDR I/O registers, ``BB``,
+``OB``) belong at a pin, so ``flow/ooc_cells.v`` replaces them with fabric flops and wires before
+synthesis, and tristate drivers become plain logic. The stand-ins keep the logic on both
 sides, so the unit's own paths are timed, but the I/O cells' own timing is not.
 
 First results

@@ -157,7 +157,7 @@ Global window
      - ``TICK_PERIOD``
      - RW
      - core cycles per time-base tick, reset 100,000,000 (1 s), and 0 stops the time base.
-       Values from 1 to 47 are not supported, because a sweep pass can then outlast the
+       Values from 1 to 537 are not supported, because a sweep pass can then outlast the
        32,767 ticks that the expiry compare allows.
    * - 0x000014
      - ``NOW``

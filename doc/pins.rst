@@ -186,17 +186,19 @@ Pins           Input register     Output register     Enable register    Input d
 ============== ================== =================== ================== ================
 RGMII receive  IDDRX1F                                                   ``SCLK_CENTERED``
 RGMII transmit                    ODDRX1F
-SRAM           IDDRX1F (DQ)       ODDRX1F             fabric (DQ)        none
+SRAM           IFS1P3DX (DQ)      ODDRX1F, OFS1P3DX   OFS1P3BX (DQ)      16 steps (DQ)
 USB bridge     IFS1P3BX           OFS1P3BX            OFS1P3BX (D)       ``SCLK_ZEROHOLD``
 ============== ================== =================== ================== ================
 
-The SRAM row departs from its budget at the DQ pins (see the open points). MDIO, MDC, the
-PHY resets, the relays and the LEDs have no budget and no I/O register.
+The SRAM address, control and forwarded clocks leave ODDRX1F cells, and the DQ pins use SDR
+registers with a preset enable register. MDIO, MDC, the PHY resets, the relays and the LEDs
+have no budget and no I/O register.
 
 nextpnr-ecp5 0.11 programs a DELAYG with a numeric ``DEL_VALUE`` in place of the taps of its
-``DEL_MODE``, and ``read_slang`` always passes the default value 0. Every DELAYG therefore
-gives ``DEL_VALUE`` as the string ``"DELAY0"``, with which nextpnr keeps the taps of the
-mode.
+``DEL_MODE``, and ``read_slang`` always passes the default value 0. Every DELAYG in
+``SCLK_CENTERED`` or ``SCLK_ZEROHOLD`` mode therefore gives ``DEL_VALUE`` as the string
+``"DELAY0"``, with which nextpnr keeps the taps of the mode. The SRAM DQ delays are
+``USER_DEFINED`` with 16 steps.
 
 FPGA figures, speed grade 8:
 
@@ -208,13 +210,15 @@ GDDRX1 receive, centered, PCLK clock, data delay SCLK_CENTERED   0.52 ns setup, 
 Primary clock insertion from a PCLK pin to the I/O cells         2.0 to 3.0 ns  assumed
 Extra clock delay of a GR_PCLK pin over a PCLK pin               0.3 to 1.0 ns  assumed
 GDDRX1 transmit, clock-aligned, data to forwarded clock skew     within 0.2 ns  assumed
-Output register clock-to-pad, PLL clock                          2.5 to 4.5 ns  assumed
-Pin-to-pin skew of output registers on one edge                  within 0.25 ns assumed
+Output register clock-to-pad, PLL clock, SDR or DDR              2.5 to 4.5 ns  assumed
+Tristate register clock-to-pad, driver on or off, PLL clock      2.5 to 4.5 ns  assumed
+Pin-to-pin skew of output and tristate registers on one edge     within 0.25 ns assumed
 Duty-cycle distortion of a forwarded clock                       within 0.2 ns  assumed
 Input register setup and hold, PLL clock                         0.6 ns each    assumed
 Output register clock-pin-to-pad, no PLL                         2.0 to 5.4 ns  assumed
 Input register setup, no PLL, data delay SCLK_ZEROHOLD           2.5 ns, hold 0 assumed
 Input register hold, no PLL, no data delay                       2.7 ns         assumed
+DELAYG step, DEL_MODE=USER_DEFINED                               25 ps          assumed
 ================================================================ ============== ==========
 
 Board figures (all assumed): RGMII data matched to its clock within 0.1 ns, SRAM forwarded
@@ -276,12 +280,17 @@ The SRAMs are 1M x 36 NoBL pipelined synchronous parts at 133.33 MHz (period 7.5
 take the 133 MHz column of the K7N803645B "256Kx36 & 512Kx18 Pipelined NtRAM" data sheet, AC
 timing characteristics, as a typical part of the class, and assume the 1M x 36 part matches
 it: clock access time 4.2 ns, output hold 1.5 ns, setup of address, control and data 1.5 ns,
-output high-Z after clock 3.5 ns at most. The input hold time was not in the part of the data
-sheet we could read, so it is assumed to be 0.5 ns.
+output high-Z after clock 3.5 ns at most, output low-Z after clock 1.5 ns at least. The input
+hold time was not in the part of the data sheet we could read, so it is assumed to be 0.5 ns.
 
 ``sram_clk`` is forwarded to each chip by an ODDRX1F with D0 = 0 and D1 = 1, so the SRAM clock
-rises in the middle of the FPGA cycle. Address, control and write data leave from output
-registers on the rising edge. This centres the SRAM's input window.
+rises in the middle of the FPGA cycle. Address and control leave ODDRX1F registers on the
+rising edge. This centres the SRAM's input window. Each DQ pin has an SDR output register
+(OFS1P3DX), a tristate register (OFS1P3BX) and an input register (IFS1P3DX) in its I/O cell,
+with a DELAYG of 16 steps (``DEL_MODE=USER_DEFINED``, 0.4 ns) in front of the input register.
+Write data and its driver enable leave on the rising edge two cycles after their address,
+and the enable register powers up set, so the pins float from configuration. nextpnr packs
+the four cells of a pin into one IOLOGIC or SIOLOGIC in ``IREG_OREG`` mode.
 
 ========================================= ===========================================================
 Check                                     Margin
@@ -290,8 +299,8 @@ address, control, write data setup        3.75 - 0.2 + 0.33 - 0.25 - 0.6 - 1.5 =
 address, control, write data hold         7.5 - 0.25 + 0.2 - (3.75 + 0.2 + 0.33) - 0.5 = 2.67 ns
 read capture setup, 0.4 ns DQ delay       22.5 - 0.6 - (21.08 + 0.4) = 0.42 ns
 read capture hold, 0.4 ns DQ delay        (23.08 + 0.4) - 22.5 - 0.6 = 0.38 ns
-read then write, no idle beat             0.33 ns of overlap at most
-write then read, no idle beat             2.97 ns of overlap at most
+read, idle beat, write                    7.17 ns gap at the SRAM pins, 6.37 ns at the FPGA pins
+write, idle beat, read                    4.53 ns gap at the SRAM pins, 5.33 ns at the FPGA pins
 ========================================= ===========================================================
 
 Read round trip. With the FPGA output register clocked at 0, the SRAM registers the address
@@ -299,31 +308,43 @@ at its first edge E0 = 3.75 ns plus the clock's path (2.5 to 4.5 ns out of the F
 on the board, 0.2 ns duty distortion). The data of that read is driven after E1 and holds
 until E2 plus the output hold. At the FPGA pins it is valid from 7.5 + 3.75 + 0.2 + 4.5 + 0.33
 + 4.2 + 0.6 = 21.08 ns at the latest to 15 + 3.75 - 0.2 + 2.5 + 0.33 + 1.5 + 0.2 = 23.08 ns
-at the earliest, a 2.0 ns window that contains the third rising edge at 22.5 ns. Without a
-data delay the hold margin is -0.02 ns, so the DQ inputs need a fixed DELAYG of about 0.4 ns
-(``DEL_MODE=USER_DEFINED``). The round trip is therefore:
-
-- 3 ``sram_clk`` cycles from the I/O output register to the I/O input register,
-- 5 cycles from the engine's request to the data at the engine, with one pipeline stage on
-  each side of the I/O cells.
+at the earliest, a 2.0 ns window that contains the third rising edge at 22.5 ns, where the
+input register samples. Without a data delay the hold margin is -0.02 ns, and the DELAYG
+adds 0.4 ns to the data. The cycles of the whole read, from the engine's access register
+to the corrected word, are given in :doc:`conn_engine`.
 
 Bus turnaround. The device needs no dead cycle between reads and writes, but the FPGA side
-does, because its DQ drivers switch on a whole FPGA cycle.
+does, because its DQ drivers switch on a whole FPGA cycle. Without an idle beat:
 
 - Read at E0, write command at E1. The write data is due at E3. The SRAM releases the bus by
   E2 + 3.5 ns = 22.78 ns plus the FPGA clock-to-pad time, and the FPGA drivers turn on at
-  22.5 - 0.25 + 0.2 = 22.45 ns plus the same time, so they can overlap by 0.33 ns.
+  22.5 - 0.25 + 0.2 = 22.45 ns plus the same time at the SRAM pins, so they can overlap by
+  0.33 ns there. At the FPGA pins the overlap is 1.13 ns, because the release arrives 0.6 ns
+  late and the drivers lose the 0.2 ns of board.
 - Write command at E1, read at E2. The FPGA drives the write data until its fourth edge,
   29.95 to 30.85 ns plus the clock-to-pad time, while the SRAM starts driving the read data at
-  E3 + 1.5 ns, as early as 27.88 ns plus that time, so they can overlap by 2.97 ns.
+  E3 + 1.5 ns, as early as 27.88 ns plus that time, so they can overlap by 2.97 ns at the SRAM
+  pins and 2.17 ns at the FPGA pins.
 
-The controller therefore inserts one idle beat at every change of bus direction, which gives
-gaps of at least 7.2 ns (read then write) and 4.5 ns (write then read). A frame changes direction at
-most four times (lookup reads, closing writes and a displacement step that reads and then
-writes), so the worst frame takes 14 + 4 = 18 beats. At 5.95 Mpps that is 107 M beats/s, 80%
-of the 133.33 MHz bus. It fits the bus but not the 93.3 M beats/s (70%) planning figure of
-the architecture, so the SRAM controller must either batch closing writes to cut the turns or
-the SRAM beat budget must be reworked. This is open.
+The connection engine therefore leaves the bus idle for one beat at every change of
+direction, which moves the second access by 7.5 ns and gives the gaps in the table above.
+
+The testbench's SRAM pair model applies these figures between the FPGA pins and the SRAMs
+at a slow corner (the long end of every FPGA and board range, forwarded clock late) and a
+fast corner (the short end, clock early), and fails a test on any cycle in which both ends
+drive DQ, at either end of the trace, and on any setup or hold miss at the SRAM (see
+:doc:`testbench`).
+
+Bus demand. A record's accesses come in runs of one direction: the snapshot reads, the
+state reads of a hit, the close's writes and the displacement reads and writes. The state
+reads of a later record take the bus ahead of a write-back or insert and can split its
+writes in two, while a move or placement is never split. A record therefore brings at most
+three write runs, each with an idle beat on either side, so the worst record costs 14 beats
+and 6 idle beats, 20 bus cycles. At 5.95 Mpps that is 119 M cycles a second, 89% of the
+133.33 MHz bus. It fits the bus, which has 22.4 cycles a record, but not the planning figure
+of 93.3 M beats a second (70%). When the close's writes stay together a record costs 18
+cycles, 107 M a second (80%). The background sweep and ECC scrubs use only cycles that
+nothing else asks for, and each of their writes brings its own two idle beats.
 
 USB bridge
 ~~~~~~~~~~
@@ -363,10 +384,9 @@ Open points
 - Slice B's receive clocks enter on GR_PCLK inputs, whose extra delay is not specified in
   any figure we found. Its ``DEL_VALUE`` must be set from a measurement or a data-sheet
   figure, or slice B's RGMII receive may fail hold.
-- The SRAM DQ output enable is a fabric flip-flop and the DQ inputs have no DELAYG, so the
-  turnaround and read-capture rows of the SRAM budget do not describe what is built. Both
-  are known misses of ``make pack``.
-- The SRAM read capture has about 0.4 ns on each side and rests on assumed FPGA figures.
-- Idle beats at bus turnarounds raise the worst SRAM demand to 107 M beats/s against the
-  93.3 M beats/s planning figure.
+- The SRAM read capture has about 0.4 ns on each side and rests on assumed FPGA figures and
+  an assumed DELAYG step.
+- With an idle beat at every bus turnaround the worst SRAM demand is 119 M bus cycles a
+  second (20 a record at 5.95 Mpps), above the 93.3 M beats a second (70% of 133.33 MHz) of
+  the planning figure. It fits the 133.33 M cycles of the bus with 10% to spare.
 - The PHY's internal RX and TX clock delays must be enabled by strap or MDIO register.

@@ -25,9 +25,9 @@ File                            Contents
                                 and byte protocol, record ordering, DPI entry points
 ``tb/models/tb_frames.cpp``     frame builders (TCP, UDP, ICMP, IPv6, ARP, VLAN, malformed)
                                 and the Ethernet CRC
-``tb/sim/*.sv``                 primitive models (IDDRX1F, ODDRX1F, IFS1P3BX, OFS1P3BX,
-                                DELAYG, EHXPLLL, OSCG) and the SRAM pair model, shared with
-                                the flow
+``tb/sim/*.sv``                 primitive models (IDDRX1F, ODDRX1F, SDR I/O registers,
+                                DELAYG, EHXPLLL, OSCG) and the SRAM pair model, shared
+                                with the flow
 ``tb/Makefile``                 build and the ``ci``, ``full``, ``list`` and ``run`` targets
 ``tb/known_failures.txt``       CI tests expected to fail, one a line with its reason
 ==============================  ==============================================================
@@ -73,6 +73,20 @@ SRAM, USB and MDIO
 ~~~~~~~~~~~~~~~~~~
 
 The two SRAM pairs are ``tb/sim/sram_pair.sv`` on the ``sram_a_*`` and ``sram_b_*`` pins.
+Each model puts the FPGA's pad delays and the board between those pins and its SRAMs, with
+the assumed figures of the SRAM budget in :doc:`pins` at the corner that ``+sram_corner``
+names: ``slow``, the default, takes the long end of every FPGA and board range with the
+forwarded clock late, and ``fast`` the short end with the clock early. Read data outside its
+valid window at the FPGA pins, which the input register's setup and hold narrow, reads as a
+random word. A test fails on any SRAM cycle in which both ends drive DQ, at either end of the
+trace, and on any setup or hold miss at an SRAM input or a write with DQ undriven. The FPGA
+pins change at the clock edge in simulation, and the pins do not show the FPGA's DQ driver
+state, which is probed at each pad's T input. Each SRAM clock edge reads the address,
+control and driven DQ pins from a short history of their changes, at its own time less the
+path delay, and checks setup and hold there. The driver state reaches both ends of the
+trace through transport delays, for the contention check. This costs no measurable time
+against a model without delays.
+
 The USB model produces the 60 MHz clock, shows RXF# low while the host driver has bytes for
 the device, takes a byte on each edge with RD# and RXF# low, and accepts a byte on each edge
 with WR# and TXE# low. ``txe_stall`` sets the share of cycles in which TXE# refuses, and
@@ -187,8 +201,11 @@ list, when a listed test passes, and when a listed name is not in the CI set, so
 stays true. Each line of the list is ``name: reason``. ``run`` and ``full`` fail on any
 failure.
 
-``JOBS`` sets the processes run at once and ``TEST_TIMEOUT`` the wall-clock limit of one
-test in seconds. ``+trace_conn`` on the simulator's command line prints slice A's closes and
+``JOBS`` sets the processes run at once, ``TEST_TIMEOUT`` the wall-clock limit of one
+test in seconds and ``SRAM_CORNER`` the corner of the SRAM models (``slow`` unless named).
+CI runs the set at the slow corner only. The fast corner reaches CI through the connection
+unit's short profile (:doc:`unit_tests`), and ``make -C tb ci SRAM_CORNER=fast`` runs the
+whole set there. ``+trace_conn`` on the simulator's command line prints slice A's closes and
 every SRAM A write after the power-up invalidation, and ``+trace_host`` every byte on the USB
 link. ``RTL_OVERRIDE`` names copies of RTL files that replace the files of the same
 name, which is how a planted fault is run without touching ``rtl/``.
@@ -753,10 +770,11 @@ changes the unknown values in these ways:
 - Bitwise multiplexers stay ``$bwmux`` cells, which ``write_verilog`` writes as instances.
   ``bwmux_cell.sv`` models them with one ``?:`` a bit.
 
-The ECP5 primitives are the models in ``tb/sim`` (EHXPLLL, OSCG, IDDRX1F, ODDRX1F, DELAYG, BB
-and OB), which Icarus reads unchanged. The SRAM pair model there keeps its words in an
-associative array, which Icarus does not support, so ``sram_pair_fourstate.sv`` holds all 1M
-words of each chip in plain arrays. It has the same timing and the same address pattern in
+The ECP5 primitives are the models in ``tb/sim`` (EHXPLLL, OSCG, IDDRX1F, ODDRX1F, the SDR I/O
+registers, DELAYG, BB and OB), which Icarus reads unchanged. The SRAM pair model there keeps
+its words in an associative array, which Icarus does not support, so
+``sram_pair_fourstate.sv`` holds all 1M words of each chip in plain arrays. It has the SRAMs'
+access time and output hold without the pad and board delays, the same address pattern in
 words never written, and it stores the bus as it finds it, so an X written is read back as X.
 
 Stimulus and checks
@@ -847,10 +865,10 @@ Findings
        ``phy_reset_n[3]`` ends at ``host/mdio.phy_reset[3]``, never known since time 0.
 
 Before the window the run checks nothing, but the waveform shows two early unknowns. The SRAM
-data pins are X until the first ``sram_clk`` edge at 0.26 us, because the enable register
-beside each pad has no reset, and the SRAM address is X for one cycle at 0.275 us, because
-the address register has none either. Both end long before the watchdog domain leaves reset
-at 6.8 us. The ODDRX1F models start at 0, so CE# and WE# are low until the first
+data pins float from time 0 and are X for about five cycles from the first ``sram_clk`` edge
+at 0.26 us, because the write pipeline in front of each pad's enable register has no reset,
+and the SRAM address is X for one cycle at 0.275 us, because the address register has none
+either. Both end long before the watchdog domain leaves reset at 6.8 us. The ODDRX1F models start at 0, so CE# and WE# are low until the first
 ``sram_clk`` edges, and OE# and ADV/LD# are tied low in the RTL. This differs from the pin
 states that :doc:`clocks_resets` gives for an SRAM domain in reset (CE# and OE# high).
 

@@ -87,8 +87,11 @@ words at a rest point, traffic with the sweep on and fast expiry followed by a f
 pass, and an SRAM-domain reset with lookups open.
 
 Both profiles run on the project's models in ``tb/sim/ecp5_io_sim.sv``, whose DDR registers
-drive two edges after they sample, as the engine's read schedule now expects. ``conn-io-ci``
-is the short profile of 300 records.
+drive two edges after they sample, as the engine's read schedule expects. ``conn-io-ci``
+is the short profile of 300 records. ``conn-ci`` runs the SRAM pair model at the slow corner
+of the interface budget and ``conn-io-ci`` at the fast one (:doc:`testbench`), and either
+fails on a cycle in which both ends drive DQ or on a setup or hold miss at the SRAM. The run
+ends with the counts of reads, writes and changes of bus direction.
 
 ACL classifier
 --------------
