@@ -31,3 +31,16 @@ reset among them). The result is unchanged.
 fourstate: PASS  286 pins, 10000 samples from 20.891 to 30.891 us, no unknown output after the last reset release at 20.891 us
 fourstate: run took 95 s
 ```
+
+## With the DQ pins in SDR I/O cells
+
+`make fourstate` ran on the sources of `a5783a2`, whose DQ pins have an enable register that
+starts set and a write pipeline without a reset. The result is unchanged. Before the window
+the DQ pins float from time 0 and are unknown for about five cycles from the first
+`sram_clk` edge at 0.26 us (traced with `make -C tb/fourstate trace PIN=sram_a_dq[0]` to
+`write_d4` and `write_word_d4`, never known since time 0), and float again after.
+
+```
+fourstate: PASS  286 pins, 10000 samples from 20.891 to 30.891 us, no unknown output after the last reset release at 20.891 us
+fourstate: run took 39 s
+```
