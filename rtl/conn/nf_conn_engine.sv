@@ -1844,12 +1844,13 @@ module nf_conn_engine
   end
 
   // SWEEP
-  // Key word 1 reads go out in address order in free cycles, up to eight in flight, and come
-  // back in the same order, so a second pointer names the entry of each return. Reclaims
-  // wait in a queue and go out ahead of further reads. A write of key word 1 by anything
-  // else near the entries in flight or queued drops the queued reclaims and the reclaims of
-  // the reads in flight, so no reclaim rests on a read older than a write to its entry.
-  // Every entry is read once a pass.
+  // Key word 1 reads go out in address order in free cycles, up to seven in flight because
+  // the limit is judged on a registered count, and come back in the same order, so a second
+  // pointer names the entry of each return. Reclaims wait in a queue and go out ahead of
+  // further reads. A write of key word 1 by anything else near the entries in flight or
+  // queued drops the queued reclaims and the reclaims of the reads in flight, so no reclaim
+  // rests on a read older than a write to its entry. Every entry is read once a pass, and an
+  // entry whose reclaim was dropped waits for the next pass.
   localparam int SWEEP_DEPTH = 8;
 
   logic                   sweep_issue_way;
