@@ -225,3 +225,11 @@ have not been through a review:
 - the core, host, transmit and SRAM resets assert only once every domain that writes into
   them holds its ports closed, or two ``wd_clk`` cycles after the request, so the core reset
   waits on the bridge and on all eight receive clocks (:doc:`clocks_resets`)
+- the SRAM controller captures read data at the third rising edge behind a fixed DQ delay,
+  and the engine leaves one idle bus cycle at every change of direction, so the worst record
+  takes 20 bus cycles, 119 M cycles a second against the 93.3 M of the planning figure
+  (:doc:`pins`, :doc:`conn_engine`)
+- ``TX_ABORT`` counts every frame that a transmit reset cuts, taken on the core side from
+  the frames the port took and the transmitter finished (:doc:`mac`)
+- a record sent to the host by any slot, the classifier's host action included, carries
+  ``out_port = {1, in_port}`` (:doc:`datapath`)
