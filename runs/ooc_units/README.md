@@ -175,3 +175,34 @@ enable, six LUTs and 4.39 ns of routing, the same kind of path as before the cha
 with the transmitter's start and discard events registered reached 165.6 MHz and was not
 kept. At `bb122cc` the receive path, which the change does not touch, fell to 162.9 MHz
 with 4.66 of its 6.14 ns in routing. Every clock still meets its real frequency.
+
+## After the defect fixes of the reset ordering, I/O registers and SRAM schedule
+
+`make ooc` with `OOC_JOBS=5` on the sources of `bab5193` (reset ordering, bridge I/O
+registers, Gray-coded status, classifier and egress ready in reset) for nine units, and the
+connection unit alone on the sources of the SRAM capture and turnaround change (the
+`make ci` run of the same commit in `runs/ci`). One seed each, on an otherwise idle machine.
+
+| Unit | LUTs | FFs | Clock: achieved / target MHz | Result | Before (`fdbc3f7`) |
+| --- | --- | --- | --- | --- | --- |
+| nf_mac_port | 873 | 860 | core 115.8 / 133.3, tx 174.6 / 166.7, rx 188.6 / 166.7 | fail | core 114.4 |
+| nf_parser | 946 | 1,165 | 157.9 / 133.3 | pass | 162.7 |
+| nf_buffer_unit | 4,343 | 4,034 | 109.6 / 133.3 | fail | 114.6 |
+| nf_dispatcher | 1,301 | 1,187 | 146.1 / 133.3 | pass | 146.1 |
+| nf_acl | 856 | 1,132 | 120.4 / 133.3 | fail | 120.4 |
+| nf_fwlb | 4,044 | 4,774 | 108.0 / 133.3 | fail | 119.9 |
+| nf_l2 | 1,510 | 1,943 | 148.4 / 133.3 | pass | 148.4 |
+| nf_conn_unit | 7,231 | 6,165 | core 119.7 / 133.3, sram 111.6 / 177.8 | fail | core 125.3, sram 116.1 |
+| nf_slice_stats | 596 | 385 | 186.2 / 133.3 | pass | 174.8 |
+| nf_host | 2,021 | 1,724 | core 147.2, host 111.5 / 80.0, tx 427.0, wd 223.2 | pass | all pass |
+
+The worst paths are of the same kinds as before. The buffer group's runs from the egress
+reader's state through the slot's queue-empty flags (6.75 of 9.13 ns in routing), the
+firewall-balancer's from the `opened` block RAM output into table B's write path, and the
+connection unit's `sram_clk` path is still the bucket compare into the snooped-state clock
+enables (7.13 of 8.96 ns in routing). The SRAM controller's new idle-beat arbitration is not
+on it. The firewall-balancer lost 12 MHz on a path that none of the changes touched, so we
+read its drop and the buffer's as placement noise on paths that were already failing, not
+as a cost of the fixes. Every unit still meets its real clock except the connection unit's
+`sram_clk` (111.6 against 133.33 MHz). Only one seed was run, so that reading is not
+confirmed.
