@@ -180,8 +180,8 @@ with 4.66 of its 6.14 ns in routing. Every clock still meets its real frequency.
 
 `make ooc` with `OOC_JOBS=5` on the sources of `bab5193` (reset ordering, bridge I/O
 registers, Gray-coded status, classifier and egress ready in reset) for nine units, and the
-connection unit alone on the sources of the SRAM capture and turnaround change (the
-`make ci` run of the same commit in `runs/ci`). One seed each, on an otherwise idle machine.
+connection unit alone on the sources of `fd04f11` (SRAM capture and turnaround). One seed
+each, beside a `make ci` run.
 
 | Unit | LUTs | FFs | Clock: achieved / target MHz | Result | Before (`fdbc3f7`) |
 | --- | --- | --- | --- | --- | --- |
