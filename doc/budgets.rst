@@ -122,15 +122,15 @@ engine then serves four records of up to 20 bus cycles before it reaches this on
      - SRAM
      - 4
      - 30
-   * - engine busy with four earlier records of 14 beats and 6 idle beats
+   * - engine busy with four earlier records of up to 20 bus cycles
      - SRAM
      - 80
      - 600
-   * - own lookup (idle beat, 4 key beats, 6 cycles of read latency, compare, idle beat,
-       3 state beats, 6 cycles)
+   * - own lookup (idle beat, 4 key beats, 11 cycles from grant to read data, compare,
+       idle beat, 3 state beats, 11 cycles)
      - SRAM
-     - 22
-     - 165
+     - 32
+     - 240
    * - response of 6 beats and FIFO into the core
      - SRAM, core
      - 6 + 3
@@ -158,10 +158,10 @@ engine then serves four records of up to 20 bus cycles before it reaches this on
    * - total
      -
      -
-     - 1,270
+     - 1,345
 
 The classifier runs while the lookup is in flight. It adds nothing as long as its latency
-stays under the 870 ns from lookup issue to response, and its 32 cycles do. The estimate
+stays under the 945 ns from lookup issue to response, and its 32 cycles do. The estimate
 leaves 1.7 us of margin, so the testbench checks the requirement itself and not this
 table.
 

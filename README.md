@@ -48,22 +48,17 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `fdbc3f7`. The whole-design synthesis and the sixth
-full-size run used the sources of `0066f91`, and `fdbc3f7` only rewrites `seq_after` of
-the firewall package as an equivalent expression (the same 4,415 logic cells out of
-context). Every later commit changes only documents, run records, the block RAM model of
-the netlist testbench, the mutation script of the unit testbenches and the dispatcher
-benches.
+commit. The landed RTL is that of commit `fd04f11`, and every later commit changes only
+documents and run records. The whole-design synthesis, pack, I/O register check and
+synchronizer check figures come from `make ci` on `fd04f11`. The sixth full-size run used
+the sources of `0066f91`, before the defect fixes of this landing, and was not repeated.
 
-`.ci/run` passed in a clean clone of commit `5151eb3` (the area pass, with the RTL of
-`fdbc3f7`) with an empty `HOME`, in 15 minutes 45 seconds on a machine that was running four
-place-and-route seeds beside it: lint, the model's tests, 10 of 10 unit targets, 59 of 59
-top-level tests, the pin and flow checks, synthesis, packing into 63,263 logic cells (75.6%)
-with no known miss, and all 7 live planted bugs caught. It passed again at `25b0540`, which
-adds only documents and the netlist testbench's block RAM model, in 16 minutes 16 seconds,
-and at `84f86c7`, whose only other change is to the dispatcher benches outside CI, in 17
-minutes 4 seconds with no other job on the machine.
-The CI runs and what each failed one led to are in `runs/ci`.
+`.ci/run` passed in a clean clone of commit `CLEANHASH` with an empty `HOME`, in CLEANTIME,
+beside the netlist smoke test and the four-state run: lint, the model's tests, 10 of 10 unit
+targets, 62 of 62 top-level tests, the pin and flow checks, synthesis with the synchronizer
+check, packing into 64,374 logic cells (77.0%) with every budgeted I/O register in its I/O
+cell and no known miss, and all 7 live planted bugs caught. The CI runs and what each failed
+one led to are in `runs/ci`.
 
 ### Met
 
@@ -71,27 +66,29 @@ The CI runs and what each failed one led to are in `runs/ci`.
 | --- | --- | --- |
 | Pin file | all 338 ports placed by bank plan; `scripts/check_pins.py` and 14 single-fault copies in CI | `make pins` |
 | Specification | datapath, frames, firewall, engine, classifier, clocks and resets, pins and budgets, interface with concurrency outcomes, review table R1 to R11 and C1 to C6 | `doc/` |
-| Protocol models | message model 1.5 M states in 65 s, pipeline model 2.6 M states in 160 s, no error; all 11 planted model faults caught | `make model`, `doc/conn_models.rst` |
+| Protocol models | message model 1.5 M states in 55 s, pipeline model with the idle cycle at bus turnarounds 2.8 M states in 147 s, no error; all 11 planted model faults caught | `make model`, `doc/conn_models.rst` |
 | Reference model | unit tests pass; compiler against linear match on 480,480 packets of random 128-rule sets (five and six fields), no mismatch | `make model-test` |
 | Insertion failures | full 209,714-entry table, loads 25% to 50%; about 10 per million inserts at 31% load with one record in ten new | `runs/insert_failure` |
 | RTL | both slices at full width: 8 MACs, 8 parsers, 512-cell buffers, 128-rule classifiers, 2,048-entry L2 tables, full SRAM space | `rtl/` |
-| Fit | 63,263 logic cells of 83,640 (75.6%), 55,305 flip-flops (66.1%), 204 of 208 block RAMs, 338 of 365 I/O, with every synchronous reset in logic; 56,437 LUTs against the estimate of about 54,000 | `runs/synth_full`, `make synth pack` |
-| Top-level testbench | 59 of 59 CI tests pass against the reference model, driving every pin | `make tb` |
+| Fit | 64,374 logic cells of 83,640 (77.0%), 56,167 flip-flops (67.2%), 204 of 208 block RAMs, 338 of 365 I/O, 200 of 224 IOLOGIC and 98 of 141 SIOLOGIC, with every synchronous reset in logic; 57,488 LUTs against the estimate of about 54,000 | `runs/synth_full`, `make synth pack` at `fd04f11` |
+| Top-level testbench | 62 of 62 CI tests pass against the reference model, driving every pin, with the SRAM pair model at the slow corner of the interface budget (the fast corner runs in `conn-io-ci`) | `make tb`, `runs/sram_timing` |
 | Unit testbenches | 10 of 10 pass | `make unit` |
-| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys), last run on the sources of `fdbc3f7`; the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
+| Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys), last run on the sources of `fd04f11`; the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
+| Synchronizer check | 857 first stages of 1,731 synchronizer flip-flops: 833 fed straight by a flip-flop of another clock, 4 by PLL locks, 2 by pins, 18 constant; no other load of the destination clock | `make synth`, `runs/crossing_check` |
+| I/O registers | every input, output and enable register and input delay that the RGMII, SRAM and bridge budgets assume is in its pad's I/O cell | `make pack`, `runs/io_registers` |
 | Lint | Verilator `-Wall` clean over the whole design | `make lint` |
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
-| Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `fdbc3f7`; the other five are known issues | `runs/ooc_units`, `make ooc` |
-| Netlist smoke test | the synthesized netlist of `0066f91` (area pass, reset buffers, distributed-RAM rewiring) in lockstep beside the RTL through `top_smoke`: 917,381 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
-| CI time | 17 min 4 s at `84f86c7` on an idle machine, 15 min 45 s and 16 min 16 s at `5151eb3` and `25b0540` beside other runs, inside the aim of 20 | `runs/ci` |
+| Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `bab5193`; the other five are known issues | `runs/ooc_units`, `make ooc` |
+| Netlist smoke test | NETLISTROW | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
+| CI time | CLEANTIME at `CLEANHASH` beside two other runs, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 
 Every missed target, failing check and part not built stands here.
 
-1. Place and route has not finished. After the area pass the design packs into 75.6% of the
-   logic cells, and all four seeds of `make pnr-full` on `0066f91` place it in about 25
+1. Place and route has not finished. After the area pass the design packed into 75.6% of
+   the logic cells, and all four seeds of `make pnr-full` on `0066f91` placed it in about 25
    minutes. router2's overuse then fell to 22,000 to 32,000 wires by its ninth iteration,
    a third of the figure at 93.7%, and rose again on every seed until the runs were stopped
    (`runs/pnr_full`, sixth run, with a placement picture). So no clock is timed after
@@ -106,44 +103,54 @@ Every missed target, failing check and part not built stands here.
    to 79 against 125, `sram_clk` 56 to 81 against 133.33, the receive clocks 71 to 150
    against 125. Earlier runs settled the placer's own limit:
    nextpnr lets the flip-flops of a tile share one clock and one set/reset net, so every
-   synchronous reset is mapped into logic.
-2. Units over their estimates after the area pass (`runs/synth_full`, whole design at
-   `0066f91`): the connection unit with the dispatcher 8,364 LUTs a slice (estimate 3,000),
-   the buffer and egress group 3,706 (1,500 and the egress share), the firewall-balancer
-   3,986 (3,500); block RAMs of the classifier 32 a slice (12, because both banks of every
-   table are kept and the record FIFO is in block RAM) and of the MAC 4.25 a port (2). The
-   whole design is 56,437 LUTs and 204 block RAMs against about 54,000 and 152, so only 4
-   block RAMs remain, exactly what the sixth classifier field needs.
+   synchronous reset is mapped into logic. The defect fixes since then add about 1,100
+   logic cells (77.0%), and the design was not placed again.
+2. Units over their estimates (`make synth` at `fd04f11`): the connection unit with the
+   dispatcher 8,566 LUTs a slice (estimate 3,000), the buffer and egress group 3,701 (1,500
+   and the egress share), the firewall-balancer 3,970 (3,500), the host group with the top
+   level 3,707 (3,500); block RAMs of the classifier 32 a slice (12, because both banks of
+   every table are kept and the record FIFO is in block RAM) and of the MAC 4.25 a port (2).
+   The whole design is 57,488 LUTs and 204 block RAMs against about 54,000 and 152, so only
+   4 block RAMs remain, exactly what the sixth classifier field needs.
 3. The connection unit misses its `sram_clk` target after three attempts and two later area
-   passes: 116.1 MHz out of context against 177.8 with the whole-design synthesis steps,
-   which also misses the real 133.33 MHz (`core_clk` 125.3 against 133.3). The attempts
-   reached 60.8, 105.2 and 133.6 MHz; the third was reverted, and its test failure turned out
-   to be an order-sensitive test, since fixed. Limit now: the bucket compare into the
-   snooped-state clock enables (8.6 ns, 6.8 of it routing), and the response FIFO's
-   unregistered block RAM output on `core_clk`.
+   passes: 111.6 MHz out of context against 177.8 with the whole-design synthesis steps,
+   which also misses the real 133.33 MHz (`core_clk` 119.7 against 133.3, `runs/ooc_units`
+   at `fd04f11`). The attempts reached 60.8, 105.2 and 133.6 MHz; the third was reverted,
+   and its test failure turned out to be an order-sensitive test, since fixed. Limit now:
+   the bucket compare into the snooped-state clock enables (8.96 ns, 7.13 of it routing).
 4. The buffer and egress group misses its out-of-context target after three attempts:
-   best 133.3 MHz on one seed, 114.6 MHz in the latest run (`fdbc3f7`, whole-design
-   synthesis steps) against 133.33, on a path from the egress slot queue to the queue-busy
-   flag that is mostly routing. With the same steps the MAC port (`core_clk` 114.4 MHz, from
-   the receive FIFO's block RAM output), the classifier (120.4 MHz, the record FIFO's clock
-   enable) and the firewall-balancer (119.9 MHz, from the `opened` block RAM output) miss a
-   third above their clocks too, though each still meets its real clock
-   (`runs/ooc_units`). Before these steps the MAC and classifier met.
+   best 133.3 MHz on one seed, 109.6 MHz in the latest run (`bab5193`, whole-design
+   synthesis steps) against 133.33, on a path from the egress reader's state to the slot's
+   queue-empty flags that is mostly routing. With the same steps the MAC port (`core_clk`
+   115.8 MHz, from the receive FIFO's block RAM output), the classifier (120.4 MHz, the
+   record FIFO's clock enable) and the firewall-balancer (108.0 MHz, from the `opened`
+   block RAM output) miss a third above their clocks too, though each still meets its real
+   clock (`runs/ooc_units`). Before these steps the MAC and classifier met.
 5. A one-port SYN flood at the reset tick of one second fills the connection table
    (99.35% of new inserts fail, no established entry lost); a tick near 100 us keeps the
    flood to 2% of the table (`runs/insert_failure`).
-6. SRAM bus turnarounds: the interface budget (`doc/pins.rst`) shows up to 2.97 ns of
-   overlap on a change of direction, while the engine schedules no idle cycle
-   (`doc/conn_engine.rst`). Unresolved.
-7. Slice B's receive clocks enter on GR_PCLK inputs whose extra delay is not known, so its
-   RGMII hold margin is not established and its DELAYG values are not set from a
-   measurement (`doc/pins.rst`). Every ECP5 I/O figure in the budgets is assumed.
+6. SRAM bus demand: with the idle cycle at every change of bus direction that the interface
+   budget needs, the worst record takes 20 bus cycles, 119 M cycles a second at 5.95 Mpps
+   (89% of 133.33 MHz). That fits the bus but exceeds the 93.3 M beats a second (70%) of the
+   planning figure (`doc/pins.rst`, `runs/sram_timing`). At that load the background sweep
+   gets so few cycles that a read-only pass takes up to 176 ms, which needs a tick period
+   of at least 538 core cycles (`TICK_PERIOD` from 1 to 537 is not supported), and a pass
+   that reclaims entries has no bound. The read capture and turnaround margins rest on
+   assumed ECP5, DELAYG and SRAM figures, which the testbench applies at both corners.
+7. Slice B's receive clocks enter on GR_PCLK inputs whose extra delay is not known. Its
+   inputs use the same `SCLK_CENTERED` delay as slice A, so its RGMII hold margin is not
+   established (`doc/pins.rst`). Every ECP5 I/O figure in the budgets is assumed.
 8. Not run: the long Verilator runs at line rate with 64K connections a slice, the `full`
    testbench sets, line coverage, and timing of the full image with six classifier fields.
    The netlist smoke test has run only `top_smoke`, and its block RAM model's output reset
    was not seen to fail on a wrong model. The four-state run covers power-up only (no reset
    by command, no clock loss, no traffic), and only its unknown-value rule was seen to fail
-   on a bad input.
+   on a bad input. `host_delete_race` deletes only an idle flow, not one with frames in
+   flight as the test plan asks. No top-level test reaches the internal reset windows that
+   the reset ordering closes, so only the unit testbenches check them. The new hold-to-reset
+   paths, the AND of ten holds into the core reset synchronizer among them, are not timed,
+   and the synchronizer check does not look at reset inputs, ten of which take the OR of two
+   resets through a LUT.
 9. 36 registers are written in an asynchronous-reset block without being reset there (33 in
    `nf_conn_engine.sv`), so they hold an unknown value through reset in a four-state
    simulation. None reaches a pin in the four-state run. The engine's second area pass took
@@ -156,13 +163,10 @@ Every missed target, failing check and part not built stands here.
     empty, so it does not exercise the race it describes.
 11. The engine's displacement search is latency-bound: a close and two search steps take 40
     to 45 cycles against 11.2 available at line rate. Decisions still follow record order.
-12. Records that the classifier does not act on pass through several register stages (three
-    cycles in the slot since the record FIFO moved to block RAM), not the one that
-    `doc/datapath.rst` gives.
-13. A writer clock that stops before its loss is seen, and runs again while the domain it
+12. A writer clock that stops before its loss is seen, and runs again while the domain it
     writes into is still in reset, can take a transfer at its first two edges, because its
     hold rises only at its second edge. The flush drops it (Clocks and resets, Handshake).
-14. Weaknesses found during the area pass and not yet covered by a test:
+13. Weaknesses found by reasoning or by a probe and not yet covered by a test:
     - the recent-write buffer of the firewall-balancer is addressed by sequential tags mod
       16, and a record whose lookup was lost pushes no place, so with two or more lost
       lookups within 16 records an older place could be overwritten by a newer record of
@@ -181,7 +185,17 @@ Every missed target, failing check and part not built stands here.
       case at depth 3 passes them, so they give no concrete counterexample;
     - words of the dispatcher's copy memories that were never written hold unknown values in
       a four-state simulation, kept from the compares only by their valid bits, which the
-      four-state run sees only at the pins.
-14. The SRAM DQ pins miss two points of their budget, and `make pack` lists both as known
-    misses: each DQ output enable is a fabric flip-flop, and the DQ inputs have no DELAYG
-    (`runs/io_registers`).
+      four-state run sees only at the pins;
+    - the background sweep does not read again an entry whose reclaim a nearby key word 1
+      write dropped, so such an entry waits for the next pass and may need two passes
+      within the 32,767 ticks of the expiry compare;
+    - the sweep judges expiry against the arrival tick of the last executed close, which
+      moves only with traffic, and a lookup compares in half of the 16-bit tick space, so an
+      entry last refreshed more than 32,767 ticks earlier (9.1 hours at the reset tick) can
+      look live again;
+    - `CT_STATUS` can show the engine empty with a walk count that is not yet zero for a few
+      cycles, because the walk count crosses one step a cycle;
+    - the egress slot's reset now gates its ready, which sits on the path into the L2
+      switch's output-ready logic, and that path was not timed;
+    - four top-level tests run with `TICK_PERIOD` 16, inside the unsupported range, which
+      is safe only because each runs for far fewer than 32,767 ticks.
