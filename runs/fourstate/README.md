@@ -44,3 +44,14 @@ the DQ pins float from time 0 and are unknown for about five cycles from the fir
 fourstate: PASS  286 pins, 10000 samples from 20.891 to 30.891 us, no unknown output after the last reset release at 20.891 us
 fourstate: run took 39 s
 ```
+
+## With the ordered resets and every landed fix
+
+`make fourstate` ran on the sources of `fd04f11`, which add the ordered core, host, SRAM and
+transmit resets to the SDR DQ cells above. The result is unchanged, and the later release of
+the ordered resets does not move the last reset release in this run.
+
+```
+fourstate: PASS  286 pins, 10000 samples from 20.891 to 30.891 us, no unknown output after the last reset release at 20.891 us
+fourstate: run took 50 s
+```
