@@ -53,7 +53,7 @@ documents and run records. The whole-design synthesis, pack, I/O register check 
 synchronizer check figures come from `make ci` on `fd04f11`. The sixth full-size run used
 the sources of `0066f91`, before the defect fixes of this landing, and was not repeated.
 
-`.ci/run` passed in a clean clone of commit `CLEANHASH` with an empty `HOME`, in CLEANTIME,
+`.ci/run` passed in a clean clone of commit `0e8d5cb` with an empty `HOME`, in 11 minutes 36 seconds,
 beside the netlist smoke test and the four-state run: lint, the model's tests, 10 of 10 unit
 targets, 62 of 62 top-level tests, the pin and flow checks, synthesis with the synchronizer
 check, packing into 64,374 logic cells (77.0%) with every budgeted I/O register in its I/O
@@ -80,8 +80,8 @@ one led to are in `runs/ci`.
 | Planted bugs | 7 live rows caught (RTL, pin file, clock constraints), 1 shown equivalent | `make bugs`, `doc/planted_bugs.rst` |
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `bab5193`; the other five are known issues | `runs/ooc_units`, `make ooc` |
-| Netlist smoke test | NETLISTROW | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
-| CI time | CLEANTIME at `CLEANHASH` beside two other runs, inside the aim of 20 | `runs/ci` |
+| Netlist smoke test | the synthesized netlist of `fd04f11` (I/O registers, ordered resets, SRAM schedule) in lockstep beside the RTL through `top_smoke`: 923,915 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
+| CI time | 11 min 36 s at `0e8d5cb` beside two other runs, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

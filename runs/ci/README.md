@@ -84,3 +84,25 @@ cells (75.6%), 7 of 7 live planted bugs caught, in 16 minutes 16 seconds.
 `84f86c7` moves the dispatcher benches' shared entry decode into one include file, outside
 CI. Its clean-clone run, with no other job on the machine, gave 10 of 10 unit targets, 59 of
 59 top-level tests in 512 s and 7 of 7 live planted bugs caught, in 17 minutes 4 seconds.
+
+`0e8d5cb` carries the defect fixes of this landing on the RTL of `fd04f11`: the host delete
+with lookups open, the synchronizer check and the Gray-coded crossings, the bridge's I/O
+registers and the I/O register check in `make pack`, the classifier and egress ready in
+reset, the short injected frames, the reopening SYN's scale, the ordered resets with the
+`TX_ABORT` cut count, and the SRAM capture, DQ delay and turnaround with the budget's delays
+in the SRAM pair model. Its clean-clone run with an empty `HOME`, beside the netlist smoke
+test and the four-state run, gave 10 of 10 unit targets, 62 of 62 top-level tests in 363 s,
+the synchronizer check and its ten flow cases, pack at 64,374 logic cells (77.0%) with every
+budgeted I/O register in place and no known miss, and 7 of 7 live planted bugs caught.
+
+```
+unit ci: 10 of 10 targets passed
+tb: 62 of 62 tests passed in 363 s
+sync_check: PASS
+TRELLIS_COMB     64374      83640   77.0%
+check_known: pack: PASS
+7 of 7 live rows caught, 1 listed as equivalent
+ci: PASS
+ci: finished in 696 s
+real	11m35.790s
+```

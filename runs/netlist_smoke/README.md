@@ -42,3 +42,19 @@ netlist-smoke: PASS
 
 A copy of the model without the reset was not run, so it is not shown that `top_smoke` would
 catch a wrong reset model. Only `top_smoke` was run, as before.
+
+## After the defect fixes
+
+`make -C tb netlist-smoke` on the netlist of `fd04f11` (the `make ci` synthesis of that
+commit): SDR I/O registers and user-defined delays on the SRAM DQ pins, the bridge's I/O
+registers behind zero-hold delays, the ordered resets and the Gray-coded crossings. The SRAM
+pair model ran at its slow corner, as in CI. The netlist testbench needed no change.
+
+```
+cell check: PASS  200000 cycles, results changed in 200000
+[netlist] compared 923915 changes of the RTL's pins, 0 mismatches, 0 notes
+netlist: top_smoke took 299 s
+netlist-smoke: PASS
+```
+
+Only `top_smoke` was run, as before.
