@@ -39,3 +39,11 @@ model now reads the pins from a short history at each SRAM edge, and `top_smoke`
 
 Not run: the netlist smoke test (`make -C tb netlist-smoke`), place and route, the
 out-of-context unit flow with the new stand-ins, and the planted-bug stage.
+
+After the ordered resets and the other fixes of the same landing, the whole CI top-level set
+passed again at the fast corner on the sources of `fd04f11`
+(`make -C tb ci SRAM_CORNER=fast`), beside the slow-corner run of CI:
+
+```
+tb: 62 of 62 tests passed in 450 s
+```
