@@ -37,8 +37,8 @@ A first model put a transport queue on every path and cost 40 to 85% more CPU a 
 model now reads the pins from a short history at each SRAM edge, and `top_smoke` takes
 11.4 s of CPU against 11.8 s with the old model.
 
-Not run: the netlist smoke test (`make -C tb netlist-smoke`), place and route, the
-out-of-context unit flow with the new stand-ins, and the planted-bug stage.
+The netlist smoke test, the out-of-context unit flow and the planted-bug stage ran later on
+`fd04f11` (runs/netlist_smoke, runs/ooc_units, runs/ci). Place and route was not run.
 
 After the ordered resets and the other fixes of the same landing, the whole CI top-level set
 passed again at the fast corner on the sources of `fd04f11`
