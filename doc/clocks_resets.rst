@@ -372,18 +372,19 @@ clock stopped the loss of a receive clock would never be seen.
 Handshake
 ~~~~~~~~~
 
-Two domains that share a crossing are neighbours. Every domain sends an in-reset level to
-each neighbour, and every neighbour answers the controller with a flushed level.
+Two domains that share a crossing are neighbours. Each clock-crossing FIFO carries its own
+reset handshake (``nf_fifo_reset``) between its two sides.
 
-1. The controller asserts the reset of domain X. X's in-reset level reaches each neighbour
-   Y through a synchronizer.
-2. Y stops using the crossing at once. It abandons a partial transfer, returns its end of
-   each FIFO to empty with its pointer at zero, and keeps the crossing's port closed
-   (``ready`` or ``valid`` low). Then it asserts its flushed level for X. A neighbour that is
-   itself in reset counts as flushed.
-3. The controller releases X only when every neighbour is flushed, the minimum time has
-   passed and X's clock runs. X leaves reset with its own pointers at zero.
-4. Y reopens the crossing when X's in-reset level falls.
+1. The controller asserts the reset of domain X once every neighbour that writes into X has
+   closed its port (see Resets above). X's end of each FIFO raises its request.
+2. The request reaches the neighbour Y's end through a synchronizer. Y's end abandons a
+   partial transfer, returns to empty with its pointer at zero, keeps its port closed
+   (``ready`` or ``valid`` low) and acknowledges.
+3. The controller releases X after the minimum time, once X's clock runs. It does not wait
+   for the neighbours, whose inputs (``domain_flushed``) are tied high at the top level.
+   Both ends of each FIFO stay flushed until the far side has seen the request and its
+   acknowledge has come back, so neither end accepts before both are empty.
+4. Y reopens its end of each FIFO when the handshake ends.
 
 The first transfer after the release therefore finds both ends of every FIFO empty and their
 pointers equal. A receive FIFO's read side is closed for as long as its receive domain is in
