@@ -165,4 +165,10 @@ package nf_pkg;
   localparam logic [3:0] SWIN_BUFFER   = 4'h6;
   localparam logic [3:0] SWIN_STATS    = 4'h7;
 
+  // GRAY CODE
+  // A shorter code is zero-extended, which leaves its low bits decoded correctly.
+  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
+    for (int i = 0; i < 32; i++) gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
 endpackage

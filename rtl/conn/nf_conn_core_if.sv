@@ -78,10 +78,6 @@ module nf_conn_core_if
   logic [7:0] stale_gray, stale_gray_next;
   logic       sweep_enable_reg;
 
-  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
-    for (int i = 7; i >= 0; i--) gray_to_binary[i] = ^(gray >> i);
-  endfunction
-
   always_comb begin
     walks_next = walks_step;
     if (walks_step < engine_status.walks)      walks_next = walks_step + 1'b1;
@@ -121,8 +117,8 @@ module nf_conn_core_if
 
   always_comb begin
     status_core              = status_gray_core;
-    status_core.walks        = 4'(gray_to_binary({4'd0, status_gray_core.walks}));
-    status_core.stale_closes = gray_to_binary(status_gray_core.stale_closes);
+    status_core.walks        = 4'(gray_to_binary(32'(status_gray_core.walks)));
+    status_core.stale_closes = 8'(gray_to_binary(32'(status_gray_core.stale_closes)));
   end
 
   nf_sync sweep_sync (

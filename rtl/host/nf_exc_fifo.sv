@@ -31,12 +31,6 @@ module nf_exc_fifo (
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] gray);
-    logic [PTR_W-1:0] binary;
-    binary[PTR_W-1] = gray[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
 
   (* ram_style = "block" *) logic [35:0] memory [2**DEPTH_LOG2];
 
@@ -135,7 +129,7 @@ module nf_exc_fifo (
   assign used = wr_ptr - rd_seen;
 
   always_ff @(posedge wr_clk) begin
-    rd_seen <= from_gray(rd_gray_sync);
+    rd_seen <= PTR_W'(nf_pkg::gray_to_binary(32'(rd_gray_sync)));
     room    <= used <= PTR_W'(2**DEPTH_LOG2 - 4);
   end
 

@@ -465,15 +465,8 @@ module nf_mac_port
     .sync_out ({started_sync, finished_sync})
   );
 
-  function automatic logic [5:0] from_gray(input logic [5:0] gray);
-    logic [5:0] binary;
-    binary[5] = gray[5];
-    for (int i = 4; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
-  assign started_count  = from_gray(started_sync);
-  assign finished_count = from_gray(finished_sync);
+  assign started_count  = 6'(nf_pkg::gray_to_binary(32'(started_sync)));
+  assign finished_count = 6'(nf_pkg::gray_to_binary(32'(finished_sync)));
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin

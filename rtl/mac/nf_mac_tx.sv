@@ -36,9 +36,7 @@ module nf_mac_tx (
 
   function automatic logic [5:0] gray_step(input logic [5:0] gray);
     logic [5:0] binary;
-    binary[5] = gray[5];
-    for (int i = 4; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
-    binary = binary + 1'b1;
+    binary = 6'(nf_pkg::gray_to_binary(32'(gray))) + 1'b1;
     return binary ^ (binary >> 1);
   endfunction
 

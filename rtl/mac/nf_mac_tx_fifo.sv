@@ -29,12 +29,6 @@ module nf_mac_tx_fifo #(
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [PTR_W-1:0] to_binary(input logic [PTR_W-1:0] gray);
-    logic [PTR_W-1:0] binary;
-    binary[PTR_W-1] = gray[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
 
   // RESET HANDSHAKE
   logic wr_flush;
@@ -188,8 +182,8 @@ module nf_mac_tx_fifo #(
       if (advance)      head_valid <= 1'b1;
       else if (pop)     head_valid <= 1'b0;
 
-      written      <= to_binary(wr_gray_sync);
-      ends_written <= to_binary(ends_gray_sync);
+      written      <= PTR_W'(nf_pkg::gray_to_binary(32'(wr_gray_sync)));
+      ends_written <= PTR_W'(nf_pkg::gray_to_binary(32'(ends_gray_sync)));
       frame_ready  <= (pop ? enough_after : enough_now) ||
                       ((pop && rd_data[END_BIT]) ? end_after : end_now);
     end
