@@ -48,15 +48,17 @@ when the content of its inputs changes.
 ## Status
 
 The figures below come from the runs named with them; each record in `runs/` gives its
-commit. The landed RTL is that of commit `fd04f11`, and every later commit changes only
-documents and run records. The whole-design synthesis, pack, I/O register check and
-synchronizer check figures come from `make ci` on `fd04f11`. The sixth full-size run used
+commit. The landed RTL is that of commit `014a98d`, and every later commit changes only
+documents and run records. `014a98d` differs from `fd04f11` only in sharing one Gray-code
+decoder, so the netlist smoke test, four-state and out-of-context runs of `fd04f11` and
+earlier commits stand for it as named. The whole-design synthesis, pack, I/O register check
+and synchronizer check figures come from `make ci` on `014a98d`. The sixth full-size run used
 the sources of `0066f91`, before the defect fixes of this landing, and was not repeated.
 
 `.ci/run` passed in a clean clone of commit `0e8d5cb` with an empty `HOME`, in 11 minutes 36 seconds,
 beside the netlist smoke test and the four-state run: lint, the model's tests, 10 of 10 unit
 targets, 62 of 62 top-level tests, the pin and flow checks, synthesis with the synchronizer
-check, packing into 64,374 logic cells (77.0%) with every budgeted I/O register in its I/O
+check, packing into 64,345 logic cells (76.9%) with every budgeted I/O register in its I/O
 cell and no known miss, and all 7 live planted bugs caught. The CI runs and what each failed
 one led to are in `runs/ci`.
 
@@ -70,7 +72,7 @@ one led to are in `runs/ci`.
 | Reference model | unit tests pass; compiler against linear match on 480,480 packets of random 128-rule sets (five and six fields), no mismatch | `make model-test` |
 | Insertion failures | full 209,714-entry table, loads 25% to 50%; about 10 per million inserts at 31% load with one record in ten new | `runs/insert_failure` |
 | RTL | both slices at full width: 8 MACs, 8 parsers, 512-cell buffers, 128-rule classifiers, 2,048-entry L2 tables, full SRAM space | `rtl/` |
-| Fit | 64,374 logic cells of 83,640 (77.0%), 56,167 flip-flops (67.2%), 204 of 208 block RAMs, 338 of 365 I/O, 200 of 224 IOLOGIC and 98 of 141 SIOLOGIC, with every synchronous reset in logic; 57,488 LUTs against the estimate of about 54,000 | `runs/synth_full`, `make synth pack` at `fd04f11` |
+| Fit | 64,345 logic cells of 83,640 (76.9%), 56,167 flip-flops (67.2%), 204 of 208 block RAMs, 338 of 365 I/O, 200 of 224 IOLOGIC and 98 of 141 SIOLOGIC, with every synchronous reset in logic; 57,459 LUTs against the estimate of about 54,000 | `runs/synth_full`, `make synth pack` at `014a98d` |
 | Top-level testbench | 62 of 62 CI tests pass against the reference model, driving every pin, with the SRAM pair model at the slow corner of the interface budget (the fast corner runs in `conn-io-ci`) | `make tb`, `runs/sram_timing` |
 | Unit testbenches | 10 of 10 pass | `make unit` |
 | Four-state run | no unknown value on any of the 286 output and bidirectional pins for 10 us after the power-up sequence (Icarus, RTL elaborated by Yosys), last run on the sources of `fd04f11`; the planted reset fault is caught | `make fourstate`, `runs/fourstate` |
@@ -104,13 +106,13 @@ Every missed target, failing check and part not built stands here.
    against 125. Earlier runs settled the placer's own limit:
    nextpnr lets the flip-flops of a tile share one clock and one set/reset net, so every
    synchronous reset is mapped into logic. The defect fixes since then add about 1,100
-   logic cells (77.0%), and the design was not placed again.
-2. Units over their estimates (`make synth` at `fd04f11`): the connection unit with the
-   dispatcher 8,566 LUTs a slice (estimate 3,000), the buffer and egress group 3,701 (1,500
-   and the egress share), the firewall-balancer 3,970 (3,500), the host group with the top
-   level 3,707 (3,500); block RAMs of the classifier 32 a slice (12, because both banks of
+   logic cells (76.9%), and the design was not placed again.
+2. Units over their estimates (`make synth` at `014a98d`): the connection unit with the
+   dispatcher 8,619 LUTs a slice (estimate 3,000), the buffer and egress group 3,644 (1,500
+   and the egress share), the firewall-balancer 3,992 (3,500), the host group with the top
+   level 3,692 (3,500); block RAMs of the classifier 32 a slice (12, because both banks of
    every table are kept and the record FIFO is in block RAM) and of the MAC 4.25 a port (2).
-   The whole design is 57,488 LUTs and 204 block RAMs against about 54,000 and 152, so only
+   The whole design is 57,459 LUTs and 204 block RAMs against about 54,000 and 152, so only
    4 block RAMs remain, exactly what the sixth classifier field needs.
 3. The connection unit misses its `sram_clk` target after three attempts and two later area
    passes: 111.6 MHz out of context against 177.8 with the whole-design synthesis steps,
