@@ -55,8 +55,8 @@ earlier commits stand for it as named. The whole-design synthesis, pack, I/O reg
 and synchronizer check figures come from `make ci` on `014a98d`. The sixth full-size run used
 the sources of `0066f91`, before the defect fixes of this landing, and was not repeated.
 
-`.ci/run` passed in a clean clone of commit `0e8d5cb` with an empty `HOME`, in 11 minutes 36 seconds,
-beside the netlist smoke test and the four-state run: lint, the model's tests, 10 of 10 unit
+`.ci/run` passed in a clean clone of commit `1a22d4f` with an empty `HOME` and no `build/`,
+in 9 minutes 30 seconds: lint, the model's tests, 10 of 10 unit
 targets, 62 of 62 top-level tests, the pin and flow checks, synthesis with the synchronizer
 check, packing into 64,345 logic cells (76.9%) with every budgeted I/O register in its I/O
 cell and no known miss, and all 7 live planted bugs caught. The CI runs and what each failed
@@ -83,7 +83,7 @@ one led to are in `runs/ci`.
 | Sixth classifier field | +0.4% LUTs and +9.5% block RAMs out of context, inside the 10% limit (before the record FIFO moved to block RAM) | `runs/acl_ooc` |
 | Units out of context | parser, dispatcher, L2 switch, statistics and host meet a third above their clocks with the whole-design synthesis steps, on the sources of `bab5193`; the other five are known issues | `runs/ooc_units`, `make ooc` |
 | Netlist smoke test | the synthesized netlist of `fd04f11` (I/O registers, ordered resets, SRAM schedule) in lockstep beside the RTL through `top_smoke`: 923,915 pin changes compared, no mismatch | `make -C tb netlist-smoke`, `runs/netlist_smoke` |
-| CI time | 11 min 36 s at `0e8d5cb` beside two other runs, inside the aim of 20 | `runs/ci` |
+| CI time | 9 min 30 s at `1a22d4f` on an idle machine, 11 min 36 s at `0e8d5cb` beside two other runs, inside the aim of 20 | `runs/ci` |
 
 ### Known issues
 

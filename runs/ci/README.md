@@ -106,3 +106,19 @@ ci: PASS
 ci: finished in 696 s
 real	11m35.790s
 ```
+
+`1a22d4f` adds one shared Gray-code decoder in `nf_pkg` (RTL of `014a98d`) and documents.
+Its clean-clone run with an empty `HOME`, no `build/` and no other job on the machine gave
+the same stage results, with ABC's mapping a little different:
+
+```
+unit ci: 10 of 10 targets passed
+tb: 62 of 62 tests passed in 307 s
+sync_check: PASS
+TRELLIS_COMB     64345      83640   76.9%
+check_known: pack: PASS
+7 of 7 live rows caught, 1 listed as equivalent
+ci: PASS
+ci: finished in 570 s
+real	9m30.154s
+```
